@@ -1,0 +1,334 @@
+==========================
+Morlaix-PLC specification
+==========================
+
+Morlaix-PLC limits the peak luminance of a 1920 x 1080 WRGB OLED panel and scales every pixel to match. Pixels arrive two at a time, pass through an eleven-stage pipeline and leave one pair every clock with no stalls. On the way we estimate each pixel's panel current from per-color tables, sum that current by zone and by band, and cut the gain within the frame whenever the running load gets ahead of its budget. In vertical blanking a frame controller turns the last frame's sums into the next frame's gains. A register ring on its own slow clock holds the settings and loads the tables.
+
+The block is one flat level, ``morlaix``, in sky130hd with nine sky130 SRAM macros. Ports, registers and the ring protocol are given in the interface specification. This document gives the function, the arithmetic to the bit, the pipeline, the floorplan and the clocking.
+
+Sizes
+=====
+
+``GAIN_BITS`` (G below) is the width of every gain. It is 12 in this release. A gain ``g`` stands for ``g / 2^G``, so the largest gain is just under one.
+
+=========================== ===================================== =========
+Quantity                    Definition                            Bits
+=========================== ===================================== =========
+Code                        one subpixel (W, R, G or B)           10
+Subpixel current            table entry                           16
+Pixel current ``I``         sum of the four subpixel currents     18
+Pair load                   sum of two pixel loads                19
+Running load ``D``          signed, see the in-frame guard        52
+Zone or band sum            unsigned, no saturation               32
+Frame total                 sum of all zone sums                  40
+=========================== ===================================== =========
+
+A zone sum holds at most 8,192 pairs of 19-bit loads (the commit rule below), so it fits 32 bits. A band sum holds at most 8 x 960 = 7,680 pairs.
+
+Clocks and timing
+=================
+
+``pix_clk`` runs at 83.2 MHz (12.019 ns), which carries a 2,080 x 1,111 raster at 72 Hz with two pixels per clock: a line is 1,040 clocks with 960 active pairs, and a frame 1,111 lines or 1,155,440 clocks. ``ring_clk`` runs at 20 MHz and is asynchronous to ``pix_clk``. Everything in the video pipeline, the accumulators, the guard, the frame controller and all SRAMs is on ``pix_clk``. The ring node and the staging half of every settings block are on ``ring_clk``.
+
+In the scan modes (``test_mode`` high) both clocks run at 25 MHz from their own ports, and each scan chain holds flops of one clock domain only.
+
+Raster and positions
+====================
+
+A pair is the two pixels of one clock on ``vin_data``: pixel A (left, bits 39:0) and pixel B (bits 79:40). Each pixel is W, R, G and B from the low bits, 10 bits each.
+
+The raster size is set by ``H_ACTIVE`` (pairs per line, 1 to 960) and ``V_ACTIVE`` (rows, 1 to 1,080). The zone grid is 16 columns by 9 rows of ``ZONE_W`` pairs by ``ZONE_H`` rows. Bands are eight rows high, so a full frame has 135 bands.
+
+The input register (stage 1) counts positions:
+
+- A frame starts on the rising edge of ``vin_vs`` (frame start). Row, band and zone row counters clear there.
+- A pair with ``vin_de`` high is counted. Its pair index within the line counts from 0 at the rising edge of ``vin_de``. The row index counts the lines with ``vin_de`` high since frame start.
+- A pair is *in the raster* when its pair index is below ``H_ACTIVE`` and its row index below ``V_ACTIVE``. Only pairs in the raster are summed, run through the guard and scaled. A pair with ``vin_de`` high outside the raster leaves with data zero.
+- The last pair of a line is the pair with index ``H_ACTIVE - 1``. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``; it marks frame end.
+- The band of row ``y`` is ``y >> 3``. The zone column ``c`` of pair ``p`` is ``p / ZONE_W`` and its offset in the zone ``x = p - c * ZONE_W``; the zone row ``r`` of row ``y`` is ``y / ZONE_H`` and its offset ``yo = y - r * ZONE_H``. The counters step these without division.
+- A segment is the run of pairs of one row in one zone. The first segment of a zone in a frame is the one with ``yo = 0``.
+
+Syncs pass through unchanged and leave with the same latency as the data.
+
+Raster rules
+------------
+
+The raster registers are checked when the host commits them (interface specification, commit). A commit is refused unless all of these hold:
+
+- 1 <= ``H_ACTIVE`` <= 960 and 1 <= ``V_ACTIVE`` <= 1,080
+- ``ZONE_W`` >= 4 and ``ZONE_H`` >= 1
+- 15 x ``ZONE_W`` < ``H_ACTIVE`` <= 16 x ``ZONE_W``, so every zone column has pairs and the grid covers the line
+- 8 x ``ZONE_H`` < ``V_ACTIVE`` <= 9 x ``ZONE_H``, likewise for zone rows
+- ``ZONE_W`` x ``ZONE_H`` <= 8,192, so a zone sum fits 32 bits
+
+The video timing must also give the block time for its blanking work. These are not checked by the block:
+
+- at least 40 clocks of horizontal blanking after each line, for the scaler's gain reads
+- at least 1,100 clocks from frame end to the next frame start, for the frame controller
+- at least 100 clocks from frame start to the first active line, for the reciprocals and the first row's gains
+
+The full-size raster meets all three with a wide margin (80 clocks, about 137,000 and 2,000 clocks at 72 Hz with the usual porches). A frame start that comes early is handled (frame controller, overrun) but the other two rules are assumed.
+
+Pipeline
+========
+
+Latency is eleven clocks for every pair: a pair presented on ``vin_*`` at the rising edge that closes clock k is presented on ``vout_*`` at the edge that closes clock k + 11. ``vout_de``, ``vout_hs`` and ``vout_vs`` are the inputs delayed by the same eleven clocks. The limit is twelve.
+
+===== ==========================================================================================
+Stage Work
+===== ==========================================================================================
+1     Input register, position counters, frame start and frame end
+2     The four current tables latch the stage 1 codes (``code >> 1``) as their address, pixel A on port 0 and pixel B on port 1. The scaler's gain pipeline takes the pair's position.
+3     Table data after the falling edge; the half-word picked by the code's low bit is registered
+4     Current of each pixel, raw pair load to the zone sums; band-zone gain of each pixel registered
+5     Gained pair load ``L``
+6     Guard product ``Q = L x gd`` at full precision
+7     Guard update: guard gain of this pair, running load, guard-gained load to the band sums
+8     Total gain of each pixel, latched by ``u_code_mem`` as its address
+9     Code-curve point and slope after the falling edge, registered, while code times fraction is formed
+10    Each subpixel's product as one partial-product tree, left in carry-save form
+11    Final add, dither, clamp, output register
+===== ==========================================================================================
+
+Current estimator
+=================
+
+Each color has a code-to-current table of 1,024 entries of 16 bits in its own 512 x 32 SRAM. Word ``k`` holds the current of code ``2k`` in bits 15:0 and of code ``2k + 1`` in bits 31:16. Pixel A reads port 0 at ``code_A >> 1`` and pixel B reads port 1 at ``code_B >> 1``.
+
+For each pixel::
+
+    I = cur_W(W) + cur_R(R) + cur_G(G) + cur_B(B)                 (18 bits)
+    raw pair load      = I_A + I_B                                 (19 bits, stage 4)
+    gained pair load L = ((I_A * gbz_A) >> G) + ((I_B * gbz_B) >> G)   (19 bits, stage 5)
+
+where ``gbz`` is the pixel's band-zone gain (scaler). For a pair outside the raster both loads are zero.
+
+Load accumulators
+=================
+
+Zone sums and band sums are double-buffered by frame. Bank ``k`` of a memory is address bit 8 equal to ``k``. At each frame start the write bank toggles; the other bank holds the last complete frame and is the one that the frame controller and the ring read. After a pixel reset the write bank is 0.
+
+Zone sums (``u_zone_mem``) add the raw pair load of every pair in the raster. Zone ``z = 16 r + c`` is at word ``bank * 256 + z``. Within a segment the loads add in a register; at the end of the segment the sum of the segment is added to the word read at its start (port 1) and written back (port 0). The first segment of a zone in a frame is written without a read, which clears the old contents. ``ZONE_W`` >= 4 leaves room for the read, the add and the write of one segment to overlap the next.
+
+Band sums (``u_band_mem``) add the guard-gained load (in-frame guard) of every pair in the raster. Band ``b`` is at word ``bank * 256 + b``. The sum runs in a register over the whole band and is written once at its last pair (the last pair of row ``8b + 7``, or of the last row of the frame).
+
+In-frame guard
+==============
+
+For each pair n in the raster the guard computes, written plainly::
+
+    D(n+1) = D(n) + L(n) * g(n) - S
+    g(n+1) = step_down(g(n))  if D(n+1) > 0
+             step_up(g(n))    otherwise
+
+``L`` is the gained pair load (19 bits), ``g`` the guard gain (G bits), ``S`` the ramp slope (32 bits, unsigned, the ``BUDGET`` setting) and ``D`` the running load minus the budget ramp, 52 bits signed. ``L * g`` is kept at full precision (31 bits); nothing in the loop is rounded. 52 bits hold the largest swing of a frame (1,036,800 pairs times 2^32) with margin.
+
+Steps. The step is ``2^s`` with ``s = min(GUARD_STEP, G - 1)``. The floor is ``F = max(fg - GUARD_FLOOR * 2^s, 0)``, where ``fg`` is the frame gain. Then::
+
+    step_down(g) = g - 2^s   if g - 2^s >= F, else g
+    step_up(g)   = g + 2^s   if g + 2^s <= fg, else g
+
+so the guard gain is always the frame gain less a whole number of steps, never below the floor and never below zero. With ``GUARD_ENABLE`` low every step is a hold and ``g`` stays at ``fg``; ``D`` still runs.
+
+Frame start. ``D`` clears, ``g`` is set to the frame gain, the delayed gain (below) is set to the frame gain and both step records are cleared to "hold". The frame gain and ``S`` are taken at frame start and held for the frame.
+
+Gaps. In blanking, and in any clock without a pair in the raster at stage 7, ``D`` and ``g`` hold.
+
+Guard-gained load. The guard passes ``(L(n) * g(n)) >> G`` (19 bits) to the band sums, and ``g(n)`` to the scaler as the pair's guard gain.
+
+Minimum gain. The guard keeps the lowest ``g`` of the frame (reset to the frame gain at frame start) for the statistics snapshot.
+
+Retimed loop
+------------
+
+A 19 x 12 multiply, a 52-bit add and a compare in series do not fit one period at the slow corner, so the multiply leaves the loop. The implementation keeps:
+
+- ``g``, the gain of the pair now in stage 7
+- ``gd``, the delayed gain: ``gd <= g`` on every clock
+- two step records ``r1`` and ``r2`` in {down, hold, up}: on every clock ``r2 <= r1`` and ``r1 <=`` the step taken this clock, which is "hold" when stage 7 has no pair
+
+Stage 6 forms ``Q = L * gd`` for the pair in stage 6, a whole clock for the multiply. When that pair reaches stage 7, ``g = gd' + (r1 + r2) * 2^s``, where ``gd'`` is the value ``gd`` had in stage 6, so::
+
+    L * g = Q + (r1 + r2) * (L << s)      r1 + r2 in {-2, -1, 0, 1, 2}
+
+Stage 7 adds ``Q`` and zero, one or two shifted copies of ``L`` (added or subtracted) to ``D - S``, tests the sign and selects the next gain. The outputs are identical to the plain form in every clock. Shifting "hold" into the records in empty clocks keeps the identity across blanking and any other gap: after a gap of one clock ``r2`` carries the last real step and ``r1`` is "hold". Frame start sets ``gd`` to the frame gain and both records to "hold", so the first pair of a frame starts exact.
+
+A formal proof in the design's own tests shows the retimed loop equal to the plain one, cycle for cycle, for every frame gain, step, floor and load, with arbitrary gaps and frame starts. It runs on smtbmc with z3 or abc pdr, because the sums are wider than the installed Yices handles safely.
+
+B stepping: hysteresis
+----------------------
+
+The B stepping adds a 4-bit margin ``m`` (``GUARD_MARGIN``). A stepped-down gain steps up only once the running load is below the ramp by the margin::
+
+    g(n+1) = step_down(g(n))  if D(n+1) > 0
+             step_up(g(n))    if D(n+1) <= -(m << 24)
+             g(n)             otherwise
+
+With ``m = 0`` this is the base rule. In the base release the field reads zero and ignores writes.
+
+Frame controller
+================
+
+The frame controller runs once a frame in vertical blanking. It starts 16 clocks after frame end, so that the last zone and band sums are written, and completes exactly 1,024 clocks after frame end at any raster size. It reads the bank of the frame just ended. While ``RUN`` is low it does not run.
+
+Zones and frame total. For each zone ``z`` in order, with ``Sz`` its sum::
+
+    T   = sum of all Sz                                     (40 bits)
+    iz  = min(127, ((Sz >> 16) * ZONE_SCALE) >> 16)
+    zg  = limit[iz]                                         zone gain of z
+
+APL. ::
+
+    ia      = min(127, ((T >> 24) * APL_SCALE) >> 16)
+    target  = limit[ia]
+    fg_next = fg + ((target - fg) >>> APL_SHIFT)            (signed difference, arithmetic shift)
+
+``fg`` is the frame gain in use. This is the recursive average-picture-level loop: the frame gain moves toward the limit curve's value for the picture's average level by a fraction ``2^-APL_SHIFT`` of the gap each frame. After a pixel reset ``fg`` is ``2^G - 1``.
+
+IR drop. Bands are fed from row 0, the panel's feed edge. With ``Sb`` the band sums, ``nb = (V_ACTIVE + 7) >> 3`` and ``Sb`` taken as zero for ``b >= nb``::
+
+    Itot = sum of Sb
+    for b = 0 .. 134:
+        I(b)    = Itot - sum of Sk for k < b          current that still flows past band b
+        drop(b) = drop(b-1) + I(b),  drop(-1) = 0     (48 bits)
+        id      = min(127, ((drop(b) >> 32) * IR_SCALE) >> 16)
+        bg(b)   = comp[id]                            band gain of b
+    slope(b) = bg(b+1) - bg(b) for b < 134, slope(134) = 0
+
+``limit[i]`` is bits G-1:0 of word ``i`` of ``u_curve_mem`` and ``comp[i]`` bits G-1:0 of word ``128 + i``.
+
+Gain sets. The results form a gain set of 207 items:
+
+- item ``b`` (0 to 134): bits 15:0 band gain ``bg(b)``, bits 31:16 ``slope(b)`` (signed)
+- item ``135 + k`` (0 to 71): bits 15:0 zone gain of zone ``2k``, bits 31:16 of zone ``2k + 1``
+
+Gains are zero-extended. Set A is ``u_gain_mem`` word = item. Set B lies in the free words of ``u_band_mem``: items 0 to 120 at words 135 to 255 and items 121 to 206 at words 391 to 476. The controller writes the set that is not in use and switches sets only when its run completes, so the scaler always reads one whole set. After a pixel reset set A is in use, and the host loads it.
+
+Completion. At completion, 1,024 clocks after frame end, the frame gain becomes ``fg_next``, the set in use switches, and the table window opens (below). The guard takes the new frame gain at the next frame start.
+
+Overrun. If frame start comes while the controller runs, it stops at once, writes nothing more, keeps the frame gain and the set in use, and the overrun bit of the statistics is set for that frame. The ports it shares are free again from the next clock.
+
+Pixel scaler
+============
+
+Band gain of a row. With ``b = y >> 3`` and ``yr = y & 7``::
+
+    bgr = clamp(bg(b) + ((slope(b) * yr) >>> 3), 0, 2^G - 1)
+
+Zone gains of a row. With zone row ``r``, offset ``yo``, ``r2 = min(r + 1, 8)`` and ``Z[r][c]`` the zone gains of the set in use::
+
+    recip_y = min(65535, floor(65536 / ZONE_H))
+    wy      = (yo * recip_y) >> 8                             (0 to 255)
+    zr[c]   = Z[r][c] + (((Z[r2][c] - Z[r][c]) * wy) >>> 8)   for c = 0 .. 15
+
+Band-zone gain of a pixel. Pixel A has offset ``xo = 2x`` and pixel B ``xo = 2x + 1`` in its zone column ``c``, and ``c2 = min(c + 1, 15)``::
+
+    recip_x = floor(65536 / (2 * ZONE_W))
+    wx      = (xo * recip_x) >> 8                             (0 to 255)
+    zg      = zr[c] + (((zr[c2] - zr[c]) * wx) >>> 8)
+    gbz     = (bgr * zg) >> G
+
+``>>>`` is an arithmetic shift of a signed value, which rounds toward minus infinity. The reciprocals are computed at each frame start from the zone pitch just applied. The row's 17 gain words (band ``b``, zone rows ``r`` and ``r2``) are read in the horizontal blanking before the row, or after frame start for row 0, and ``zr`` is formed there.
+
+Total gain. With ``g`` the pair's guard gain::
+
+    tg   = (gbz * g) >> G
+    idx  = tg >> (G - 8)               code-curve point, 8 bits
+    frac = tg & (2^(G-8) - 1)          F = G - 8 bits
+
+Code curve. Word ``idx`` of ``u_code_mem`` holds the point ``P`` (bits 15:0, unsigned, 2^15 is unity) and the slope ``K`` (bits 31:16, signed). Pixel A reads port 0 and pixel B port 1. For each subpixel code ``x``::
+
+    acc = x * (P * 2^F + K * frac) + (dv << (11 + F))
+    y   = clamp(acc >>> (15 + F), 0, 1023)
+
+``dv`` is the dither value (0 to 15), so the dither adds ``dv / 16`` of an output step before truncation.
+
+Dither. With pixel column ``px = 2 * pair + (0 for A, 1 for B)``, row ``y``, ``f`` the low two bits of the frame count and the ordered matrix::
+
+    M = [[ 0,  8,  2, 10],
+         [12,  4, 14,  6],
+         [ 3, 11,  1,  9],
+         [15,  7, 13,  5]]
+    dv = M[(y + f) & 3][(px + f) & 3]     when DITHER is set
+    dv = 8                                otherwise (round half up)
+
+The frame count counts frame starts from zero after a pixel reset, 16 bits, wrapping.
+
+Output. While ``RUN`` is low, and for a pair outside the raster, ``vout_data`` is zero. The syncs and ``vout_de`` always follow the inputs.
+
+Tables and the table window
+===========================
+
+The current tables, the code curve, the controller curves and gain set A are loaded by the host over the ring, and the sums and both gain sets can be read. Table contents change only inside the table window, so a frame never sees a mix of old and new entries and no table write meets a pixel's read.
+
+- The window is open while ``RUN`` is low.
+- With ``RUN`` high it opens when the frame controller completes (1,024 clocks after frame end, by which time the last pair has long left stage 9) and closes at the next frame start, before the scaler reads the first row's gains. After a run that was cut short it stays closed until the next completed run.
+
+Outside the window a table access gets "retry", and a table write is not applied. A table write lands in the pixel domain through an eight-entry asynchronous FIFO, one byte an entry, written with the SRAM's byte mask. The status of a write packet is formed from the pixel domain's result once every entry of the packet has been written or refused, so "done" means that every byte is in its SRAM. A table read is one handshake into the pixel domain that reads one 32-bit word. The scaler's gain-set reads and the controller's reads of ``u_band_mem`` have a fixed latency; a ring read of that memory waits for a free clock of the port.
+
+Reloading all four current tables takes about 8,200 ring bytes with headers (410 us), which spans two frames at full size; each table alone fits one window.
+
+Settings
+========
+
+Settings are written over the ring into staging registers in the ring domain and take effect together at the next frame start after the host writes ``COMMIT``. The commit is a four-phase handshake into the pixel domain (interface specification). The guard's settings have their own block inside the guard, with the same staging, commit and read-back behaviour.
+
+Resets
+======
+
+Each domain has an active-low reset: ``pix_rst_n`` and ``ring_rst_n``. Each is asserted asynchronously and released through a two-flop synchronizer in its domain. In test mode the synchronizer is bypassed and the reset pin reaches the flops directly.
+
+Pixel reset. Every pixel-domain register with a reset returns to its reset value: counters, pipeline valid bits, the guard, the frame controller (frame gain ``2^G - 1``, set A in use, write bank 0, ``RUN`` low so the window is open), active settings at their reset values, and the pixel side of every handshake withdrawn. ``vout_de``, ``vout_hs`` and ``vout_vs`` are low and ``vout_data`` zero while it is asserted and until the input has passed the pipeline. SRAM contents are kept. The ring node holds its own copy of the pixel reset, asserted asynchronously and released through a synchronizer in the ring domain, and from the first ring clock of a pixel reset it answers "not ready" to every access that needs the pixel domain (table accesses and ``COMMIT``). A commit in progress is withdrawn and does not take effect.
+
+Ring reset. The ring node's packet state, its side of every handshake and the FIFO are cleared; ``ring_out_valid`` is low. Staging registers are data behind a crossing and have no reset, so they keep their contents. The video keeps running on its last applied settings.
+
+FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries.
+
+Minimum lengths. ``pix_rst_n`` must be held low for at least 4 ``pix_clk`` and 4 ``ring_clk`` cycles (200 ns), and ``ring_rst_n`` for at least 4 cycles of each clock (200 ns). That covers the two-flop synchronizers of both domains and the FIFO's shared reset. After either reset ends, the first access may come at once; an access that needs the pixel domain gets "not ready" until the ring domain's copy of the pixel reset has released (two ring clocks).
+
+Data registers behind a crossing (staging, table requests and their read data, the snapshot) have no reset. Each reset withdraws its own side of every handshake first, so the other side never copies data that is being cleared. The interface specification gives what each handshake does when either side is reset in each of its phases.
+
+Frame statistics
+================
+
+At each frame start the pixel domain captures a snapshot: the frame count, the frame gain now applied, the frame total ``T`` of the last controller run, the lowest guard gain of the frame just ended and the overrun bit of the last run. It is carried to the ring domain by a four-phase handshake and read there as status registers. A snapshot taken while the previous one is still crossing is dropped, which cannot happen with both clocks running.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, long east-west, at 46% starting utilization. With 2.28 mm2 of macros (six 683.1 x 416.5 um and three 479.8 x 397.5 um) and the first synthesis's cell area, that gives the core stated in the implementation notes.
+
+The macros stand in two rows, one along the north edge and one along the south edge, with a 50 um channel between each row and the die edge and another along the west edge, and 60 um gaps between neighbours. Between the rows runs the spine, which carries the pixel path from west to east. Port 0 of every SRAM (data, mask, most address bits, clock and enables on the long edge and the west short edge) faces the spine: the north row is placed R0 and the south row MX.
+
+========== ==============================================================
+Row        West to east
+========== ==============================================================
+North (R0) ``u_table_w``, ``u_table_r``, ``u_zone_mem``, ``u_gain_mem``
+South (MX) ``u_table_g``, ``u_table_b``, ``u_band_mem``, ``u_curve_mem``, ``u_code_mem``
+========== ==============================================================
+
+The current tables sit by the input pins, the accumulators and the guard in the middle, the frame controller by its two memories and the scaler with the code curve toward the output pins. The guard has a placement region in the middle of the spine, sized for its cells at 50% density so that the B stepping has room. Ring and scan pins are on the south edge below the gap between ``u_band_mem`` and ``u_curve_mem``; clocks and ``pix_rst_n`` at the southwest corner.
+
+Clock tree
+==========
+
+Both clocks enter at the southwest corner. The ``pix_clk`` trunk runs from the pin to the middle of the spine, with repeaters about every 1.5 mm, and a balanced tree of equal branches runs from there east and west and then north and south to leaf taps. The tree builder makes the leaf trees from the taps. Each SRAM's clock pins hang on the same tap as the flops that capture its read data, because its falling-edge read gives that path half a period. The targets at the slow corner are 3.0 ns of insertion and 0.4 ns of skew, against limits of 3.5 and 0.6 ns.
+
+Power
+=====
+
+Signals use met1 to met4; power uses met5. The grid has met1 rails, met4 straps and met5 straps, with macro grids that join the SRAMs' met4 supply pins to met5. The met5 straps run east-west and end at the west and east edges as the block's supply pins. With 6 mW per 512 x 32, 4 mW per 256 x 32 and about 40 mW of logic the supply carries about 50 mA, and the static drop must stay within 3% on each rail.
+
+Budgets
+=======
+
+======================================== ===================================================================
+Path                                     Budget at the slow corner
+======================================== ===================================================================
+Pixel input to first register            12.019 - 4.8 - 0.36 = 6.86 ns, less 5% derate
+SRAM read to capture register            6.01 ns half period less 0.58 ns clock-to-output, 0.36 ns
+                                         uncertainty, skew and derate: about 4 ns of wire and setup
+Guard loop                               select, 52-bit add and sign test in one period
+Last register to pixel output            12.019 - 6.0 - 0.36 = 5.66 ns, less derate
+Clock insertion and skew                 3.0 and 0.4 ns planned, 3.5 and 0.6 ns limits
+======================================== ===================================================================
