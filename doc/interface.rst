@@ -160,7 +160,7 @@ Where requests meet
 ================================================== ===========================================================================
 Case                                               Outcome
 ================================================== ===========================================================================
-Table write or read against video reads             Cannot meet: outside the window the access gets "retry" and nothing is written. Inside it no pair is in stages 1 to 9.
+Table write or read against video reads             Cannot meet while ``RUN`` is high: outside the window the access gets "retry" and nothing is written, and inside it no pair is in stages 1 to 9. While ``RUN`` is low the output is black and a table access may take a port from the pixel path.
 Table write entry reaching the pixel domain after   The entry is refused, not written, and the packet's status is "retry".
 the window closed
 Commit against frame start                          Applied at this frame start or the next; the order is free. All settings change in one clock.

@@ -41,7 +41,7 @@ The raster size is set by ``H_ACTIVE`` (pairs per line, 1 to 960) and ``V_ACTIVE
 
 The input register (stage 1) counts positions:
 
-- A frame starts on the rising edge of ``vin_vs`` (frame start). Row, band and zone row counters clear there.
+- A frame starts on the rising edge of ``vin_vs`` (frame start). Row, band and zone row counters clear there. After a pixel reset ``vin_vs`` counts as low, so a ``vin_vs`` already high when the reset ends gives a frame start.
 - A pair with ``vin_de`` high is counted. Its pair index within the line counts from 0 at the rising edge of ``vin_de``. The row index counts the lines with ``vin_de`` high since frame start.
 - A pair is *in the raster* when its pair index is below ``H_ACTIVE`` and its row index below ``V_ACTIVE``. Only pairs in the raster are summed, run through the guard and scaled. A pair with ``vin_de`` high outside the raster leaves with data zero.
 - The last pair of a line is the pair with index ``H_ACTIVE - 1``. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``; it marks frame end.
@@ -106,7 +106,7 @@ where ``gbz`` is the pixel's band-zone gain (scaler). For a pair outside the ras
 Load accumulators
 =================
 
-Zone sums and band sums are double-buffered by frame. Bank ``k`` of a memory is address bit 8 equal to ``k``. At each frame start the write bank toggles; the other bank holds the last complete frame and is the one that the frame controller and the ring read. After a pixel reset the write bank is 0.
+Zone sums and band sums are double-buffered by frame. Bank ``k`` of a memory is address bit 8 equal to ``k``. At each frame start the write bank toggles, and after a pixel reset it is 0. Between frame end and the next frame start the write bank holds the frame just ended, and that is the bank the frame controller reads; the other bank holds the frame before. The ring reads either bank by its address.
 
 Zone sums (``u_zone_mem``) add the raw pair load of every pair in the raster. Zone ``z = 16 r + c`` is at word ``bank * 256 + z``. Within a segment the loads add in a register; at the end of the segment the sum of the segment is added to the word read at its start (port 1) and written back (port 0). The first segment of a zone in a frame is written without a read, which clears the old contents. ``ZONE_W`` >= 4 leaves room for the read, the add and the write of one segment to overlap the next.
 
@@ -121,7 +121,7 @@ For each pair n in the raster the guard computes, written plainly::
     g(n+1) = step_down(g(n))  if D(n+1) > 0
              step_up(g(n))    otherwise
 
-``L`` is the gained pair load (19 bits), ``g`` the guard gain (G bits), ``S`` the ramp slope (32 bits, unsigned, the ``BUDGET`` setting) and ``D`` the running load minus the budget ramp, 52 bits signed. ``L * g`` is kept at full precision (31 bits); nothing in the loop is rounded. 52 bits hold the largest swing of a frame (1,036,800 pairs times 2^32) with margin.
+``L`` is the gained pair load (19 bits), ``g`` the guard gain (G bits), ``S`` the ramp slope (32 bits, unsigned, from the ``BUDGET`` setting by way of the frame controller) and ``D`` the running load minus the budget ramp, 52 bits signed. ``L * g`` is kept at full precision (31 bits); nothing in the loop is rounded. 52 bits hold the largest swing of a frame (1,036,800 pairs times 2^32) with margin.
 
 Steps. The step is ``2^s`` with ``s = min(GUARD_STEP, G - 1)``. The floor is ``F = max(fg - GUARD_FLOOR * 2^s, 0)``, where ``fg`` is the frame gain. Then::
 
@@ -169,7 +169,9 @@ With ``m = 0`` this is the base rule. In the base release the field reads zero a
 Frame controller
 ================
 
-The frame controller runs once a frame in vertical blanking. It starts 16 clocks after frame end, so that the last zone and band sums are written, and completes exactly 1,024 clocks after frame end at any raster size. It reads the bank of the frame just ended. While ``RUN`` is low it does not run.
+The frame controller runs once a frame in vertical blanking. It starts 16 clocks after frame end, so that the last zone and band sums are written, and completes exactly 1,024 clocks after frame end at any raster size: its results are visible from that clock, and a frame start in an earlier clock cuts the run. It reads the bank of the frame just ended. While ``RUN`` is low it does not run.
+
+The controller's settings (``APL_SHIFT``, the three scales and ``BUDGET``) are used by its next run, so a change committed at a frame start acts on the gains from the frame after. ``S`` is ``BUDGET`` as latched at the last completed run, or as set while ``RUN`` is low.
 
 Zones and frame total. For each zone ``z`` in order, with ``Sz`` its sum::
 

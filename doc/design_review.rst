@@ -1,0 +1,121 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work, and a second set of cases was read against the plan later. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument. A cover marked *open* has not been run yet; the closing section of the README lists what is still open.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With a 40-bit running load, a black region under a ramp of a quarter of full load wraps ``D`` positive within one line and steps a black picture down; truncating the products to fit breaks exactness instead.
+     - serious
+     - Products at full precision, ``D`` 52 bits signed, nothing rounded in the loop (specification, in-frame guard).
+     - Guard proof at full widths; bench ``guard`` (full-white frame, frame black for its first half).
+   * - R2
+     - Frame gain 3,000, step 64, floor 2,000: the gain clamps to 2,000 with a step of -40 while the retimed loop assumes -64, and ``D`` drifts.
+     - serious
+     - Floor is a number of steps below the frame gain; a down step holds when a full step would pass the floor or zero; frame start loads the delayed gain and clears both records.
+     - Guard proof over every floor, step and frame gain; bench ``guard`` at the floor and at the frame gain.
+   * - R3
+     - The last pair of a line reads the code curve about eight clocks after it leaves the pins, while a ring write admitted on ``vin_de`` low takes port 0.
+     - serious
+     - Table writes only in the table window of vertical blanking.
+     - Bench ``window``: writes offered at every clock around line and frame ends, every pixel checked.
+   * - R4
+     - A code-curve rewrite during the frame mixes old and new points over a hundred rows; one entry per handshake makes a four-table reload take over three frames.
+     - serious
+     - Window only in vertical blanking, "retry" outside it, bursts through an asynchronous FIFO.
+     - Bench ``window``: write during video (retry, picture unchanged), in blanking (applied next frame), full-table burst.
+   * - R5
+     - A ring reset one clock before frame start clears staging while the synchronized commit request is still high, so the copy loads cleared values; a pixel reset tears snapshot data.
+     - serious
+     - No reset on data behind a crossing; each reset withdraws its own handshake first; the ring node answers "not ready" from its copy of the pixel reset.
+     - Bench ``reset_ring``, ``reset_pixel``, ``reset_both``: each reset alone and together, at minimum length, in each phase, random start state.
+   * - R6
+     - A 64 x 72 raster with one blanking line gives the controller 80 clocks; at frame start the banks swap mid-run and the guard starts with uncomputed gains.
+     - serious
+     - Controller length stated (1,024 clocks), raster rules for blanking, overrun stops the run, keeps the gains and sets a status bit.
+     - Bench ``controller``: blanking just long enough and just too short.
+   * - R7
+     - Repeaters at every 600 um tap of a serial trunk give 3.2 to 3.9 ns of insertion and 1.8 ns between the first and last taps.
+     - serious
+     - Trunk to the middle of the spine, then a balanced tree of equal branches, repeaters about every 1.5 mm.
+     - Clock script on the first clock-tree run (*open*).
+   * - R8
+     - Code-curve data arriving mid stage 10 leave about 4 ns for interpolation and eight products.
+     - serious
+     - Total gain latched at the end of stage 8, data registered at the end of stage 9 with code times fraction, one tree in stage 10, final add in stage 11.
+     - Placed timing at the slow corner on stages 8 to 11; bench latency figure.
+   * - R9
+     - Port 0's address, clock and enables are on the west short edge; ``u_table_w`` and ``u_table_g`` had no channel for pixel A's address.
+     - minor
+     - Real pin sides in the plan, a 50 um west channel, gaps sized for both neighbours' pins.
+     - Floorplan rules script; a clean global route (*open*).
+   * - R10
+     - ``dout`` allows 27.56 fF; a 150 um run to a capture flop in the channel is 26 to 34 fF.
+     - minor
+     - Every ``dout`` drives a flop within 100 um or a buffer at the pin.
+     - Sign-off electrical check on the routed layout (*open*).
+   * - R11
+     - A full raster with a zone width of four pairs addresses zone columns up to 239; band sums wrap.
+     - minor
+     - Raster bounded to 960 x 1,080, the grid must cover the raster, breaking commits refused.
+     - Bench ``raster``: each illegal setting committed, status and picture checked.
+   * - R12
+     - In flat synthesis the reserved margin bits fold into the read-back mux outside the guard region, so the B stepping changes frozen cells.
+     - minor
+     - The guard is its own kept hierarchy with no constant propagation across its boundary.
+     - B-stepping sign-off, frozen placement outside the guard (*open*).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - After horizontal blanking the first pair's product uses a delayed gain one step stale, and the records assume otherwise, so ``D`` carries an error for the rest of the frame.
+     - serious
+     - In every clock without a pair in stage 7 the delayed gain loads from ``g`` and "hold" shifts into both records.
+     - Guard proof with arbitrary gaps, and its fault task (delayed gain not loaded in gaps) seen to fail.
+   * - 2
+     - Tables cannot be loaded before video starts, so the first frames use random SRAM contents.
+     - serious
+     - ``RUN`` is low after a pixel reset: output black, window open, controller idle; the host loads the tables and gain set A, then commits ``RUN``.
+     - Bench ``powerup``.
+   * - 3
+     - A reset of one domain alone leaves the other FIFO pointer, which then replays stale entries.
+     - serious
+     - Either reset clears both pointers, released through a synchronizer in each domain.
+     - Bench ``reset_ring`` and ``reset_pixel`` in the table-write phase.
+   * - 4
+     - An overrun after 100 band gains leaves a mix of old and new gains.
+     - serious
+     - Two gain sets; the controller writes the set not in use and switches only on completion.
+     - Bench ``controller`` (overrun after part of the run).
+   * - 5
+     - A table write reported "done" although the window closed before its last byte reached the SRAM.
+     - serious
+     - The packet status is formed from the pixel domain's result after the FIFO drains; the node's 8-clock delay covers the round trip.
+     - Bench ``window`` (last byte just before the window closes).
+   * - 6
+     - Pitch 64 x 120 on a full raster leaves zone column 15 unwritten; 120 x 120 overflows a zone sum.
+     - serious
+     - Commit refused when a grid row or column lies outside the raster or a zone exceeds 8,192 pairs.
+     - Bench ``raster``.
