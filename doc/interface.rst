@@ -67,7 +67,7 @@ The status byte reports the first of these that applies, in this order:
 Code   Name         Meaning
 ====== ============ ==========================================================================
 0x04   bad address  a data byte's address is not mapped, is read-only and written, or a table read crosses a 32-bit word
-0x03   not ready    the access needs the pixel domain, which is in reset (table access, ``COMMIT``)
+0x03   not ready    the access needs the pixel domain, which is in reset (table access, ``COMMIT`` write)
 0x02   retry        a staging write while a commit is pending, a table access outside the table window, or a table result that was not back in time
 0x05   refused      a commit whose settings break the raster rules; nothing is committed
 0x01   done         every byte was performed
@@ -126,7 +126,7 @@ Address Name             Type Reset        Function
 0x4C    ``STATUS``       RO   --           snapshot: bit 0 last controller run cut short (overrun), bit 1 gain set in use (0 A, 1 B)
 ======= ================ ==== ============ ====================================================================
 
-All RW registers except ``COMMIT`` are staging registers. The status registers (0x40-0x4C) are the ring domain's copy of the last snapshot; they read zero until the first snapshot after a ring reset.
+All RW registers except ``COMMIT`` are staging registers. Address 0x49 is not mapped, so a read of the status registers is two packets (0x40-0x48 and 0x4A-0x4C). The status registers (0x40-0x4C) are the ring domain's copy of the last snapshot; they read zero until the first snapshot after a ring reset.
 
 Commit
 ------

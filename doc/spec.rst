@@ -293,7 +293,7 @@ Data registers behind a crossing (staging, table requests and their read data, t
 Frame statistics
 ================
 
-At each frame start the pixel domain captures a snapshot: the frame count, the frame gain now applied, the frame total ``T`` of the last controller run, the lowest guard gain of the frame just ended and the overrun bit of the last run. It is carried to the ring domain by a four-phase handshake and read there as status registers. A snapshot taken while the previous one is still crossing is dropped, which cannot happen with both clocks running.
+At each frame start the pixel domain captures a snapshot. The lowest guard gain of the frame just ended is taken in the frame-start clock; the frame count (already counting the frame now starting), the frame gain now applied, the frame total ``T`` of the last completed controller run, the overrun bit (set when this frame start cut the run short) and the gain set in use are taken one clock later. It is carried to the ring domain by a four-phase handshake and read there as status registers. A snapshot taken while the previous one is still crossing is dropped, which cannot happen with both clocks running.
 
 Floorplan
 =========

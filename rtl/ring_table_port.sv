@@ -1,0 +1,57 @@
+// table command port in the pixel domain: FIFO writes first, one read at a time
+module ring_table_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        table_window,
+
+  // write FIFO
+  input  logic        fifo_not_empty,
+  input  logic [13:0] fifo_addr,
+  input  logic [7:0]  fifo_data,
+  output logic        fifo_pop,
+  output logic        fifo_refuse,
+
+  // read handshake
+  input  logic        read_pending,
+  input  logic        read_wait,
+  input  logic [11:0] read_word,
+  output logic        read_issue,
+  output logic        read_closed,
+
+  // table command
+  output logic        tbl_valid,
+  output logic        tbl_write,
+  output logic [13:0] tbl_addr,
+  output logic [7:0]  tbl_wdata
+);
+
+  logic read_turn;
+
+  // no write goes out while a read is waiting for its word
+  assign fifo_pop = fifo_not_empty & ~read_wait;
+  assign fifo_refuse = ~table_window;
+
+  assign read_turn = read_pending & ~fifo_not_empty;
+  assign read_issue = read_turn & table_window;
+  assign read_closed = read_turn & ~table_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_valid <= 1'b0;
+      tbl_write <= 1'b0;
+    end else begin
+      tbl_valid <= (fifo_pop | read_issue) & table_window;
+      tbl_write <= fifo_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      tbl_addr <= fifo_addr;
+      tbl_wdata <= fifo_data;
+    end else if (read_issue) begin
+      tbl_addr <= {read_word, 2'b00};
+    end
+  end
+
+endmodule
