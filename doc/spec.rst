@@ -204,7 +204,7 @@ Gain sets. The results form a gain set of 207 items:
 - item ``b`` (0 to 134): bits 15:0 band gain ``bg(b)``, bits 31:16 ``slope(b)`` (signed)
 - item ``135 + k`` (0 to 71): bits 15:0 zone gain of zone ``2k``, bits 31:16 of zone ``2k + 1``
 
-Gains are zero-extended. Set A is ``u_gain_mem`` word = item. Set B lies in the free words of ``u_band_mem``: items 0 to 120 at words 135 to 255 and items 121 to 206 at words 391 to 476. The controller writes the set that is not in use and switches sets only when its run completes, so the scaler always reads one whole set. After a pixel reset set A is in use, and the host loads it.
+Gains are written zero-extended, and readers ignore bits 15:G of a gain field. Set A is ``u_gain_mem`` word = item. Set B lies in the free words of ``u_band_mem``: items 0 to 120 at words 135 to 255 and items 121 to 206 at words 391 to 476. The controller writes the set that is not in use and switches sets only when its run completes, so the scaler always reads one whole set. After a pixel reset set A is in use, and the host loads it.
 
 Completion. At completion, 1,024 clocks after frame end, the frame gain becomes ``fg_next``, the set in use switches, and the table window opens (below). The guard takes the new frame gain at the next frame start.
 
