@@ -1,0 +1,75 @@
+# Morlaix-PLC flow settings, by stage
+
+# kit
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+}
+
+# SRAM macros and their run-time views
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_kit $kit/sky130_sram_macros
+set views build/flow/views
+set sram_libs [lmap master $sram_masters { file join $views ${master}_TT_1p8V_25C.lib }]
+set sram_lefs [lmap master $sram_masters { file join $views $master.lef }]
+
+# runs
+set top morlaix
+set thread_count 8
+set mode func
+set build build/flow
+
+# synthesis
+# Enable flops are left out because their scan twin costs twice the delay of a plain scan flop.
+set synth_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*}
+set guard_module inframe_guard
+set rtl_files [concat rtl/morlaix_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/morlaix_pkg.sv]]]
+
+# floorplan
+set utilization 0.46
+set aspect_ratio 2.0
+set core_margin 2.0
+set edge_channel 50.0
+set macro_gap 60.0
+set macro_row_pitch 6.9
+set macro_top_offset 0.8
+set north_row {u_table_w u_table_r u_zone_mem u_gain_mem}
+set south_row {u_table_g u_table_b u_band_mem u_curve_mem u_code_mem}
+set macro_halo 2.0
+set guard_instance u_guard
+set guard_density 0.50
+set signal_layers met1-met4
+set horizontal_pin_layer met3
+set vertical_pin_layer met2
+set pin_pitch_tracks 2
+set corner_pins {pix_clk ring_clk pix_rst_n}
+set asynchronous_inputs {pix_rst_n ring_rst_n}
+set south_pins {ring_in_valid ring_in_data* ring_out_valid ring_out_data* ring_rst_n test_mode scan_en scan_in* scan_out*}
+
+# scan
+set scan_chains 16
+set scan_max_length 500
+set ring_scan_chains {14 15}
+set sync_first_stage {[./]stage1(\$|\\?\[)}
+
+# power grid
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 100.0
+set met4_offset 20.0
+set met5_width 3.2
+set met5_pitch 60.0
+set met5_offset 15.0
+set supply_pin_length 10.0
+
+# placement
+set place_density 0.60
+set place_seed 1
