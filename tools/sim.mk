@@ -1,0 +1,14 @@
+# Simulator command lines
+
+SIM_TOOL := poppy
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# $(call sim_run,TOP,FILES,OPTIONS,LOG): four states, the kit's functional cell models with no
+# delays, 4 threads; fails unless the run exits 0 and its last summary counts no failure
+define sim_run
+	$(SIM_TOOL) sim --top $(1) --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps \
+	    -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(3) $(2) $(CELL_MODELS) > $(4) 2>&1; \
+	status=$$?; grep -v ": warning: " $(4) | tail -25; \
+	[ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$$" $(4)
+endef
