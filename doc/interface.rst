@@ -166,7 +166,7 @@ the window closed
 Commit against frame start                          Applied at this frame start or the next; the order is free. All settings change in one clock.
 Staging write while a commit is pending             "retry", nothing written.
 Snapshot against a status read                      The snapshot waits for the end of the packet; the read sees one snapshot.
-Ring read of ``u_band_mem`` against the scaler's    The scaler goes first; the ring read waits for a free clock of the port.
+Ring read of ``u_band_mem`` against the scaler's    The scaler goes first; the ring read waits for a free clock of the port, and gets "retry" if the scaler's reads hold the port past its deadline (possible only while ``RUN`` is low and video runs).
 gain-set read
 Host write to gain set A against the controller     Cannot meet: the controller runs only outside the window.
 Frame start against a running frame controller      The controller stops, gains and set in use are kept, overrun bit set (specification, frame controller).

@@ -9,7 +9,7 @@ The block is one flat level, ``morlaix``, in sky130hd with nine sky130 SRAM macr
 Sizes
 =====
 
-``GAIN_BITS`` (G below) is the width of every gain. It is 12 in this release. A gain ``g`` stands for ``g / 2^G``, so the largest gain is just under one.
+``GAIN_BITS`` (G below) is the width of every gain. It is 14 in this release. A gain ``g`` stands for ``g / 2^G``, so the largest gain is just under one. Gain precision sets most of the area: 12 bits were planned and 10 to 14 allowed, and the first synthesis of the whole block gave 25,467 cells at 10 bits, 28,299 at 12 and 31,229 at 14 (runs synth-g12 and synth-g14), so 14 comes nearest the planned 36,000 cells.
 
 =========================== ===================================== =========
 Quantity                    Definition                            Bits
@@ -18,7 +18,7 @@ Code                        one subpixel (W, R, G or B)           10
 Subpixel current            table entry                           16
 Pixel current ``I``         sum of the four subpixel currents     18
 Pair load                   sum of two pixel loads                19
-Running load ``D``          signed, see the in-frame guard        52
+Running load ``D``          signed, see the in-frame guard        54
 Zone or band sum            unsigned, no saturation               32
 Frame total                 sum of all zone sums                  40
 =========================== ===================================== =========
@@ -44,7 +44,7 @@ The input register (stage 1) counts positions:
 - A frame starts on the rising edge of ``vin_vs`` (frame start). Row, band and zone row counters clear there. After a pixel reset ``vin_vs`` counts as low, so a ``vin_vs`` already high when the reset ends gives a frame start.
 - A pair with ``vin_de`` high is counted. Its pair index within the line counts from 0 at the rising edge of ``vin_de``. The row index counts the lines with ``vin_de`` high since frame start.
 - A pair is *in the raster* when its pair index is below ``H_ACTIVE`` and its row index below ``V_ACTIVE``. Only pairs in the raster are summed, run through the guard and scaled. A pair with ``vin_de`` high outside the raster leaves with data zero.
-- The last pair of a line is the pair with index ``H_ACTIVE - 1``. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``; it marks frame end.
+- The last pair of a line is the pair with index ``H_ACTIVE - 1``, or the last pair before ``vin_de`` falls in a line shorter than that. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``; it marks frame end. A short line ends its segment and its band there, and the row gains of the next row are fetched as usual.
 - The band of row ``y`` is ``y >> 3``. The zone column ``c`` of pair ``p`` is ``p / ZONE_W`` and its offset in the zone ``x = p - c * ZONE_W``; the zone row ``r`` of row ``y`` is ``y / ZONE_H`` and its offset ``yo = y - r * ZONE_H``. The counters step these without division.
 - A segment is the run of pairs of one row in one zone. The first segment of a zone in a frame is the one with ``yo = 0``.
 
@@ -121,7 +121,7 @@ For each pair n in the raster the guard computes, written plainly::
     g(n+1) = step_down(g(n))  if D(n+1) > 0
              step_up(g(n))    otherwise
 
-``L`` is the gained pair load (19 bits), ``g`` the guard gain (G bits), ``S`` the ramp slope (32 bits, unsigned, from the ``BUDGET`` setting by way of the frame controller) and ``D`` the running load minus the budget ramp, 52 bits signed. ``L * g`` is kept at full precision (31 bits); nothing in the loop is rounded. 52 bits hold the largest swing of a frame (1,036,800 pairs times 2^32) with margin.
+``L`` is the gained pair load (19 bits), ``g`` the guard gain (G bits), ``S`` the ramp slope (32 bits, unsigned, from the ``BUDGET`` setting by way of the frame controller) and ``D`` the running load minus the budget ramp, ``19 + G + 21`` bits signed (54 bits at G = 14). ``L * g`` is kept at full precision (``19 + G`` bits); nothing in the loop is rounded. Each pair moves ``D`` by less than 2^(19+G) up or 2^32 down, and a frame has fewer than 2^20 pairs, so ``D`` stays within (-2^52, 2^53) for G >= 13.
 
 Steps. The step is ``2^s`` with ``s = min(GUARD_STEP, G - 1)``. The floor is ``F = max(fg - GUARD_FLOOR * 2^s, 0)``, where ``fg`` is the frame gain. Then::
 
@@ -141,7 +141,7 @@ Minimum gain. The guard keeps the lowest ``g`` of the frame (reset to the frame 
 Retimed loop
 ------------
 
-A 19 x 12 multiply, a 52-bit add and a compare in series do not fit one period at the slow corner, so the multiply leaves the loop. The implementation keeps:
+A 19 x 14 multiply, a 54-bit add and a compare in series do not fit one period at the slow corner, so the multiply leaves the loop. The implementation keeps:
 
 - ``g``, the gain of the pair now in stage 7
 - ``gd``, the delayed gain: ``gd <= g`` on every clock
@@ -330,7 +330,7 @@ Path                                     Budget at the slow corner
 Pixel input to first register            12.019 - 4.8 - 0.36 = 6.86 ns, less 5% derate
 SRAM read to capture register            6.01 ns half period less 0.58 ns clock-to-output, 0.36 ns
                                          uncertainty, skew and derate: about 4 ns of wire and setup
-Guard loop                               select, 52-bit add and sign test in one period
+Guard loop                               select, 54-bit add and sign test in one period
 Last register to pixel output            12.019 - 6.0 - 0.36 = 5.66 ns, less derate
 Clock insertion and skew                 3.0 and 0.4 ns planned, 3.5 and 0.6 ns limits
 ======================================== ===================================================================

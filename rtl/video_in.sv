@@ -73,6 +73,7 @@ module video_in
   logic line_end_next;
   logic row_step;
   logic valid_next;
+  logic segment_full;
 
   assign line_end = s1_pair == pair_last;
   assign line_end_next = pair_next == pair_last;
@@ -95,10 +96,7 @@ module video_in
       s1_zone_x <= '0;
       s1_zone_col <= '0;
       s1_segment_first <= 1'b0;
-      s1_segment_last <= 1'b0;
-      s1_line_last <= 1'b0;
-      s1_band_last <= 1'b0;
-      s1_frame_end <= 1'b0;
+      segment_full <= 1'b0;
     end else begin
       s1_de <= vin_de;
       s1_hs <= vin_hs;
@@ -110,12 +108,19 @@ module video_in
       s1_zone_x <= zone_x_next;
       s1_zone_col <= zone_col_next;
       s1_segment_first <= valid_next & (zone_x_next == '0);
-      s1_segment_last <= valid_next & (line_end_next | (zone_x_next == zone_x_last));
-      s1_line_last <= valid_next & line_end_next;
-      s1_band_last <= valid_next & line_end_next & ((s1_row[2:0] == 3'd7) | (s1_row == row_last));
-      s1_frame_end <= valid_next & line_end_next & (s1_row == row_last);
+      segment_full <= zone_x_next == zone_x_last;
     end
   end
+
+  // A line that ends before H_ACTIVE pairs ends where vin_de falls, so the markers of the
+  // last pair look at the input one clock ahead.
+  logic line_done;
+
+  assign line_done = s1_valid & (line_end | ~vin_de);
+  assign s1_line_last = line_done;
+  assign s1_segment_last = line_done | (s1_valid & segment_full);
+  assign s1_band_last = line_done & ((s1_row[2:0] == 3'd7) | (s1_row == row_last));
+  assign s1_frame_end = line_done & (s1_row == row_last);
 
   always_ff @(posedge clk) begin
     s1_data <= vin_data;
