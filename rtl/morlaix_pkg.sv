@@ -1,7 +1,7 @@
 package morlaix_pkg;
 
   // sizing
-  localparam int GAIN_BITS = 12;
+  localparam int GAIN_BITS = 14;
   localparam int SCAN_CHAINS = 16;
 
   // widths
@@ -9,7 +9,7 @@ package morlaix_pkg;
   localparam int CURRENT_BITS = 16;
   localparam int PIXEL_LOAD_BITS = 18;
   localparam int PAIR_LOAD_BITS = 19;
-  localparam int RUNNING_LOAD_BITS = 52;
+  localparam int RUNNING_LOAD_BITS = PAIR_LOAD_BITS + GAIN_BITS + 21;
   localparam int SUM_BITS = 32;
   localparam int ROW_BITS = 11;
   localparam int PAIR_BITS = 10;
