@@ -30,25 +30,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 12.019, "target_ns": 12.019},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 12.019,
+      "target_ns": 12.019
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "morlaix_tb",
-    "files": ["model/morlaix_model.sv", "tb/ring_host.sv", "tb/morlaix_tb.sv"],
+    "files": [
+      "model/morlaix_model.sv",
+      "tb/ring_host.sv",
+      "tb/morlaix_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=guard +seed=2",
+      "+test=window +seed=3",
+      "+test=controller +seed=4",
+      "+test=raster +seed=5",
+      "+test=reset_ring +seed=6",
+      "+test=reset_pixel +seed=7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=powerup +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=commit +seed=10",
+      "+test=xcheck +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/morlaix_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/morlaix.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/morlaix.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,7 +11,7 @@ FLOORPLAN_DEF ?= build/flow/2_floorplan/morlaix.def
 SYNTH_NETLIST ?= build/flow/1_synth/morlaix.v
 
 CHECK_RTL := rtl/morlaix_pkg.sv $(filter-out rtl/morlaix_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SRAM_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+SRAM_MODELS := tb/models/sram_model.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SRAM_VIEWS := build/flow/views
 SRAM_512_LIB := $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_256_LIB := $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
