@@ -416,7 +416,7 @@ package morlaix_model;
 
     function longint zone_gain(int zone, inout bit ok);
       longint word = gain_item(135 + zone / 2, ok);
-      return zone[0] ? word[31:16] : word[15:0];
+      return (zone[0] ? word[31:16] : word[15:0]) & GAIN_MAX;
     endfunction
 
     // ------------------------------------------------------------------
@@ -665,7 +665,7 @@ package morlaix_model;
       int b = y >> 3;
 
       word = gain_item(b, ok);
-      band_gain = word & 'hFFFF;
+      band_gain = word & GAIN_MAX;
       slope = signed_field(word >> 16, 16);
       band_gain_row = clamp(band_gain + ((slope * (y & 7)) >>> 3), 0, GAIN_MAX);
 
