@@ -1,4 +1,4 @@
-# Flow from RTL through global placement: make synth, floorplan, scan, pdn, place
+# Flow from RTL to GDS: make synth, floorplan, scan, pdn, place, cts, route, gds, clocks
 
 include tools/tools.mk
 
@@ -6,6 +6,9 @@ FLOW_BUILD := build/flow
 FLOW_TOP := morlaix
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
 FLOW_SDC := constraints/morlaix.sdc
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Each stage reruns only when the content of its inputs changes. Its stamp holds a sha256 of its input
 # files, of the tool's version and of the previous stage's stamp, and is rewritten only when that changes.
@@ -15,13 +18,17 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth floorplan scan pdn place flow-clean FORCE
+.PHONY: synth floorplan scan pdn place cts route gds clocks flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/2_floorplan/$(FLOW_TOP).odb
 scan: $(FLOW_BUILD)/3_scan/$(FLOW_TOP).odb
 pdn: $(FLOW_BUILD)/4_pdn/$(FLOW_TOP).odb
 place: $(FLOW_BUILD)/5_place/$(FLOW_TOP).odb
+cts: $(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb
+route: $(FLOW_BUILD)/7_route/$(FLOW_TOP).odb
+gds: $(FLOW_BUILD)/8_final/$(FLOW_TOP).gds
+clocks: $(FLOW_BUILD)/8_final/clocks/done
 
 # run-time SRAM views
 $(FLOW_BUILD)/views.sha: FORCE
@@ -71,6 +78,45 @@ $(FLOW_BUILD)/5_place/$(FLOW_TOP).odb: $(FLOW_BUILD)/5_place.sha | $(FLOW_BUILD)
 	$(call pnr_run,flow/place.tcl) > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; rm -f $@; exit 1; }
 	$(call pnr_run,flow/ci_gates.tcl) > $(@D)/ci_gates.log 2>&1 || { tail -20 $(@D)/ci_gates.log; rm -f $@; exit 1; }
 	$(call pnr_run,flow/check_floorplan.tcl) > $(@D)/check_floorplan.log 2>&1 || { tail -20 $(@D)/check_floorplan.log; rm -f $@; exit 1; }
+
+# clock trees, timing repair and legalization
+$(FLOW_BUILD)/6_cts.sha: $(FLOW_BUILD)/5_place.sha FORCE
+	$(call flow_stamp,flow/cts.tcl $(FLOW_SDC) tools/tools.mk $(FLOW_SETTINGS),$(PNR_VERSION),$<)
+
+$(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/6_cts.sha | $(FLOW_BUILD)/5_place/$(FLOW_TOP).odb
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/cts.tcl) > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
+
+# global and detailed routing, fill, final netlist
+$(FLOW_BUILD)/7_route.sha: $(FLOW_BUILD)/6_cts.sha FORCE
+	$(call flow_stamp,flow/route.tcl $(FLOW_SDC) tools/tools.mk $(FLOW_SETTINGS),$(PNR_VERSION),$<)
+
+$(FLOW_BUILD)/7_route/$(FLOW_TOP).odb: $(FLOW_BUILD)/7_route.sha | $(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/route.tcl) > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
+
+# final DEF and netlist, GDS with the kit's cells and SRAMs, and the picture
+$(FLOW_BUILD)/8_final.sha: $(FLOW_BUILD)/7_route.sha FORCE
+	$(call flow_stamp,flow/gds.py flow/picture.tcl $(FLOW_SETTINGS),$(PYTHON_EXE) -c 'import klayout.db as db; print(db.__version__)'; $(OPENROAD) -version,$<)
+
+$(FLOW_BUILD)/8_final/$(FLOW_TOP).gds: $(FLOW_BUILD)/8_final.sha | $(FLOW_BUILD)/7_route/$(FLOW_TOP).odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/7_route/$(FLOW_TOP).def $(FLOW_BUILD)/7_route/$(FLOW_TOP).v $(@D)/
+	$(PYTHON_EXE) flow/gds.py $(@D)/$(FLOW_TOP).def $(@D)/partial.gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	mv -f $(@D)/partial.gds $@
+
+# clock insertion, skew and slew at each corner and mode, on extracted wires
+$(FLOW_BUILD)/clocks.sha: $(FLOW_BUILD)/7_route.sha FORCE
+	$(call flow_stamp,flow/clock_check.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(OPENROAD) -version,$<)
+
+$(FLOW_BUILD)/8_final/clocks/done: $(FLOW_BUILD)/clocks.sha | $(FLOW_BUILD)/7_route/$(FLOW_TOP).odb
+	@mkdir -p $(@D)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		CLOCK_CORNER=$$corner $(OPENROAD) -exit flow/clock_check.tcl > $(@D)/$$corner.log 2>&1 || status=1; \
+		cat $(@D)/$$corner.rpt 2>/dev/null || tail -20 $(@D)/$$corner.log; \
+	done; exit $$status
+	touch $@
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

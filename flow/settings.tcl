@@ -73,3 +73,51 @@ set supply_pin_length 10.0
 # placement
 set place_density 0.60
 set place_seed 1
+
+# clock tree
+# The trunk and the balanced tree are built of inverters. With clkbuf_16 a stage took 0.45 to 0.75 ns
+# at the slow corner, and the taps were reached only after 3.3 ns.
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set trunk_repeater_spacing 1300.0
+set clock_tree_splits {x xy}
+set clock_layers met3-met4
+set clock_leaf_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set clock_leaf_skew 0.15
+set clock_leaf_slew 0.15
+set clock_buffer_distance 450
+set clock_gate_pattern {dlclkp_\d+$}
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_fanout 4
+set clock_pad_cell sky130_fd_sc_hd__clkbuf_16
+set clock_pad_tolerance 0.08
+set clock_pad_rounds 4
+
+# buffer trees of the ports held constant in each mode
+set constant_ports {scan_en test_mode}
+set constant_fanout 12
+set constant_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
+
+# timing repair after the tree and after global routing
+set hold_margin 0.10
+
+# routing
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_slack_floor -0.30
+set fill_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set route_extraction_rules {slow max fast min}
+
+# clock check
+set clock_check_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set clock_check_modes {func shift capture}
+set typical_corner tt_025C_1v80
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.6
+set clock_typical_slew_limit 0.150
+
+# picture
+set picture_width 1600

@@ -1,0 +1,137 @@
+# Clock insertion, skew and slew of the routed morlaix at one corner (CLOCK_CORNER); exits 1 on a miss
+
+source flow/settings.tcl
+set corner $::env(CLOCK_CORNER)
+set rules [dict get $clock_check_corners $corner]
+
+# Each limit can be tightened from the environment, to see the check fail.
+foreach {name variable} {insertion CLOCK_INSERTION_LIMIT skew CLOCK_SKEW_LIMIT typical_slew CLOCK_TYPICAL_SLEW_LIMIT} {
+    if {[info exists ::env($variable)]} {
+        set clock_${name}_limit $::env($variable)
+    }
+}
+set reports $build/8_final/clocks
+file mkdir $reports
+
+# layout with the corner's cells and the SRAMs' only views
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+read_def $build/7_route/$top.def
+
+# parasitics from the kit's rules for the corner
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+write_spef $reports/$corner.spef
+read_spef $reports/$corner.spef
+
+# The tree is walked from each clock port through buffers, inverters, muxes and clock gates. Every
+# other clock pin that it reaches is a sink (flop, SRAM), and a clock gate's own pin counts as one too.
+set block [ord::get_db_block]
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set tree {}
+foreach clock_port {pix_clk ring_clk} {
+    set sinks {}
+    set pins {}
+    set nets [list [[$block findBTerm $clock_port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set gate [regexp $clock_gate_pattern [[$inst getMaster] getName]]
+            lappend pins [pin_name $iterm]
+            if {$gate || [regexp {^(CLK|CLK_N|clk\d*)$} $pin]} {
+                lappend sinks [pin_name $iterm]
+            }
+            if {$gate || ![regexp {^(CLK|CLK_N|clk\d*)$} $pin]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pins [pin_name $output]
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict set tree $clock_port [list $sinks $pins]
+}
+
+proc worst_slew {pin} {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# Each mode in turn. A latency is the late arrival of the rising edge with the constraints' derates,
+# and skew is the spread of those latencies over a clock's sinks.
+set ::clock_tree_built 1
+set misses {}
+set summary [open $reports/$corner.rpt w]
+puts $summary [format "%-13s %-8s %-9s %6s %10s %10s %8s %10s %10s" \
+    corner mode clock sinks "insertion" "earliest" "skew" "tree slew" "sink slew"]
+foreach mode $clock_check_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc constraints/morlaix.sdc
+    sta::with_output_to_variable text { report_check_types -max_slew -violators }
+    set over_limit {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            dict set over_limit $pin 1
+        }
+    }
+    dict for {clock_port lists} $tree {
+        lassign $lists sinks pins
+        set latest 0.0
+        set earliest 1e9
+        set sink_slew 0.0
+        foreach name $sinks {
+            set pin [get_pins $name]
+            set arrival [get_property $pin arrival_max_rise]
+            set latest [expr {max($latest, $arrival)}]
+            set earliest [expr {min($earliest, $arrival)}]
+            set slew [worst_slew $pin]
+            set sink_slew [expr {max($sink_slew, $slew)}]
+            if {$corner eq $typical_corner && $slew > $clock_typical_slew_limit} {
+                lappend misses [format "%s %s: slew %.3f ns at sink %s, over %.3f" \
+                    $corner $mode $slew $name $clock_typical_slew_limit]
+            }
+        }
+        set tree_slew 0.0
+        foreach name $pins {
+            set tree_slew [expr {max($tree_slew, [worst_slew [get_pins $name]])}]
+            if {[dict exists $over_limit $name]} {
+                lappend misses "$corner $mode: slew over its limit at $name"
+            }
+        }
+        set skew [expr {$latest - $earliest}]
+        puts $summary [format "%-13s %-8s %-9s %6d %10.3f %10.3f %8.3f %10.3f %10.3f" \
+            $corner $mode $clock_port [llength $sinks] $latest $earliest $skew $tree_slew $sink_slew]
+        if {$latest > $clock_insertion_limit} {
+            lappend misses [format "%s %s %s: insertion %.3f ns, over %.3f" $corner $mode $clock_port $latest $clock_insertion_limit]
+        }
+        if {$skew > $clock_skew_limit} {
+            lappend misses [format "%s %s %s: skew %.3f ns, over %.3f" $corner $mode $clock_port $skew $clock_skew_limit]
+        }
+    }
+}
+foreach miss $misses {
+    puts $summary "MISS $miss"
+}
+close $summary
+
+set summary [open $reports/$corner.rpt]
+puts [read $summary]
+close $summary
+if {[llength $misses]} {
+    puts "clock_check: $corner has [llength $misses] misses"
+    exit 1
+}
+puts "clock_check: $corner passed"
