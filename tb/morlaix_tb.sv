@@ -848,6 +848,43 @@ module morlaix_tb;
       op_busy = 0;
     endtask
 
+    // Two register reads close behind each other. They bypass the access server, which
+    // sends one packet at a time, and are judged here on their status bytes.
+    task read_pair(int first_address, int first_count, logic [7:0] first_status,
+                   int second_address, int second_count, logic [7:0] second_status, int gap);
+      byte_queue first;
+      byte_queue second;
+      byte_queue first_back;
+      byte_queue second_back;
+      bit complete;
+      first = '{8'h10, 8'(first_address >> 8), 8'(first_address)};
+      for (int i = 0; i <= first_count; i++) first.push_back(8'h00);
+      second = '{8'h10, 8'(second_address >> 8), 8'(second_address)};
+      for (int i = 0; i <= second_count; i++) second.push_back(8'h00);
+
+      wait (!op_busy);
+      op_busy = 1;
+      host.transfer_pair(first, second, gap, first_back, second_back, complete);
+      op_busy = 0;
+
+      if (!complete) begin
+        error("register reads back to back: bytes lost on the ring");
+        return;
+      end
+      if (first_back[first_count + 3] !== first_status)
+        error($sformatf("read at %04h followed after %0d idle clocks: status %s, expected %s",
+                        first_address, gap, status_name(first_back[first_count + 3]),
+                        status_name(first_status)));
+      if (second_back[second_count + 3] !== second_status)
+        error($sformatf("read at %04h sent %0d idle clocks after another: status %s, expected %s",
+                        second_address, gap, status_name(second_back[second_count + 3]),
+                        status_name(second_status)));
+      if (first_address == REG_ID && first_back[3] !== ID_VALUE)
+        error($sformatf("ID read back to back reads %02h", first_back[3]));
+      if (second_address == REG_ID && second_back[3] !== ID_VALUE)
+        error($sformatf("ID read back to back reads %02h", second_back[3]));
+    endtask
+
     task write_settings(settings_t s);
       byte_queue q;
       reg_write_byte(REG_CONTROL, {6'd0, s.dither, s.run});
@@ -1287,6 +1324,42 @@ module morlaix_tb;
                      band_read_retries));
       table_read('h7800 + 4 * 3, 4, values, status, ACCEPT_DONE);
       wait_frames(1);
+
+      // RUN high again: writes of several bytes in active video get retry however many
+      // bytes are refused, and none of them lands. They are sent raw so that the model
+      // keeps the old contents and the read-back in the next window checks them.
+      s.run = 1;
+      commit_settings(s);
+      wait_applied();
+      wait_frame_start();
+      #(2000.0);
+      for (int k = 0; k < 12; k++) begin
+        byte_queue q;
+        byte_queue back;
+        int count = k < 9 ? k + 1 : 4 * k - 24;
+        int address = 'h7000 + 4 * (64 + 8 * k);
+        for (int i = 0; i < count; i++) q.push_back(8'(mix(1000 + k, i)));
+        if ($realtime + real'(count + 30) * RING_PERIOD > next_frame_end_time) begin
+          wait_frame_start();
+          #(2000.0);
+        end
+        raw_packet(1, 1, address, q, back, status);
+        if (status != STATUS_RETRY)
+          error($sformatf("write of %0d bytes in active video: status %s, expected retry", count,
+                          status_name(status)));
+      end
+
+      // read back in the window with RUN high
+      wait_frame_end();
+      #(CONTROLLER_LENGTH * pix_period + 500.0);
+      for (int k = 0; k < 12; k++) begin
+        int count = k < 9 ? k + 1 : 4 * k - 24;
+        for (int w = 0; w < (count + 3) / 4; w++)
+          table_read('h7000 + 4 * (64 + 8 * k + w), 4, values, status, ACCEPT_DONE);
+      end
+      for (int k = 0; k < 8; k++)
+        table_read('h7000 + 4 * random_range(0, 255) + k % 4, 1, values, status, ACCEPT_DONE);
+      wait_frames(1);
     endtask
 
     // frame controller: blanking just long enough and just too short. The source takes
@@ -1451,6 +1524,15 @@ module morlaix_tb;
       commit_settings(bad);
       wait_applied();
       wait_frames(1);
+
+      // packets close behind each other: the next header reaches the node before the status
+      // byte of the one ahead has left, and must not change that status
+      for (int gap = 1; gap <= 9; gap++) begin
+        read_pair('h49, 1, STATUS_BAD_ADDRESS, REG_ID, 1, STATUS_DONE, gap);
+        read_pair(REG_ID, 1, STATUS_DONE, 'h49, 1, STATUS_BAD_ADDRESS, gap);
+        read_pair(REG_FRAME_TOTAL + 4, 2, STATUS_BAD_ADDRESS, REG_CONTROL, 1, STATUS_DONE, gap);
+        read_pair(REG_H_ACTIVE, 6, STATUS_DONE, 'h0100, 1, STATUS_BAD_ADDRESS, gap);
+      end
     endtask
 
     // Pixel reset asserted a few clocks before a line end. The minimum length ends in the
@@ -1604,6 +1686,30 @@ module morlaix_tb;
       end
       wait_frames(2);
       check_snapshot();
+
+      // refused bytes ahead of a ring reset leave nothing for the next write packet
+      video_back = clocks_for(30000.0);
+      wait_frame_start();
+      for (int trial = 0; trial < 3; trial++) begin
+        wait_frame_start();
+        #(2000.0);
+        for (int k = 0; k <= trial; k++) begin
+          byte_queue back;
+          raw_packet(1, 1, 'h7000 + 4 * (200 + k), '{8'(mix(1100 + trial, k))}, back, status);
+          if (status != STATUS_RETRY)
+            error($sformatf("write in active video: status %s, expected retry",
+                            status_name(status)));
+        end
+        #(real'(random_range(0, 400)));
+        ring_reset_pulse(RESET_MIN);
+        wait_frame_end();
+        #(CONTROLLER_LENGTH * pix_period + 500.0);
+        table_write('h7000 + 4 * (210 + trial), word_bytes(code_word(210 + trial, 4)), status,
+                    ACCEPT_DONE);
+        table_read('h7000 + 4 * 200, 4, values, status, ACCEPT_DONE);
+      end
+      wait_frames(1);
+      check_snapshot();
     endtask
 
     // pixel reset alone, in each phase of each handshake
@@ -1722,6 +1828,34 @@ module morlaix_tb;
         wait_frames(1);
         check_snapshot();
       end
+
+      // A table write sent wholly inside a pixel reset gets not ready and writes nothing,
+      // neither during the reset nor after it. The packet is sent raw so that the model
+      // keeps the old contents.
+      for (int trial = 0; trial < 3; trial++) begin
+        byte_queue back;
+        int address = 'h7000 + 4 * (20 + 4 * trial);
+        q = {};
+        for (int i = 0; i < 4 + 4 * trial; i++) q.push_back(8'(mix(950 + trial, i)));
+        wait_quiet(8000.0);
+        pixel_reset_assert();
+        #(real'(2 + trial) * RING_PERIOD + real'(random_range(0, 49)));
+        raw_packet(1, 1, address, q, back, status);
+        if (status != STATUS_NOT_READY)
+          error($sformatf("table write inside a pixel reset: status %s, expected not ready",
+                          status_name(status)));
+        #(real'(trial) * 1000.0 + 100.0);
+        pixel_reset_release();
+        #(300.0);
+        for (int w = 0; w <= trial; w++)
+          table_read(address + 4 * w, 4, values, status, ACCEPT_DONE);
+        #(2000.0);
+        for (int w = 0; w <= trial; w++)
+          table_read(address + 4 * w, 4, values, status, ACCEPT_DONE);
+      end
+      restart(s);
+      wait_frames(1);
+      check_snapshot();
     endtask
 
     // both resets, from a random start and in mid-traffic
@@ -1888,6 +2022,34 @@ module morlaix_tb;
       table_read('h6800 + 4 * (256 * model.write_bank + 1), 4, values, status, ACCEPT_DONE);
       video_back = 1300;
       wait_frames(1);
+
+      // staging every setting without a commit changes nothing, over several frames and
+      // controller runs, until the old values are staged again
+      begin
+        settings_t staged = s;
+        staged.run = 0;
+        staged.dither = !s.dither;
+        staged.h_active = 62;
+        staged.v_active = 17;
+        staged.apl_scale = 16'h0000;
+        staged.apl_shift = 0;
+        staged.zone_scale = 16'hFFFF;
+        staged.ir_scale = 16'h0001;
+        staged.budget = gain_scaled(100_000_000);
+        staged.guard_enable = 0;
+        staged.guard_step = step_scaled(6);
+        staged.guard_floor = 2;
+        wait_quiet(8000.0);
+        write_settings(staged);
+        check_register(REG_COMMIT, 1);
+        check_register(REG_CONTROL, 1);
+        wait_frames(3);
+        check_snapshot();
+        wait_quiet(8000.0);
+        write_settings(s);
+        wait_frames(1);
+        check_snapshot();
+      end
     endtask
 
     // short run for unknown control outputs after reset

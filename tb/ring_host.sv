@@ -134,6 +134,55 @@ module ring_host (
     busy = 0;
   endtask
 
+  // Sends two packets with gap idle clocks between them and returns both as they came back.
+  task automatic transfer_pair(input logic [7:0] first_packet [$],
+                               input logic [7:0] second_packet [$], input int gap,
+                               output logic [7:0] first_back [$],
+                               output logic [7:0] second_back [$], output bit complete);
+    longint first_start;
+    longint second_start;
+    while (busy) @(negedge ring_clk);
+    busy = 1;
+    repeat (idle_gap) @(negedge ring_clk);
+
+    first_start = cycle + 1;
+    foreach (first_packet[i]) begin
+      ring_in_valid = 1;
+      ring_in_data = first_packet[i];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = $urandom;
+    repeat (gap) @(negedge ring_clk);
+
+    second_start = cycle + 1;
+    foreach (second_packet[i]) begin
+      ring_in_valid = 1;
+      ring_in_data = second_packet[i];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = $urandom;
+    packets += 2;
+    while (cycle < second_start + second_packet.size() - 1 + NODE_DELAY) @(posedge ring_clk);
+    #1;
+
+    first_back = {};
+    second_back = {};
+    complete = 1;
+    for (int i = 0; i < first_packet.size(); i++) begin
+      logic [8:0] b = seen[slot(first_start + i + NODE_DELAY)];
+      if (b[8] !== 1'b1) complete = 0;
+      first_back.push_back(b[7:0]);
+    end
+    for (int i = 0; i < second_packet.size(); i++) begin
+      logic [8:0] b = seen[slot(second_start + i + NODE_DELAY)];
+      if (b[8] !== 1'b1) complete = 0;
+      second_back.push_back(b[7:0]);
+    end
+    busy = 0;
+  endtask
+
   // Sends a packet that starts at the very next edge, for accesses right after a reset.
   task automatic transfer_now(input logic [7:0] packet [$], output logic [7:0] back [$],
                               output bit complete);
