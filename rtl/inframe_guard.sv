@@ -1,12 +1,10 @@
-// In-frame guard
-//
 // Every pair in the raster adds L * g to the running load D and takes the
-// slope S off it, and the sign of the new D steps the next pair's gain down or
-// back up toward the frame gain, one step a pair. The multiply is taken out of
-// the loop: stage 6 forms L * gd with the gain of two clocks earlier, and stage
-// 7 adds zero, one or two shifted copies of L, chosen by the last two steps,
-// so that the sum is exactly L * g. The guard's own settings (staging on the
-// ring clock, active copies loaded at frame start, read-back) are kept here.
+// slope S off it, and the sign of the new D steps the next pair's gain down,
+// or back up toward the frame gain. The multiply stays out of the loop because
+// stage 6 forms L * gd with the gain of two clocks earlier, and stage 7 makes
+// it exactly L * g by adding zero, one or two shifted copies of L as the last
+// two steps say. The guard's own settings block (ring-domain staging, active
+// copies loaded at frame start, read-back) is kept in this module as well.
 module inframe_guard
   import morlaix_pkg::*;
 (
