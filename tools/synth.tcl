@@ -1,8 +1,15 @@
-# Synthesis of morlaix: gatesyn tools/synth.tcl OUT_DIR, from the repository root
+# Synthesis of morlaix: gatesyn tools/synth.tcl OUT_DIR [RTL_DIR], from the repository root
 
 source flow/settings.tcl
 set out [lindex $argv 0]
 file mkdir $out
+
+# A second argument reads the RTL from another folder, such as the B stepping's patched copy.
+if {[llength $argv] > 1} {
+    set rtl_folder [lindex $argv 1]
+    set rtl_files [concat $rtl_folder/morlaix_pkg.sv \
+        [lsort [lsearch -all -inline -not [glob $rtl_folder/*.sv] $rtl_folder/morlaix_pkg.sv]]]
+}
 set_thread_count $thread_count
 
 # libraries: the slow corner sets the units, the SRAMs come last
@@ -21,9 +28,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The guard stays a module with the ports of its source and no constant crosses its border, so the
-# B stepping changes only cells inside it.
-set_keep_hierarchy -ports $guard_module
+# The guard and its submodules (guard_*) stay modules with the ports of their source, and no constant
+# crosses their borders, so the B stepping replaces whole submodules inside the guard. The pattern also
+# keeps submodules that only the B stepping has.
+set_keep_hierarchy -ports $guard_module guard_*
 
 read_rtl -top $top {*}$rtl_files
 

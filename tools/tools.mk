@@ -8,6 +8,6 @@ TCL_SHELL := tclsh
 SYNTH_VERSION = $(SYNTH_TOOL) --version
 PNR_VERSION = $(PNR_TOOL) --version
 
-# $(call synth_run,OUT_DIR) and $(call pnr_run,SCRIPT)
-synth_run = $(SYNTH_TOOL) tools/synth.tcl $(1)
+# $(call synth_run,OUT_DIR[,RTL_DIR]) and $(call pnr_run,SCRIPT)
+synth_run = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)
 pnr_run = $(PNR_TOOL) -exit $(1)
