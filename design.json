@@ -10,6 +10,8 @@
     "rtl/video_in.sv",
     "rtl/current_est.sv",
     "rtl/load_acc.sv",
+    "rtl/guard_settings.sv",
+    "rtl/guard_step.sv",
     "rtl/inframe_guard.sv",
     "rtl/frame_ctl.sv",
     "rtl/scaler_gain_fetch.sv",

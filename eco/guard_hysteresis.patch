@@ -1,32 +1,23 @@
---- a/rtl/inframe_guard.sv
-+++ b/rtl/inframe_guard.sv
-@@ -1,10 +1,11 @@
- // Every pair in the raster adds L * g to the running load D and takes the
- // slope S off it, and the sign of the new D steps the next pair's gain down,
--// or back up toward the frame gain. The multiply stays out of the loop because
--// stage 6 forms L * gd with the gain of two clocks earlier, and stage 7 makes
--// it exactly L * g by adding zero, one or two shifted copies of L as the last
--// two steps say. The guard's own settings block (ring-domain staging, active
--// copies loaded at frame start, read-back) is kept in this module as well.
-+// or back up toward the frame gain once D has fallen below the ramp by the
-+// margin. The multiply stays out of the loop because stage 6 forms L * gd with
-+// the gain of two clocks earlier, and stage 7 makes it exactly L * g by adding
-+// zero, one or two shifted copies of L as the last two steps say. The guard's
-+// own settings block (ring-domain staging, active copies loaded at frame
-+// start, read-back) is kept in this module as well.
- module inframe_guard
-   import morlaix_pkg::*;
- (
-@@ -42,6 +43,8 @@
-   localparam logic [7:0] ADDR_ENABLE = 8'h20;
-   localparam logic [7:0] ADDR_STEP = 8'h21;
-   localparam logic [7:0] ADDR_FLOOR = 8'h22;
-+  localparam logic [7:0] ADDR_MARGIN = 8'h23;
-+  localparam int MARGIN_SHIFT = 24;
+--- a/rtl/guard_settings.sv
++++ b/rtl/guard_settings.sv
+@@ -1,5 +1,4 @@
+-// Guard settings: ring-domain staging, active copies loaded at frame start, and read-back.
+-// GUARD_MARGIN (0x23) is reserved here and reads as zero.
++// Guard settings: ring-domain staging, active copies loaded at frame start, and read-back
+ module guard_settings (
+   input  logic       clk,
+   input  logic       rst_n,
+@@ -13,7 +12,8 @@
+   input  logic       settings_load,
+   output logic       guard_enable,
+   output logic [3:0] step_setting,
+-  output logic [7:0] floor_steps
++  output logic [7:0] floor_steps,
++  output logic [3:0] margin_setting
+ );
  
-   localparam logic [1:0] STEP_HOLD = 2'b00;
-   localparam logic [1:0] STEP_UP = 2'b01;
-@@ -51,6 +54,7 @@
+   localparam logic [7:0] ADDR_ENABLE = 8'h20;
+@@ -25,6 +25,7 @@
    logic       staged_enable;
    logic [3:0] staged_step;
    logic [7:0] staged_floor;
@@ -34,7 +25,7 @@
  
    always_ff @(posedge ring_clk) begin
      if (cfg_write && cfg_addr == ADDR_ENABLE) begin
-@@ -62,6 +66,9 @@
+@@ -36,6 +37,9 @@
      if (cfg_write && cfg_addr == ADDR_FLOOR) begin
        staged_floor <= cfg_wdata;
      end
@@ -43,23 +34,17 @@
 +    end
    end
  
-   // settings read-back
-@@ -70,6 +77,7 @@
+   // read-back
+@@ -44,7 +48,7 @@
        ADDR_ENABLE: cfg_rdata = {7'd0, staged_enable};
        ADDR_STEP:   cfg_rdata = {4'd0, staged_step};
        ADDR_FLOOR:  cfg_rdata = staged_floor;
+-      ADDR_MARGIN: cfg_rdata = 8'd0;
 +      ADDR_MARGIN: cfg_rdata = {4'd0, staged_margin};
        default:     cfg_rdata = 8'd0;
      endcase
    end
-@@ -78,16 +86,19 @@
-   logic       guard_enable;
-   logic [3:0] step_setting;
-   logic [7:0] floor_steps;
-+  logic [3:0] margin_setting;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+@@ -55,10 +59,12 @@
        guard_enable <= 1'b0;
        step_setting <= 4'd4;
        floor_steps <= 8'd16;
@@ -72,31 +57,122 @@
      end
    end
  
-@@ -174,6 +185,18 @@
-   assign running_sum = running_load + SUM_WIDTH'(s6_product) + correction_wide + slope_negated;
-   assign load_high = !running_sum[SUM_WIDTH-1] && running_sum != '0;
+--- a/rtl/guard_step.sv
++++ b/rtl/guard_step.sv
+@@ -1,4 +1,5 @@
+-// Step decision of the guard from the sign of the new running load
++// Step decision of the guard from the sign of the new running load D, with hysteresis: a step up
++// needs D at or below -(margin << 24)
+ module guard_step
+   import morlaix_pkg::*;
+ (
+@@ -7,14 +8,46 @@
+   input  logic [RUNNING_LOAD_BITS-1:0] running_sum,
+   input  logic                         down_allowed,
+   input  logic                         up_allowed,
++  input  logic [3:0]                   margin,
+   output logic                         step_down,
+   output logic                         step_up
+ );
  
-+  // stage 7: margin test
-+  // D(n+1) + margin is formed beside the running sum, not from it, so the
-+  // test adds an adder but no delay. The sum can only wrap when D(n+1) is far
-+  // above zero, and there the down step decides.
-+  logic [SUM_WIDTH-1:0] margin_offset;
-+  logic [SUM_WIDTH-1:0] margin_sum;
-+  logic                 load_low;
+-  logic load_high;
++  localparam int TOP = RUNNING_LOAD_BITS - 1;
++  localparam int MARGIN_SHIFT = 24;
++  localparam int NIBBLE_TOP = MARGIN_SHIFT + 3;
 +
-+  assign margin_offset = SUM_WIDTH'(margin_setting) << MARGIN_SHIFT;
-+  assign margin_sum = running_load + SUM_WIDTH'(s6_product) + correction_wide + slope_negated + margin_offset;
-+  assign load_low = margin_sum[SUM_WIDTH-1] || margin_sum == '0;
++  logic       negative;
++  logic       low_zero;
++  logic       high_zero;
++  logic       load_high;
++  logic       near_zero;
++  logic [4:0] nibble_sum;
++  logic       below_margin;
 +
-   // stage 7: next gain
-   logic [G:0]   gain_down;
-   logic [G:0]   gain_up;
-@@ -192,7 +215,7 @@
-     if (s6_valid && guard_enable) begin
-       if (load_high && down_allowed) begin
-         step_taken = STEP_DOWN;
--      end else if (!load_high && up_allowed) begin
-+      end else if (!load_high && load_low && up_allowed) begin
-         step_taken = STEP_UP;
-       end
-     end
++  assign negative = running_sum[TOP];
++  assign low_zero = running_sum[MARGIN_SHIFT-1:0] == '0;
++  assign high_zero = running_sum[TOP:MARGIN_SHIFT] == '0;
++  assign load_high = !negative && !(high_zero && low_zero);
++
++  // The margin test sits behind the 54-bit add in the loop, so it is built from reductions and a
++  // 4-bit add rather than a wide compare. Only a D whose bits above NIBBLE_TOP are all ones (within
++  // 16 steps of 2^24 below zero) needs the margin added. Any other negative D is below, and a D of
++  // zero or more is below only when D and the margin are both zero.
++  assign near_zero = &running_sum[TOP:NIBBLE_TOP+1];
++  assign nibble_sum = {1'b0, running_sum[NIBBLE_TOP:MARGIN_SHIFT]} + {1'b0, margin};
++
++  always_comb begin
++    if (near_zero) begin
++      below_margin = !nibble_sum[4] || (nibble_sum == 5'b10000 && low_zero);
++    end else if (negative) begin
++      below_margin = 1'b1;
++    end else begin
++      below_margin = high_zero && low_zero && margin == 4'd0;
++    end
++  end
+ 
+-  assign load_high = !running_sum[RUNNING_LOAD_BITS-1] && running_sum != '0;
+   assign step_down = valid && enable && load_high && down_allowed;
+-  assign step_up = valid && enable && !load_high && up_allowed;
++  assign step_up = valid && enable && below_margin && up_allowed;
+ 
+ endmodule
+--- a/rtl/inframe_guard.sv
++++ b/rtl/inframe_guard.sv
+@@ -1,10 +1,11 @@
+ // Every pair in the raster adds L * g to the running load D and takes the
+ // slope S off it, and the sign of the new D steps the next pair's gain down,
+-// or back up toward the frame gain. The multiply stays out of the loop because
+-// stage 6 forms L * gd with the gain of two clocks earlier, and stage 7 makes
+-// it exactly L * g by adding zero, one or two shifted copies of L as the last
+-// two steps say. The settings and the step decision are kept submodules, so
+-// that a change to either replaces whole instances in the netlist.
++// or back up toward the frame gain once D has fallen below the ramp by the
++// margin. The multiply stays out of the loop because stage 6 forms L * gd with
++// the gain of two clocks earlier, and stage 7 makes it exactly L * g by adding
++// zero, one or two shifted copies of L as the last two steps say. The settings
++// and the step decision are kept submodules, so that a change to either
++// replaces whole instances in the netlist.
+ module inframe_guard
+   import morlaix_pkg::*;
+ (
+@@ -47,19 +48,21 @@
+   logic       guard_enable;
+   logic [3:0] step_setting;
+   logic [7:0] floor_steps;
++  logic [3:0] margin_setting;
+ 
+   guard_settings u_settings (
+-    .clk           (clk),
+-    .rst_n         (rst_n),
+-    .ring_clk      (ring_clk),
+-    .cfg_write     (cfg_write),
+-    .cfg_addr      (cfg_addr),
+-    .cfg_wdata     (cfg_wdata),
+-    .cfg_rdata     (cfg_rdata),
+-    .settings_load (settings_load),
+-    .guard_enable  (guard_enable),
+-    .step_setting  (step_setting),
+-    .floor_steps   (floor_steps)
++    .clk            (clk),
++    .rst_n          (rst_n),
++    .ring_clk       (ring_clk),
++    .cfg_write      (cfg_write),
++    .cfg_addr       (cfg_addr),
++    .cfg_wdata      (cfg_wdata),
++    .cfg_rdata      (cfg_rdata),
++    .settings_load  (settings_load),
++    .guard_enable   (guard_enable),
++    .step_setting   (step_setting),
++    .floor_steps    (floor_steps),
++    .margin_setting (margin_setting)
+   );
+ 
+   // frame gain and slope
+@@ -164,6 +167,7 @@
+     .running_sum  (running_sum),
+     .down_allowed (down_allowed),
+     .up_allowed   (up_allowed),
++    .margin       (margin_setting),
+     .step_down    (step_down),
+     .step_up      (step_up)
+   );

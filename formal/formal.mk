@@ -16,7 +16,7 @@ formal:
 formal-b:
 	rm -rf $(FORMAL_BUILD)/hysteresis
 	mkdir -p $(FORMAL_BUILD)/hysteresis/rtl
-	cp rtl/inframe_guard.sv $(FORMAL_BUILD)/hysteresis/rtl/
+	cp rtl/inframe_guard.sv $(wildcard rtl/guard_*.sv) $(FORMAL_BUILD)/hysteresis/rtl/
 	patch -p1 -d $(FORMAL_BUILD)/hysteresis < eco/guard_hysteresis.patch
 	$(SBY) -f -j $(SBY_JOBS) $(GUARD_SBY) -d $(FORMAL_BUILD)/guard_hysteresis hysteresis
 

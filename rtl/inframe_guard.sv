@@ -3,8 +3,8 @@
 // or back up toward the frame gain. The multiply stays out of the loop because
 // stage 6 forms L * gd with the gain of two clocks earlier, and stage 7 makes
 // it exactly L * g by adding zero, one or two shifted copies of L as the last
-// two steps say. The guard's own settings block (ring-domain staging, active
-// copies loaded at frame start, read-back) is kept in this module as well.
+// two steps say. The settings and the step decision are kept submodules, so
+// that a change to either replaces whole instances in the netlist.
 module inframe_guard
   import morlaix_pkg::*;
 (
@@ -39,57 +39,28 @@ module inframe_guard
   localparam int SHIFT_BITS = $clog2(G);
   localparam int FLOOR_BITS = 8 + G - 1;
 
-  localparam logic [7:0] ADDR_ENABLE = 8'h20;
-  localparam logic [7:0] ADDR_STEP = 8'h21;
-  localparam logic [7:0] ADDR_FLOOR = 8'h22;
-
   localparam logic [1:0] STEP_HOLD = 2'b00;
   localparam logic [1:0] STEP_UP = 2'b01;
   localparam logic [1:0] STEP_DOWN = 2'b11;
 
-  // settings staging, ring domain
-  logic       staged_enable;
-  logic [3:0] staged_step;
-  logic [7:0] staged_floor;
-
-  always_ff @(posedge ring_clk) begin
-    if (cfg_write && cfg_addr == ADDR_ENABLE) begin
-      staged_enable <= cfg_wdata[0];
-    end
-    if (cfg_write && cfg_addr == ADDR_STEP) begin
-      staged_step <= cfg_wdata[3:0];
-    end
-    if (cfg_write && cfg_addr == ADDR_FLOOR) begin
-      staged_floor <= cfg_wdata;
-    end
-  end
-
-  // settings read-back
-  always_comb begin
-    case (cfg_addr)
-      ADDR_ENABLE: cfg_rdata = {7'd0, staged_enable};
-      ADDR_STEP:   cfg_rdata = {4'd0, staged_step};
-      ADDR_FLOOR:  cfg_rdata = staged_floor;
-      default:     cfg_rdata = 8'd0;
-    endcase
-  end
-
-  // active settings
+  // settings
   logic       guard_enable;
   logic [3:0] step_setting;
   logic [7:0] floor_steps;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      guard_enable <= 1'b0;
-      step_setting <= 4'd4;
-      floor_steps <= 8'd16;
-    end else if (settings_load) begin
-      guard_enable <= staged_enable;
-      step_setting <= staged_step;
-      floor_steps <= staged_floor;
-    end
-  end
+  guard_settings u_settings (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_rdata     (cfg_rdata),
+    .settings_load (settings_load),
+    .guard_enable  (guard_enable),
+    .step_setting  (step_setting),
+    .floor_steps   (floor_steps)
+  );
 
   // frame gain and slope
   logic [G-1:0]         frame_gain_held;
@@ -167,18 +138,18 @@ module inframe_guard
 
   assign correction_wide = {{(SUM_WIDTH - CORRECTION_BITS){correction[CORRECTION_BITS-1]}}, correction};
 
-  // stage 7: running load and sign
+  // stage 7: running load
   logic [SUM_WIDTH-1:0] running_sum;
-  logic                 load_high;
 
   assign running_sum = running_load + SUM_WIDTH'(s6_product) + correction_wide + slope_negated;
-  assign load_high = !running_sum[SUM_WIDTH-1] && running_sum != '0;
 
   // stage 7: next gain
   logic [G:0]   gain_down;
   logic [G:0]   gain_up;
   logic         down_allowed;
   logic         up_allowed;
+  logic         step_down;
+  logic         step_up;
   logic [1:0]   step_taken;
   logic [G-1:0] gain_next;
 
@@ -187,14 +158,22 @@ module inframe_guard
   assign down_allowed = !gain_down[G] && (gain_down[G-1:0] >= floor_gain);
   assign up_allowed = gain_up <= {1'b0, frame_gain_held};
 
+  guard_step u_step (
+    .valid        (s6_valid),
+    .enable       (guard_enable),
+    .running_sum  (running_sum),
+    .down_allowed (down_allowed),
+    .up_allowed   (up_allowed),
+    .step_down    (step_down),
+    .step_up      (step_up)
+  );
+
   always_comb begin
     step_taken = STEP_HOLD;
-    if (s6_valid && guard_enable) begin
-      if (load_high && down_allowed) begin
-        step_taken = STEP_DOWN;
-      end else if (!load_high && up_allowed) begin
-        step_taken = STEP_UP;
-      end
+    if (step_down) begin
+      step_taken = STEP_DOWN;
+    end else if (step_up) begin
+      step_taken = STEP_UP;
     end
   end
 

@@ -94,11 +94,11 @@ module guard_proof
   always_comb begin
     if (!started) begin
       assume (!rst_n);
-      assume (dut.staged_enable == plain.staged_enable);
-      assume (dut.staged_step == plain.staged_step);
-      assume (dut.staged_floor == plain.staged_floor);
+      assume (dut.u_settings.staged_enable == plain.staged_enable);
+      assume (dut.u_settings.staged_step == plain.staged_step);
+      assume (dut.u_settings.staged_floor == plain.staged_floor);
 `ifdef GUARD_HYSTERESIS
-      assume (dut.staged_margin == plain.staged_margin);
+      assume (dut.u_settings.staged_margin == plain.staged_margin);
 `endif
     end
     if (settings_load) begin
@@ -142,15 +142,15 @@ module guard_proof
 
   // settings and frame values
   always_comb begin
-    assert (dut.staged_enable == plain.staged_enable);
-    assert (dut.staged_step == plain.staged_step);
-    assert (dut.staged_floor == plain.staged_floor);
-    assert (dut.guard_enable == plain.guard_enable);
-    assert (dut.step_setting == plain.step_setting);
-    assert (dut.floor_steps == plain.floor_steps);
+    assert (dut.u_settings.staged_enable == plain.staged_enable);
+    assert (dut.u_settings.staged_step == plain.staged_step);
+    assert (dut.u_settings.staged_floor == plain.staged_floor);
+    assert (dut.u_settings.guard_enable == plain.guard_enable);
+    assert (dut.u_settings.step_setting == plain.step_setting);
+    assert (dut.u_settings.floor_steps == plain.floor_steps);
 `ifdef GUARD_HYSTERESIS
-    assert (dut.staged_margin == plain.staged_margin);
-    assert (dut.margin_setting == plain.margin_setting);
+    assert (dut.u_settings.staged_margin == plain.staged_margin);
+    assert (dut.u_settings.margin_setting == plain.margin_setting);
 `endif
     assert (dut.frame_gain_held == plain.frame_gain_held);
     assert (dut.slope_negated == -W'(plain.slope));
