@@ -24,21 +24,26 @@ set_clock_uncertainty -setup 0.36 [get_clocks {pix_clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {pix_clk ring_clk}]
 
 # mode pins
-if {$mode eq "func"} {
-    # Functional mode: reset synchronizers in use and scan muxes on their data inputs.
-    set_case_analysis 0 [get_ports test_mode]
-    # Functional mode: no shifting and clock gates under their own enables.
-    set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Scan shift: reset synchronizers bypassed so that the reset pins reach the flops.
-    set_case_analysis 1 [get_ports test_mode]
-    # Scan shift: every flop takes its scan input and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
-} else {
-    # Scan capture: reset synchronizers bypassed so that the reset pins reach the flops.
-    set_case_analysis 1 [get_ports test_mode]
-    # Scan capture: flops take their functional data for the one capture clock.
-    set_case_analysis 0 [get_ports scan_en]
+# The flow reads these constraints with ::free_test_ports set to 1 and leaves test_mode and scan_en
+# free, so that repair buffers both nets like any other and times the shift paths beside the
+# functional ones. Sign-off reads each mode with the case analysis below.
+if {![info exists ::free_test_ports] || !$::free_test_ports} {
+    if {$mode eq "func"} {
+        # Functional mode: reset synchronizers in use and scan muxes on their data inputs.
+        set_case_analysis 0 [get_ports test_mode]
+        # Functional mode: no shifting and clock gates under their own enables.
+        set_case_analysis 0 [get_ports scan_en]
+    } elseif {$mode eq "shift"} {
+        # Scan shift: reset synchronizers bypassed so that the reset pins reach the flops.
+        set_case_analysis 1 [get_ports test_mode]
+        # Scan shift: every flop takes its scan input and every clock gate is open.
+        set_case_analysis 1 [get_ports scan_en]
+    } else {
+        # Scan capture: reset synchronizers bypassed so that the reset pins reach the flops.
+        set_case_analysis 1 [get_ports test_mode]
+        # Scan capture: flops take their functional data for the one capture clock.
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # derates

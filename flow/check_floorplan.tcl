@@ -116,6 +116,31 @@ if {$intruders > 5} {
     miss "[expr {$intruders - 5}] more cells lie in macro keep-outs"
 }
 
+# SRAM read data: every cell on a dout pin within reach of it
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set far 0
+    foreach iterm [$inst getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [$load getAvgXY] found load_x load_y
+            set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+            if {$distance > $sram_read_reach} {
+                incr far
+                if {$far <= 3} {
+                    miss [format "%s/%s drives %s at %.0f um, over %.0f" [$inst getName] [[$iterm getMTerm] getName] \
+                        [[$load getInst] getName] $distance $sram_read_reach]
+                }
+            }
+        }
+    }
+    if {$far > 3} {
+        miss "[expr {$far - 3}] more cells on the dout pins of [$inst getName] lie out of reach"
+    }
+}
+
 # pins: sides and spans
 set spine_bottom 0.0
 set spine_top $die_height

@@ -1,8 +1,18 @@
-# Clock insertion, skew and slew of the routed morlaix at one corner (CLOCK_CORNER); exits 1 on a miss
+# Clock insertion and skew at the register and SRAM clock pins, and clock slew, of morlaix at one corner; exits 1 on a miss
 
 source flow/settings.tcl
 set corner $::env(CLOCK_CORNER)
 set rules [dict get $clock_check_corners $corner]
+
+# The routed layout is timed on extracted wires. CLOCK_STAGE=cts times the layout of the tree stage
+# on placement estimates instead, to judge a tree before it is routed.
+set stage route
+if {[info exists ::env(CLOCK_STAGE)]} {
+    set stage $::env(CLOCK_STAGE)
+}
+if {$stage ni {cts route}} {
+    error "clock_check: unknown stage '$stage'"
+}
 
 # Each limit can be tightened from the environment, to see the check fail.
 foreach {name variable} {insertion CLOCK_INSERTION_LIMIT skew CLOCK_SKEW_LIMIT typical_slew CLOCK_TYPICAL_SLEW_LIMIT} {
@@ -10,7 +20,7 @@ foreach {name variable} {insertion CLOCK_INSERTION_LIMIT skew CLOCK_SKEW_LIMIT t
         set clock_${name}_limit $::env($variable)
     }
 }
-set reports $build/8_final/clocks
+set reports [expr {$stage eq "cts" ? "$build/6_cts/clocks" : "$build/8_final/clocks"}]
 file mkdir $reports
 
 # layout with the corner's cells and the SRAMs' only views
@@ -23,16 +33,24 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach lib $sram_libs {
     read_liberty $lib
 }
-read_def $build/7_route/$top.def
 
-# parasitics from the kit's rules for the corner
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-write_spef $reports/$corner.spef
-read_spef $reports/$corner.spef
+# parasitics from the kit's rules for the corner, or estimates before routing
+if {$stage eq "cts"} {
+    read_def $build/6_cts/$top.def
+    source $rc_file
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+} else {
+    read_def $build/7_route/$top.def
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $reports/$corner.spef
+    read_spef $reports/$corner.spef
+}
 
-# The tree is walked from each clock port through buffers, inverters, muxes and clock gates. Every
-# other clock pin that it reaches is a sink (flop, SRAM), and a clock gate's own pin counts as one too.
+# The tree is walked from each clock port through buffers, inverters, muxes and clock gates. Its
+# sinks are the clock pins of flops and SRAMs, so a gated register counts through its gate. A gate's
+# own clock pin is a pin of the tree: its slew is held to the limits, but it is no end of the skew.
 set block [ord::get_db_block]
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -40,6 +58,7 @@ proc pin_name {iterm} {
 set tree {}
 foreach clock_port {pix_clk ring_clk} {
     set sinks {}
+    set gate_pins {}
     set pins {}
     set nets [list [[$block findBTerm $clock_port] getNet]]
     while {[llength $nets]} {
@@ -48,22 +67,22 @@ foreach clock_port {pix_clk ring_clk} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            set gate [regexp $clock_gate_pattern [[$inst getMaster] getName]]
             lappend pins [pin_name $iterm]
-            if {$gate || [regexp {^(CLK|CLK_N|clk\d*)$} $pin]} {
+            if {[regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
+                lappend gate_pins [pin_name $iterm]
+            } elseif {[regexp {^(CLK|CLK_N|clk\d*)$} $pin]} {
                 lappend sinks [pin_name $iterm]
+                continue
             }
-            if {$gate || ![regexp {^(CLK|CLK_N|clk\d*)$} $pin]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pins [pin_name $output]
-                        lappend nets [$output getNet]
-                    }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins [pin_name $output]
+                    lappend nets [$output getNet]
                 }
             }
         }
     }
-    dict set tree $clock_port [list $sinks $pins]
+    dict set tree $clock_port [list $sinks $gate_pins $pins]
 }
 
 proc worst_slew {pin} {
@@ -71,12 +90,13 @@ proc worst_slew {pin} {
 }
 
 # Each mode in turn. A latency is the late arrival of the rising edge with the constraints' derates,
-# and skew is the spread of those latencies over a clock's sinks.
+# and skew is the spread of those latencies over a clock's sinks. Pin slew is the worst at the sinks
+# and the gates' clock pins, which the typical corner holds to its limit.
 set ::clock_tree_built 1
 set misses {}
 set summary [open $reports/$corner.rpt w]
 puts $summary [format "%-13s %-8s %-9s %6s %10s %10s %8s %10s %10s" \
-    corner mode clock sinks "insertion" "earliest" "skew" "tree slew" "sink slew"]
+    corner mode clock sinks "insertion" "earliest" "skew" "tree slew" "pin slew"]
 foreach mode $clock_check_modes {
     set ::env(SIGNOFF_MODE) $mode
     read_sdc constraints/morlaix.sdc
@@ -88,19 +108,20 @@ foreach mode $clock_check_modes {
         }
     }
     dict for {clock_port lists} $tree {
-        lassign $lists sinks pins
+        lassign $lists sinks gate_pins pins
         set latest 0.0
         set earliest 1e9
-        set sink_slew 0.0
+        set pin_slew 0.0
         foreach name $sinks {
-            set pin [get_pins $name]
-            set arrival [get_property $pin arrival_max_rise]
+            set arrival [get_property [get_pins $name] arrival_max_rise]
             set latest [expr {max($latest, $arrival)}]
             set earliest [expr {min($earliest, $arrival)}]
-            set slew [worst_slew $pin]
-            set sink_slew [expr {max($sink_slew, $slew)}]
+        }
+        foreach name [concat $sinks $gate_pins] {
+            set slew [worst_slew [get_pins $name]]
+            set pin_slew [expr {max($pin_slew, $slew)}]
             if {$corner eq $typical_corner && $slew > $clock_typical_slew_limit} {
-                lappend misses [format "%s %s: slew %.3f ns at sink %s, over %.3f" \
+                lappend misses [format "%s %s: slew %.3f ns at clock pin %s, over %.3f" \
                     $corner $mode $slew $name $clock_typical_slew_limit]
             }
         }
@@ -113,7 +134,7 @@ foreach mode $clock_check_modes {
         }
         set skew [expr {$latest - $earliest}]
         puts $summary [format "%-13s %-8s %-9s %6d %10.3f %10.3f %8.3f %10.3f %10.3f" \
-            $corner $mode $clock_port [llength $sinks] $latest $earliest $skew $tree_slew $sink_slew]
+            $corner $mode $clock_port [llength $sinks] $latest $earliest $skew $tree_slew $pin_slew]
         if {$latest > $clock_insertion_limit} {
             lappend misses [format "%s %s %s: insertion %.3f ns, over %.3f" $corner $mode $clock_port $latest $clock_insertion_limit]
         }

@@ -2,9 +2,13 @@
 
 source flow/settings.tcl
 set stage_input $build/5_place/$top.odb
+set free_test_ports 1
 source flow/load.tcl
 set reports $build/6_cts
 file mkdir $reports
+
+# Tie cells abutting some cells break npc.2, so every legalization here keeps them a site apart.
+set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -116,6 +120,8 @@ foreach inst $gates {
         expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_location $iterm]] : ""}
     }] ""]
     set groups [spatial_groups $gated $clock_gate_fanout]
+    lassign [centre_of [lindex $groups 0]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     if {[llength $groups] < 2} continue
     set copy 0
     foreach group [lrange $groups 1 end] {
@@ -159,7 +165,6 @@ set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [expr {[microns [$pin_box yMax]] + 4 * $row_height}]
 
 # trunk from the pin up the west channel and along the spine, with repeaters
-set inverting [regexp {clkinv|__inv} $trunk_cell]
 set root_y [clear_of_regions $centre_x $centre_y]
 set trunk_length [expr {($centre_y - $pin_y) + ($centre_x - $pin_x) + ($centre_y - $root_y)}]
 set segments [expr {max(1, int(ceil($trunk_length / $trunk_repeater_spacing)))}]
@@ -175,14 +180,18 @@ for {set stage 1} {$stage < $segments} {incr stage} {
     }
     set net [add_tree_cell clock_trunk_$stage $x $y $net]
 }
-set net [add_tree_cell clock_root $centre_x $root_y $net]
 
-# The tree must not invert the clock. With inverters an odd count gets a pair of cells at the root,
-# one for each half of the die.
-set stage_count [expr {$segments + 1 + [llength $clock_tree_splits]}]
-set forked [expr {$inverting && $stage_count % 2}]
+# The tree must not invert the clock. An inverting trunk with an odd count of stages to the taps
+# gets one more cell at the root.
+set inverting [regexp {clkinv|__inv} $trunk_cell]
+set stage_count [expr {$segments + [llength $clock_tree_splits] + 1}]
+if {$inverting && $stage_count % 2} {
+    set net [add_tree_cell clock_root $centre_x $root_y $net]
+}
 
-# balanced tree: halves east and west, then quarters north and south, each level at equal distance
+# Balanced tree: halves east and west, then quarters north and south, with branches of equal length.
+# Every branch has its own driver at the node where it starts, so that no cell drives more than one
+# branch, and a tap cell at its far end drives the leaf tree.
 set nodes [list [list $centre_x $centre_y $net]]
 set half_x [expr {$die_width / 2}]
 set half_y [expr {($spine_top - $spine_bottom) / 2}]
@@ -198,27 +207,22 @@ foreach split $clock_tree_splits {
     set next {}
     foreach node $nodes {
         lassign $node x y input
-        set fork {}
         foreach offset $offsets {
             lassign $offset east north
-            set branch $input
-            if {$forked && $level == 0} {
-                if {![dict exists $fork $east]} {
-                    dict set fork $east [add_tree_cell clock_fork_[dict size $fork] \
-                        [expr {$x + $east * 8 * $row_height}] $root_y $input]
-                }
-                set branch [dict get $fork $east]
-            }
-            set branch_x [expr {$x + $east * $half_x}]
-            set branch_y [expr {$y + $north * $half_y}]
-            lappend next [list $branch_x $branch_y [add_tree_cell clock_level${level}_[llength $next] $branch_x $branch_y $branch]]
+            set branch [add_tree_cell clock_branch${level}_[llength $next] $x $y $input]
+            lappend next [list [expr {$x + $east * $half_x}] [expr {$y + $north * $half_y}] $branch]
         }
     }
     set nodes $next
     incr level
 }
+set tap_count 0
+set nodes [lmap node $nodes {
+    lassign $node x y input
+    list $x $y [add_tree_cell clock_tap_[incr tap_count] $x $y $input]
+}]
 set taps [lmap node $nodes { lindex $node 2 }]
-puts "cts: trunk of $segments segments, [llength $taps] taps, [expr {$forked ? "forked" : "single"}] root"
+puts "cts: trunk of $segments segments, $stage_count stages, [llength $taps] taps"
 
 # sinks to the tap of their region
 proc nearest_tap {x y} {
@@ -226,7 +230,7 @@ proc nearest_tap {x y} {
     set best_distance 1e12
     foreach node $::nodes {
         lassign $node tap_x tap_y net
-        set distance [expr {max(abs($tap_x - $x) / $::half_x, abs($tap_y - $y) / $::half_y)}]
+        set distance [expr {abs($tap_x - $x) / $::half_x + abs($tap_y - $y) / $::half_y}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $net
@@ -239,8 +243,10 @@ foreach iterm $sinks {
     dict set tap_of $iterm [nearest_tap {*}[pin_location $iterm]]
 }
 
-# Each SRAM port's clock pin joins the tap of most of the flops that capture its read data, and those
-# flops follow it, so that the half-period read path shares the tree down to the tap.
+# An SRAM port whose capture flops are fenced beside it has its clock pin on the tap of most of them,
+# and the rest follow, so that the half-period read path shares the tree down to the tap. The ports
+# that face the edge channel keep the tap nearest their clock pin, because their flops stay with the
+# logic in the spine.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach port_index {0 1} {
@@ -256,7 +262,7 @@ foreach inst [$block getInsts] {
                     if {![$load isInputSignal]} continue
                     set cell [$load getInst]
                     set cell_clock [$cell findITerm CLK]
-                    if {$cell_clock ne "NULL" && [dict exists $tap_of $cell_clock]} {
+                    if {$cell_clock ne "NULL" && [dict exists $tap_of $cell_clock] && [$cell getGroup] ne "NULL"} {
                         lappend captures $cell_clock
                     } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$cell getMaster] getName]]} {
                         lappend nets [[$cell getFirstOutput] getNet]
@@ -282,55 +288,6 @@ dict for {iterm tap} $tap_of {
     $iterm connect $tap
 }
 
-# Ports held constant in every mode (scan_en, test_mode) are not buffered by the repairs, so each net
-# that they reach through buffers gets a tree of buffers here, built level by level from groups of
-# nearby loads.
-set constant_nets {}
-foreach port_name $constant_ports {
-    set nets [list [[$block findBTerm $port_name] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        lappend constant_nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst getFirstOutput] getNet]
-            }
-        }
-    }
-}
-set constant_cells {}
-foreach net $constant_nets {
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_location $iterm]] : ""}
-    }] ""]
-    set net_name [regsub -all {\W} [$net getName] _]
-    set level 0
-    while {[llength $loads] > $constant_fanout} {
-        set next {}
-        foreach group [spatial_groups $loads $constant_fanout] {
-            set name "${net_name}_tree_${level}_[llength $next]"
-            set buffer [odb::dbInst_create $block [$db findMaster [lindex $constant_buffers [expr {min($level, 1)}]]] $name]
-            set branch [odb::dbNet_create $block ${name}_net]
-            [$buffer findITerm X] connect $branch
-            foreach member $group {
-                set iterm [lindex $member 0]
-                $iterm disconnect
-                $iterm connect $branch
-            }
-            [$buffer findITerm A] connect $net
-            lassign [centre_of $group] x y
-            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            $buffer setPlacementStatus PLACED
-            lappend constant_cells $name
-            lappend next [list [$buffer findITerm A] $x $y]
-        }
-        puts "cts: [$net getName] level $level, [llength $next] buffers"
-        set loads $next
-        incr level
-    }
-}
-
 # cells, rules and legal places of the trunk and the balanced tree
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $tree_nets {
@@ -347,6 +304,53 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -clk_nets [concat [lmap tap $taps { $tap getName }] [list [$ring_net getName]]] \
     -buf_list $clock_leaf_cells -max_skew $clock_leaf_skew -max_slew $clock_leaf_slew \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
+
+# The tree builder holds the slew at register pins only. A clock gate whose pin is slower than
+# clock_gate_slew gets the next larger cell of the tree as its driver, or, where that is already the
+# largest, a copy of it beside the driver that takes the eastern half of its loads.
+estimate_parasitics -placement
+set leaf_sizes [lmap name $clock_leaf_cells { $db findMaster $name }]
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set slow_drivers {}
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst]} continue
+        set pin [get_pins "[$inst getName]/CLK"]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_gate_slew} {
+            dict set slow_drivers [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] 1
+        }
+    }
+    if {![dict size $slow_drivers]} break
+    foreach driver [dict keys $slow_drivers] {
+        set size [lsearch -exact $leaf_sizes [$driver getMaster]]
+        if {$size < 0} continue
+        if {$size < [llength $leaf_sizes] - 1} {
+            $driver swapMaster [lindex $leaf_sizes [expr {$size + 1}]]
+            continue
+        }
+        set loads [lsearch -all -inline -not [lmap iterm [[[$driver getFirstOutput] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_location $iterm]] : ""}
+        }] ""]
+        set loads [lsort -real -index 1 $loads]
+        set east [lrange $loads [expr {[llength $loads] / 2}] end]
+        set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split[incr split_count]"]
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        set net [odb::dbNet_create $block "[$copy getName]_clock"]
+        $net setSigType CLOCK
+        [$copy getFirstOutput] connect $net
+        foreach member $east {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [$driver getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+    puts "cts: [dict size $slow_drivers] drivers of clock gates made larger or split"
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # constraints and timing with the built tree
 set ::clock_tree_built 1
@@ -391,12 +395,9 @@ proc register_sinks {net} {
 }
 
 # Taps whose leaf trees came out shallower get delay cells after the tap, so that every tap's latest
-# register meets the latest of the clock. Latencies are read on global routes of the placed tree.
-dict for {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# register meets the latest of the clock. Latencies are read on placement estimates with the clock
+# layers, which came within 0.1 ns of the extracted tree, where global routes read up to 0.35 ns late.
+estimate_parasitics -placement
 set tap_latest {}
 foreach tap $taps {
     set tap_sinks [register_sinks $tap]
@@ -415,8 +416,7 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     }
     if {!$padded} break
     detailed_placement
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
     dict for {tap latest} $tap_latest {
         dict set tap_latest $tap [late_arrival [register_sinks $tap]]
     }
@@ -425,10 +425,10 @@ dict for {tap latest} $tap_latest {
     puts [format "cts: %s latest register at %.3f ns" [$tap getName] $latest]
 }
 
-# The cells of the trunk, the balanced tree, the delay cells and the constant ports' trees stay as
-# built through the repairs, which would otherwise take the last ones out again. Their nets are left
-# free, because the router does not route a net under dont_touch.
-set_dont_touch [concat [lmap inst $tree_cells { $inst getName }] $constant_cells]
+# The cells of the trunk, the balanced tree and the delay cells stay as built through the repairs,
+# which would otherwise take the last ones out again. Their nets are left free, because the router
+# does not route a net under dont_touch.
+set_dont_touch [lmap inst $tree_cells { $inst getName }]
 foreach inst $tree_cells {
     $inst setPlacementStatus FIRM
 }
@@ -443,17 +443,9 @@ global_connect
 estimate_parasitics -placement
 
 # reports
-report_design_area
-report_worst_slack -max -digits 3 > $reports/wns.rpt
-report_tns -max -digits 3 > $reports/tns.rpt
-report_worst_slack -min -digits 3 > $reports/hold.rpt
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {capacitance slew fanout} -digits 3 > $reports/setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -digits 3 > $reports/hold_paths.rpt
+write_stage_reports $reports
 report_clock_latency -digits 3 > $reports/clock_latency.rpt
 report_clock_skew -digits 3 > $reports/clock_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 write_db $reports/$top.odb
 write_def $reports/$top.def

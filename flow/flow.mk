@@ -1,4 +1,4 @@
-# Flow from RTL to GDS: make synth, floorplan, scan, pdn, place, cts, route, gds, clocks
+# Flow from RTL to GDS: make synth, floorplan, scan, pdn, place, cts, route, gds, clocks (clocks-cts)
 
 include tools/tools.mk
 
@@ -18,7 +18,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts route gds clocks flow-clean FORCE
+.PHONY: synth floorplan scan pdn place cts route gds clocks clocks-cts flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/2_floorplan/$(FLOW_TOP).odb
@@ -117,6 +117,14 @@ $(FLOW_BUILD)/8_final/clocks/done: $(FLOW_BUILD)/clocks.sha | $(FLOW_BUILD)/7_ro
 		cat $(@D)/$$corner.rpt 2>/dev/null || tail -20 $(@D)/$$corner.log; \
 	done; exit $$status
 	touch $@
+
+# the same check on the tree stage, on placement estimates, ahead of routing
+clocks-cts: $(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb
+	@mkdir -p $(FLOW_BUILD)/6_cts/clocks
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		CLOCK_STAGE=cts CLOCK_CORNER=$$corner $(call pnr_run,flow/clock_check.tcl) > $(FLOW_BUILD)/6_cts/clocks/$$corner.log 2>&1 || status=1; \
+		cat $(FLOW_BUILD)/6_cts/clocks/$$corner.rpt 2>/dev/null || tail -20 $(FLOW_BUILD)/6_cts/clocks/$$corner.log; \
+	done; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -3,19 +3,10 @@
 source flow/settings.tcl
 set stage_input $build/6_cts/$top.odb
 set ::clock_tree_built 1
+set free_test_ports 1
 source flow/load.tcl
 set reports $build/7_route
 file mkdir $reports
-
-proc report_timing_to {prefix} {
-    report_worst_slack -max -digits 3 > $::reports/${prefix}_wns.rpt
-    report_tns -max -digits 3 > $::reports/${prefix}_tns.rpt
-    report_worst_slack -min -digits 3 > $::reports/${prefix}_hold.rpt
-    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-        -fields {capacitance slew fanout} -digits 3 > $::reports/${prefix}_setup_paths.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-        -digits 3 > $::reports/${prefix}_hold_paths.rpt
-}
 
 # layers and capacity
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -25,9 +16,10 @@ dict for {layer adjustment} $route_layer_adjustments {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # global route, repair on its wires, antennas
+# Slew is repaired with a margin, because extraction read up to 8% more than the global routes.
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -37,7 +29,7 @@ repair_antennas $diode_cell -ratio_margin $antenna_margin
 detailed_placement
 global_connect
 estimate_parasitics -global_routing
-report_timing_to global
+write_stage_reports $reports global_
 
 # A run that misses timing by far at global route is stopped here, ahead of the long detailed
 # route. Overflow stops it earlier, since global_route fails on congestion that it can't remove.
@@ -67,12 +59,13 @@ write_db $reports/$top.odb
 write_def $reports/$top.def
 write_verilog -remove_cells [concat $fill_masters $tap_cell] $reports/$top.v
 
-# timing on extracted wires, each corner with the kit's rules for it
+# timing on extracted wires, each corner with the kit's rules for it, and the func mode as sign-off
+# reads it
+set free_test_ports 0
+read_sdc constraints/morlaix.sdc
 foreach {corner rules} $route_extraction_rules {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef $reports/$top.$corner.spef
     read_spef -corner $corner $reports/$top.$corner.spef
 }
-report_timing_to final
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_design_area
+write_stage_reports $reports final_

@@ -73,6 +73,9 @@ set supply_pin_length 10.0
 # placement
 set place_density 0.60
 set place_seed 1
+set sram_read_rows 8
+set sram_read_buffer sky130_fd_sc_hd__buf_6
+set sram_read_reach 100.0
 
 # clock tree
 # The trunk and the balanced tree are built of inverters. With clkbuf_16 a stage took 0.45 to 0.75 ns
@@ -84,18 +87,14 @@ set clock_layers met3-met4
 set clock_leaf_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_leaf_skew 0.15
 set clock_leaf_slew 0.15
-set clock_buffer_distance 450
+set clock_buffer_distance 800
 set clock_gate_pattern {dlclkp_\d+$}
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_fanout 4
+set clock_gate_slew 0.16
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pad_tolerance 0.08
 set clock_pad_rounds 4
-
-# buffer trees of the ports held constant in each mode
-set constant_ports {scan_en test_mode}
-set constant_fanout 12
-set constant_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
 
 # timing repair after the tree and after global routing
 set hold_margin 0.10
@@ -105,6 +104,7 @@ set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_slack_floor -0.30
+set route_slew_margin 15
 set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

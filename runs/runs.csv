@@ -6,3 +6,9 @@ cts-g12-a,2026-12-25,c48e75c-dirty,route,0.598,0.000,0.106,0,0,,,trunk and balan
 cts-g12-b,2026-12-25,c48e75c-dirty,route,0.301,0.000,0.089,0,0,404661,39983,trunk and balanced tree of clkinv_16; pix_clk insertion 3.669 ns and skew 0.647 ns at ss_100C_1v60; slack on extracted wires; 0 antenna violations
 cts-g14-a,2026-12-25,63d8cb1-dirty,route,0.250,0.000,0.074,0,0,427739,43409,first run at GAIN_BITS 14 with buffer trees on scan_en and test_mode; pix_clk insertion 4.023 ns and skew 0.804 ns at ss_100C_1v60; slack on extracted wires
 cts-g14-b,2026-12-25,63d8cb1-dirty,route,0.401,0.000,0.083,0,0,429900,43440,scan_en and test_mode trees held against the repairs; pix_clk insertion 3.995 ns and skew 0.785 ns at ss_100C_1v60; slack on extracted wires
+signoff-full1,2026-12-25,8cf53fe,signoff,0.574,0.000,0.090,0,6,429900,43440,"whole sign-off of cts-g14-b: 25 checks pass; antenna (4 nets), drc (6 npc.2), clocks (port skew 0.506 ns, tt clock slew 270 ps) and electrical (scan-enable slew 1.285 ns) fail"
+cts-g14-c,2026-12-25,efa7148-dirty,route,0.401,0.000,0.083,0,0,429900,43440,cts-g14-b measured again with flop and SRAM clock pins as the only skew ends; pix_clk insertion 3.995 ns and skew 0.645 ns at ss_100C_1v60; tree-stage check reads 4.027 and 0.666
+cts-g14-d,2026-12-25,efa7148-dirty,route,0.644,0.000,0.104,0,0,,,scan_en and test_mode free in the flow and buffered by repair; hand-built trees removed; sign-off electrical 28 of 28 items pass (worst slew 0.311 ns at ss)
+cts-g14-e,2026-12-25,81d62b7-dirty,route,0.517,0.000,0.094,0,0,,,spine-side SRAM capture flops fenced beside their dout pins and a buf_6 at each channel-side dout pin; farthest cell on a dout pin 59 um; old tree (tree stage 3.872 ns and 0.789 ns)
+cts-g14-f,2026-12-25,81d62b7-dirty,route,0.097,0.000,0.104,0,0,439086,43743,a driver for every branch of the balanced tree; SRAM pins and sinks on the nearest tap; delay cells by placement estimates; pix_clk insertion 3.260 ns and skew 0.385 ns at ss_100C_1v60 routed; slack on extracted wires
+signoff-backend2,2026-12-25,81d62b7-dirty,signoff,0.277,0.000,0.101,0,,439086,43743,slack electrical and clocks of cts-g14-f: 66 28 and 24 items pass; clock skew 0.360 ns; port skew 0.179 ns; tt clock slew 134 ps; other checks not run
