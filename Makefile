@@ -7,8 +7,9 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include tests/tests.mk
 include formal/formal.mk
+include eco/eco.mk
 
-.PHONY: all ci bench mutants coverage early signoff
+.PHONY: all ci bench mutants coverage early signoff picture
 
 all: place
 
@@ -27,8 +28,23 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place/$(FLOW_TOP).def --out $(SIGNOFF_OUT)/early
 
 # what runs on every landing
-ci: bench mutants formal formal-fault-check place eqcheck early
+ci: bench mutants formal formal-fault-check place equivalence early
 
-# every check
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+# Everything from a clean checkout: the base to GDS and the B stepping, the whole sign-off of both,
+# and our own checks on the final layout. Each runs even when one before it failed.
+FINAL := $(FLOW_BUILD)/8_final
+signoff: gds eco
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory clocks || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL)/$(FLOW_TOP).v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory targets LAYOUT_DEF=$(FINAL)/$(FLOW_TOP).def || status=1; \
+	$(MAKE) --no-print-directory formal-b || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(SIGNOFF) run signoff/morlaix_b.toml --out $(SIGNOFF_OUT)/full_b || status=1; \
+	exit $$status
+
+# the README's picture, a smaller copy of the final layout's
+picture: gds
+	convert $(FINAL)/$(FLOW_TOP).png -resize 800x -colors 64 runs/layout.png

@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, and a second set of cases was read against the plan later. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument. A cover marked *open* has not been run yet; the closing section of the README lists what is still open.
+The plan was reviewed against the statement of work before any design work, and a second set of cases was read against the plan later. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument. The README lists what is still open.
 
 First review
 ============
@@ -40,7 +40,7 @@ First review
      - A ring reset one clock before frame start clears staging while the synchronized commit request is still high, so the copy loads cleared values; a pixel reset tears snapshot data.
      - serious
      - No reset on data behind a crossing; each reset withdraws its own handshake first; the ring node answers "not ready" from its copy of the pixel reset.
-     - Bench ``reset_ring``, ``reset_pixel``, ``reset_both``: each reset alone and together, at minimum length, in each phase, random start state.
+     - Bench ``reset_ring``, ``reset_pixel`` and ``resets``: each reset alone and together, at minimum length, in each phase, from a random start state.
    * - R6
      - A 64 x 72 raster with one blanking line gives the controller 80 clocks; at frame start the banks swap mid-run and the guard starts with uncomputed gains.
      - serious
@@ -50,7 +50,7 @@ First review
      - Repeaters at every 600 um tap of a serial trunk give 3.2 to 3.9 ns of insertion and 1.8 ns between the first and last taps.
      - serious
      - Trunk to the middle of the spine, then a balanced tree of equal branches, repeaters about every 1.5 mm.
-     - Clock script on the first clock-tree run (*open*).
+     - Own clock check: 3.26 ns insertion and 0.385 ns skew at the slow corner (cts-g14-f); sign-off clocks check passes (signoff-full2).
    * - R8
      - Code-curve data arriving mid stage 10 leave about 4 ns for interpolation and eight products.
      - serious
@@ -60,12 +60,12 @@ First review
      - Port 0's address, clock and enables are on the west short edge; ``u_table_w`` and ``u_table_g`` had no channel for pixel A's address.
      - minor
      - Real pin sides in the plan, a 50 um west channel, gaps sized for both neighbours' pins.
-     - Floorplan rules script; a clean global route (*open*).
+     - Floorplan rules script in CI; global route without overflow (cts-g14-f).
    * - R10
      - ``dout`` allows 27.56 fF; a 150 um run to a capture flop in the channel is 26 to 34 fF.
      - minor
      - Every ``dout`` drives a flop within 100 um or a buffer at the pin.
-     - Sign-off electrical check on the routed layout (*open*).
+     - Floorplan rules script fails any cell over 100 um from a ``dout`` pin (59 um at most, cts-g14-f); sign-off electrical check passes (signoff-full2).
    * - R11
      - A full raster with a zone width of four pairs addresses zone columns up to 239; band sums wrap.
      - minor
@@ -75,7 +75,7 @@ First review
      - In flat synthesis the reserved margin bits fold into the read-back mux outside the guard region, so the B stepping changes frozen cells.
      - minor
      - The guard is its own kept hierarchy with no constant propagation across its boundary.
-     - B-stepping sign-off, frozen placement outside the guard (*open*).
+     - B-stepping sign-off's ``frozen`` check passes on placement, clock tree and macros outside the guard; its whole run is still open.
 
 Second review
 =============

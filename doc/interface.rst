@@ -7,30 +7,30 @@ This is what is seen at the ports and registers of Morlaix-PLC, in enough detail
 Ports
 =====
 
-==================== ===== ========= ===================================================================
-Port                 Dir   Clock     Function
-==================== ===== ========= ===================================================================
-``pix_clk``          in              pixel-pair clock, 83.2 MHz (12.019 ns)
-``pix_rst_n``        in    async     pixel domain reset, active low
-``ring_clk``         in              register ring clock, 20 MHz, asynchronous to ``pix_clk``
-``ring_rst_n``       in    async     ring domain reset, active low
-``vin_de``           in    pix_clk   data enable, high for each active pair
-``vin_hs``           in    pix_clk   horizontal sync, active high, passed through
-``vin_vs``           in    pix_clk   vertical sync, active high; its rising edge is frame start
-``vin_data[79:0]``   in    pix_clk   pixel A in 39:0, pixel B in 79:40; each W, R, G, B from the low bits, 10 bits each
-``vout_de``          out   pix_clk   ``vin_de`` delayed 11 clocks
-``vout_hs``          out   pix_clk   ``vin_hs`` delayed 11 clocks
-``vout_vs``          out   pix_clk   ``vin_vs`` delayed 11 clocks
-``vout_data[79:0]``  out   pix_clk   scaled pair, same format, 11 clocks after its input
-``ring_in_valid``    in    ring_clk  a ring byte is present
-``ring_in_data[7:0]`` in   ring_clk  ring byte
-``ring_out_valid``   out   ring_clk  ``ring_in_valid`` delayed 8 clocks
-``ring_out_data[7:0]`` out ring_clk  ring byte delayed 8 clocks, with our read data and status filled in
-``test_mode``        in    static    high in the scan modes: reset synchronizers bypassed
-``scan_en``          in    static    high to shift the scan chains; test enable of every clock gate
-``scan_in[15:0]``    in    (scan)    scan chain inputs
-``scan_out[15:0]``   out   (scan)    scan chain outputs
-==================== ===== ========= ===================================================================
+======================  ===  ==========  ==================================================================================
+Port                    Dir  Clock       Function
+======================  ===  ==========  ==================================================================================
+``pix_clk``             in   pixel-pair  clock, 83.2 MHz (12.019 ns)
+``pix_rst_n``           in   async       pixel domain reset, active low
+``ring_clk``            in   register    ring clock, 20 MHz, asynchronous to ``pix_clk``
+``ring_rst_n``          in   async       ring domain reset, active low
+``vin_de``              in   pix_clk     data enable, high for each active pair
+``vin_hs``              in   pix_clk     horizontal sync, active high, passed through
+``vin_vs``              in   pix_clk     vertical sync, active high; its rising edge is frame start
+``vin_data[79:0]``      in   pix_clk     pixel A in 39:0, pixel B in 79:40; each W, R, G, B from the low bits, 10 bits each
+``vout_de``             out  pix_clk     ``vin_de`` delayed 11 clocks
+``vout_hs``             out  pix_clk     ``vin_hs`` delayed 11 clocks
+``vout_vs``             out  pix_clk     ``vin_vs`` delayed 11 clocks
+``vout_data[79:0]``     out  pix_clk     scaled pair, same format, 11 clocks after its input
+``ring_in_valid``       in   ring_clk    a ring byte is present
+``ring_in_data[7:0]``   in   ring_clk    ring byte
+``ring_out_valid``      out  ring_clk    ``ring_in_valid`` delayed 8 clocks
+``ring_out_data[7:0]``  out  ring_clk    ring byte delayed 8 clocks, with our read data and status filled in
+``test_mode``           in   static      high in the scan modes: reset synchronizers bypassed
+``scan_en``             in   static      high to shift the scan chains; test enable of every clock gate
+``scan_in[15:0]``       in   (scan)      scan chain inputs
+``scan_out[15:0]``      out  (scan)      scan chain outputs
+======================  ===  ==========  ==================================================================================
 
 Inputs are sampled and outputs change on the rising edge of their clock. In normal operation ``test_mode`` and ``scan_en`` are low.
 

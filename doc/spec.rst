@@ -298,7 +298,7 @@ At each frame start the pixel domain captures a snapshot. The lowest guard gain 
 Floorplan
 =========
 
-The outline is a 2:1 rectangle, long east-west, at 46% starting utilization. With 2.28 mm2 of macros (six 683.1 x 416.5 um and three 479.8 x 397.5 um) and the first synthesis's cell area, that gives the core stated in the implementation notes.
+The outline is a 2:1 rectangle, long east-west, at 46% starting utilization. With 2.28 mm2 of macros (six 683.1 x 416.5 um and three 479.8 x 397.5 um) and the cell area of the synthesis at ``GAIN_BITS`` 14 with scan flops, that gives a die of 3,361.56 x 1,680.78 um (5.650 mm2) around a core of 3,356.62 x 1,672.80 um (run signoff-full2).
 
 The macros stand in two rows, one along the north edge and one along the south edge, with a 50 um channel between each row and the die edge and another along the west edge, and 60 um gaps between neighbours. Between the rows runs the spine, which carries the pixel path from west to east. Port 0 of every SRAM (data, mask, most address bits, clock and enables on the long edge and the west short edge) faces the spine: the north row is placed R0 and the south row MX.
 
@@ -314,7 +314,11 @@ The current tables sit by the input pins, the accumulators and the guard in the 
 Clock tree
 ==========
 
-Both clocks enter at the southwest corner. The ``pix_clk`` trunk runs from the pin to the middle of the spine, with repeaters about every 1.5 mm, and a balanced tree of equal branches runs from there east and west and then north and south to leaf taps. The tree builder makes the leaf trees from the taps. Each SRAM's clock pins hang on the same tap as the flops that capture its read data, because its falling-edge read gives that path half a period. The targets at the slow corner are 3.0 ns of insertion and 0.4 ns of skew, against limits of 3.5 and 0.6 ns.
+Both clocks enter at the southwest corner. The ``pix_clk`` trunk runs from the pin to the middle of the spine, with repeaters about every 1.5 mm, and a balanced tree of equal branches runs from there east and west and then north and south to leaf taps, each branch with its own driver. The trunk and branches are ``clkinv_16`` inverters on a double-width, double-spacing rule: a ``clkbuf_16`` stage took 0.45 to 0.75 ns at the slow corner, and an inverter pair about half that. Sinks hang on their nearest tap, clock gates sit among their registers, and the tree builder makes the leaf trees from the taps. Each SRAM's clock pins hang on the same tap as the flops that capture its read data, because its falling-edge read gives that path half a period.
+
+Insertion is the latency from the clock pin to each flop and SRAM clock pin, gated registers included through their gate, and skew is the spread of those latencies; the slew limits hold at every pin of the tree. The targets at the slow corner are 3.0 ns of insertion and 0.4 ns of skew, against limits of 3.5 and 0.6 ns. Run cts-g14-f reached 3.26 ns and 0.385 ns.
+
+The read data of every SRAM port go to a capture flop within 100 um of the pin, or to a buffer at the pin. Spine-facing ports have their capture flops fenced beside their ``dout`` pins; the ports that face the edge channels get a buffer at each pin.
 
 Power
 =====

@@ -92,7 +92,7 @@ reason = "test_mode bypasses the reset synchronizers, so the reset pins reach th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_settings.stage_*", "u_guard.staged_*"]
+from = ["u_ring.u_settings.stage_*", "u_guard.u_settings.staged_*"]
 reason = "staging registers are held while the commit request is up; the pixel side copies them only on the synchronized request"
 
 [[crossing]]

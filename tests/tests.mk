@@ -1,6 +1,6 @@
-# Own checks: make eqcheck, scan-sim, xcheck and targets
+# Own checks: make equivalence, scan-sim, xcheck and targets
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/sim.mk
 
 # The placed design by default; make signoff passes the final netlist and DEF.
@@ -19,15 +19,15 @@ SYNTH_STAGES = $(dir $(SYNTH_NETLIST))stages
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
-.PHONY: eqcheck scan-sim xcheck targets
+.PHONY: equivalence scan-sim xcheck targets
 
 # written beside their databases
 build/flow/5_place/morlaix.v build/flow/5_place/morlaix.def build/flow/5_place/place.log: build/flow/5_place/morlaix.odb ;
 build/flow/2_floorplan/morlaix.def: build/flow/2_floorplan/morlaix.odb ;
 
 # equivalence of the netlist with the RTL
-eqcheck: $(NETLIST) $(SYNTH_NETLIST) $(CHECK_RTL) tools/eqcheck_job.yml | $(SRAM_VIEWS)/done
-	$(call equivalence_check,build/eqcheck,$(NETLIST),$(SYNTH_STAGES),morlaix,$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(CHECK_RTL))
+equivalence: $(NETLIST) $(SYNTH_NETLIST) $(CHECK_RTL) tools/equivalence_job.yml | $(SRAM_VIEWS)/done
+	$(call equivalence_check,build/equivalence,$(NETLIST),$(SYNTH_STAGES),morlaix,$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(CHECK_RTL))
 
 # scan shift through every chain, with the lengths that stitching reported
 scan-sim: $(NETLIST) $(SCAN_REPORT) tests/scan/scan_shift_tb.sv

@@ -1,0 +1,38 @@
+# B stepping of morlaix, an ECO on the routed base: make eco, eco-equivalence
+
+ECO_BUILD := build/eco
+ECO_RTL := $(ECO_BUILD)/rtl
+ECO_PATCH := eco/guard_hysteresis.patch
+ECO_RTL_FILES = $(ECO_RTL)/morlaix_pkg.sv $(filter-out %/morlaix_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))
+
+.PHONY: eco eco-equivalence
+
+eco: $(ECO_BUILD)/$(FLOW_TOP).gds
+
+# patched copy of the RTL
+$(ECO_RTL)/done: $(wildcard rtl/*.sv) $(ECO_PATCH)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.sv $(ECO_RTL)/
+	patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# synthesis of the patched RTL by the base's script
+$(ECO_BUILD)/synth/$(FLOW_TOP).v: $(ECO_RTL)/done $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS) | $(FLOW_BUILD)/views/done
+	@mkdir -p $(@D)
+	$(call synth_run,$(@D),$(ECO_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# the patched submodules put into the routed base, then DEF, netlist and GDS
+$(ECO_BUILD)/$(FLOW_TOP).odb: $(ECO_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/7_route/$(FLOW_TOP).odb flow/eco.tcl tools/tools.mk $(FLOW_SETTINGS)
+	$(call pnr_run,flow/eco.tcl) > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; rm -f $@; exit 1; }
+	@grep "^eco: cells added" $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/$(FLOW_TOP).def $(ECO_BUILD)/$(FLOW_TOP).v: $(ECO_BUILD)/$(FLOW_TOP).odb ;
+
+$(ECO_BUILD)/$(FLOW_TOP).gds: $(ECO_BUILD)/$(FLOW_TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/$(FLOW_TOP).def $(ECO_BUILD)/partial.gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	mv -f $(ECO_BUILD)/partial.gds $@
+
+# equivalence of the ECO netlist with the patched RTL
+eco-equivalence: $(ECO_BUILD)/$(FLOW_TOP).v $(ECO_BUILD)/synth/$(FLOW_TOP).v tools/equivalence_job.yml | $(SRAM_VIEWS)/done
+	$(call equivalence_check,$(ECO_BUILD)/equivalence,$(ECO_BUILD)/$(FLOW_TOP).v,$(ECO_BUILD)/synth/stages,$(FLOW_TOP),$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(ECO_RTL_FILES))
