@@ -28,7 +28,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place/$(FLOW_TOP).def --out $(SIGNOFF_OUT)/early
 
 # what runs on every landing
-ci: bench mutants formal formal-fault-check place equivalence early
+ci: bench mutants coverage formal formal-fault-check place equivalence early
 
 # Everything from a clean checkout: the base to GDS and the B stepping, the whole sign-off of both,
 # and our own checks on the final layout. Each runs even when one before it failed.
