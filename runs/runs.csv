@@ -12,3 +12,4 @@ cts-g14-d,2026-12-25,efa7148-dirty,route,0.644,0.000,0.104,0,0,,,scan_en and tes
 cts-g14-e,2026-12-25,81d62b7-dirty,route,0.517,0.000,0.094,0,0,,,spine-side SRAM capture flops fenced beside their dout pins and a buf_6 at each channel-side dout pin; farthest cell on a dout pin 59 um; old tree (tree stage 3.872 ns and 0.789 ns)
 cts-g14-f,2026-12-25,81d62b7-dirty,route,0.097,0.000,0.104,0,0,439086,43743,a driver for every branch of the balanced tree; SRAM pins and sinks on the nearest tap; delay cells by placement estimates; pix_clk insertion 3.260 ns and skew 0.385 ns at ss_100C_1v60 routed; slack on extracted wires
 signoff-backend2,2026-12-25,81d62b7-dirty,signoff,0.277,0.000,0.101,0,,439086,43743,slack electrical and clocks of cts-g14-f: 66 28 and 24 items pass; clock skew 0.360 ns; port skew 0.179 ns; tt clock slew 134 ps; other checks not run
+signoff-full2,2026-12-25,0ff8564,signoff,0.794,0.000,0.087,0,5,442110,44393,"whole sign-off of cts-g14-f with tie padding in the tree stage: 26 checks pass; crossings (stale name in the configuration, fixed), antenna (9 nets) and drc (5 npc.2) fail"
