@@ -33,6 +33,9 @@ $(ECO_BUILD)/$(FLOW_TOP).gds: $(ECO_BUILD)/$(FLOW_TOP).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/$(FLOW_TOP).def $(ECO_BUILD)/partial.gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	mv -f $(ECO_BUILD)/partial.gds $@
 
-# equivalence of the ECO netlist with the patched RTL
+# Equivalence of the ECO netlist with the patched RTL, in two proofs: the patched synthesis against
+# the RTL, then the ECO netlist against that synthesis. A direct proof of a routed netlist against the
+# RTL runs out of its budget on the stage 5 multiplier, on the base's routed netlist as well.
 eco-equivalence: $(ECO_BUILD)/$(FLOW_TOP).v $(ECO_BUILD)/synth/$(FLOW_TOP).v tools/equivalence_job.yml | $(SRAM_VIEWS)/done
-	$(call equivalence_check,$(ECO_BUILD)/equivalence,$(ECO_BUILD)/$(FLOW_TOP).v,$(ECO_BUILD)/synth/stages,$(FLOW_TOP),$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(ECO_RTL_FILES))
+	$(call equivalence_check,$(ECO_BUILD)/equivalence_synth,$(ECO_BUILD)/synth/$(FLOW_TOP).v,$(ECO_BUILD)/synth/stages,$(FLOW_TOP),$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(ECO_RTL_FILES))
+	$(call equivalence_check,$(ECO_BUILD)/equivalence,$(ECO_BUILD)/$(FLOW_TOP).v,$(ECO_BUILD)/synth/stages,$(FLOW_TOP),$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(ECO_BUILD)/synth/$(FLOW_TOP).v)
