@@ -9,7 +9,7 @@ The block is one flat level, ``morlaix``, in sky130hd with nine sky130 SRAM macr
 Sizes
 =====
 
-``GAIN_BITS`` (G below) is the width of every gain. It is 14 in this release. A gain ``g`` stands for ``g / 2^G``, so the largest gain is just under one. Gain precision sets most of the area: 12 bits were planned and 10 to 14 allowed, and the first synthesis of the whole block gave 25,467 cells at 10 bits, 28,299 at 12 and 31,229 at 14 (runs synth-g12 and synth-g14), so 14 comes nearest the planned 36,000 cells.
+``GAIN_BITS`` (G below) is the width of every gain. It is 14 in this release. A gain ``g`` stands for ``g / 2^G``, so the largest gain is just under one. Gain precision sets most of the area: 12 bits were planned and 10 to 14 allowed, and the first synthesis of the whole block gave 25,467 cells at 10 bits, 28,299 at 12 and 31,229 at 14 (runs synth-g12 and synth-g14), so 14 comes nearest the statement of work's estimate of 36,000 cells. The planned size is therefore about 31,300 cells at 14 bits, the top of the accepted range. The block is neither padded nor cut to reach the estimate. The sign-off size check is a ceiling of 63,000 cells, twice the planned size, because synthesis settings alone move the count by about half.
 
 =========================== ===================================== =========
 Quantity                    Definition                            Bits

@@ -1,7 +1,8 @@
 # Morlaix-PLC sign-off limits, from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+# Twice the planned 31,300 cells at GAIN_BITS 14, so that the size check is a ceiling
+cells = 63000
 
 [limits]
 ir_drop_pct = 3.0
@@ -81,3 +82,9 @@ max = 12
 figure = "latency_spread_clocks"
 value = "bench_max_latency_clocks - bench_min_latency_clocks"
 max = 0
+
+# Outline at RTL freeze: 2:1 at 46% starting utilization, 3,361.56 x 1,680.78 um
+[[goal]]
+figure = "die_area_um2"
+min = 5600000
+max = 5651000
