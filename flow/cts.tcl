@@ -388,10 +388,13 @@ proc late_arrival {iterms} {
     return $latest
 }
 
+# A tap that clocks only SRAMs is judged by their clock pins, or it would stay unpadded and early.
 proc register_sinks {net} {
-    lsearch -all -inline -not [lmap iterm [tree_sinks $net] {
+    set sinks [tree_sinks $net]
+    set registers [lsearch -all -inline -not [lmap iterm $sinks {
         expr {[[[$iterm getInst] getMaster] isBlock] ? "" : $iterm}
-    }] ""
+    }] ""]
+    expr {[llength $registers] ? $registers : $sinks}
 }
 
 # Taps whose leaf trees came out shallower get delay cells after the tap, so that every tap's latest

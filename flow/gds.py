@@ -18,8 +18,8 @@ technology.load(os.path.join(platform, "sky130hd.lyt"))
 options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [
-    os.path.abspath(os.path.join(pdk, "sky130_fd_sc_hd", "techlef", "sky130_fd_sc_hd__nom.tlef")),
-    os.path.abspath(os.path.join(pdk, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")),
+    os.path.abspath(os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef")),
+    os.path.abspath(os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef")),
 ] + [os.path.abspath(os.path.join(views, name + ".lef")) for name in srams]
 config.read_lef_with_def = False
 config.macro_layout_files = [

@@ -22,6 +22,15 @@ proc join_guard_group {block guard_instance} {
 }
 set block [ord::get_db_block]
 
+# The guard's submodules keep their gates as synthesized, under dont_touch, so that their ports
+# stay whole nets in the routed layout for the B stepping's ECO. Repair would otherwise rebuild
+# logic across those ports.
+foreach inst [$block getInsts] {
+    if {[regexp {^u_guard/u_[a-z_]+/} [$inst getName]] && ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # SRAM read data
 # Each dout pin may drive only sram_read_reach of wire. On the side that faces the spine, the flops
 # that capture a port's read data (on the pin, or behind buffers and inverters) are fenced beside

@@ -15,6 +15,36 @@ dict for {layer adjustment} $route_layer_adjustments {
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# SRAM input diodes
+# Sign-off's antenna check can count an SRAM input's met4 as cut off from its driver, and then allows
+# only the ratio of a net without diffusion. Each SRAM input gets a diode just outside the halo below
+# its pin, ahead of routing, so that its met4 always has the diode's diffusion.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set sram_diodes 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $halo - $row_height}]
+        } else {
+            set y [expr {[$box yMax] + $halo}]
+        }
+        set diode [odb::dbInst_create $block $diode_master sram_diode_[incr sram_diodes]]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+    }
+}
+detailed_placement
+puts "route: $sram_diodes diodes at SRAM inputs"
+
 # global route, repair on its wires, antennas
 # Slew is repaired with a margin, because extraction read up to 8% more than the global routes.
 global_route -congestion_report_file $reports/congestion.rpt
@@ -42,10 +72,19 @@ if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
 }
 
 # detailed route
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $reports/drc.rpt
-check_antennas -report_file $reports/antenna.rpt
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -output_drc $reports/drc.rpt]
+detailed_route {*}$route_args
+
+# Antennas left on the detailed wires get diodes, and the router mends their nets.
+for {set round 1} {[check_antennas -report_file $reports/antenna.rpt] && $round <= $antenna_rounds} {incr round} {
+    puts "route: antenna round $round"
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $reports/antenna.rpt]} {
+    puts "route: antenna violations left after $antenna_rounds rounds"
+}
 
 # fill, decap and supplies
 filler_placement $fill_cells
@@ -63,6 +102,18 @@ write_verilog -remove_cells [concat $fill_masters $tap_cell] $reports/$top.v
 # reads it
 set free_test_ports 0
 read_sdc constraints/morlaix.sdc
+
+# The platform's technology LEF has no cut resistance, so extraction takes the kit's.
+set kit_tech [open $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+set layer ""
+foreach line [split [read $kit_tech] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+        set layer $name
+    } elseif {[regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms] && [[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+close $kit_tech
 foreach {corner rules} $route_extraction_rules {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef $reports/$top.$corner.spef

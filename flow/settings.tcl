@@ -2,16 +2,22 @@
 
 # kit
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The platform's LEFs, which sign-off reads too. The kit's cell LEF gives the diode's pin a gate area,
+# so the router counted each diode as a gate and passed nets that sign-off fails on antenna ratio.
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set rc_file $platform/setRC.tcl
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+# and2_0 has its NPC 0.16 um inside its edge over part of its height, so beside a decap, buf_1 or
+# o21ai_0 it breaks npc.2.
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # SRAM macros and their run-time views
@@ -103,6 +109,7 @@ set hold_margin 0.10
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set antenna_rounds 3
 set route_slack_floor -0.30
 set route_slew_margin 15
 set fill_cells {
