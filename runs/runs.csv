@@ -13,3 +13,6 @@ cts-g14-e,2026-12-25,81d62b7-dirty,route,0.517,0.000,0.094,0,0,,,spine-side SRAM
 cts-g14-f,2026-12-25,81d62b7-dirty,route,0.097,0.000,0.104,0,0,439086,43743,a driver for every branch of the balanced tree; SRAM pins and sinks on the nearest tap; delay cells by placement estimates; pix_clk insertion 3.260 ns and skew 0.385 ns at ss_100C_1v60 routed; slack on extracted wires
 signoff-backend2,2026-12-25,81d62b7-dirty,signoff,0.277,0.000,0.101,0,,439086,43743,slack electrical and clocks of cts-g14-f: 66 28 and 24 items pass; clock skew 0.360 ns; port skew 0.179 ns; tt clock slew 134 ps; other checks not run
 signoff-full2,2026-12-25,0ff8564,signoff,0.794,0.000,0.087,0,5,442110,44393,"whole sign-off of cts-g14-f with tie padding in the tree stage: 26 checks pass; crossings (stale name in the configuration, fixed), antenna (9 nets) and drc (5 npc.2) fail"
+flow3,2026-12-25,bc99ce9-dirty,route,0.192,0.000,0.089,0,,,,"platform LEFs, antenna rounds after detailed routing, and2_0 kept out, guard submodules held; sign-off c1 on it: setup +0.361, 1 antenna net, no npc.2"
+flow4,2026-12-25,bc99ce9-dirty,route,0.066,0.000,0.054,0,,,,"507 diodes at SRAM inputs and the kit's cut resistances in extraction; sign-off a2: antenna passes; own clock check: pix_clk skew 1.223 ns at ss (gain memory read clock alone on a tap)"
+flow5,2026-12-25,bb9a0e0,route,0.431,0.000,0.093,0,,437665,44838,"taps with only SRAM sinks padded like the others; own clock check: pix_clk insertion 3.162 ns and skew 0.422 ns at ss"
