@@ -77,7 +77,8 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=powerup +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=commit +seed=10",
-      "+test=xcheck +seed=11"
+      "+test=xcheck +seed=11",
+      "+test=short_rows +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

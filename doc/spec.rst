@@ -44,11 +44,22 @@ The input register (stage 1) counts positions:
 - A frame starts on the rising edge of ``vin_vs`` (frame start). Row, band and zone row counters clear there. After a pixel reset ``vin_vs`` counts as low, so a ``vin_vs`` already high when the reset ends gives a frame start.
 - A pair with ``vin_de`` high is counted. Its pair index within the line counts from 0 at the rising edge of ``vin_de``. The row index counts the lines with ``vin_de`` high since frame start.
 - A pair is *in the raster* when its pair index is below ``H_ACTIVE`` and its row index below ``V_ACTIVE``. Only pairs in the raster are summed, run through the guard and scaled. A pair with ``vin_de`` high outside the raster leaves with data zero.
-- The last pair of a line is the pair with index ``H_ACTIVE - 1``, or the last pair before ``vin_de`` falls in a line shorter than that. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``; it marks frame end. A short line ends its segment and its band there, and the row gains of the next row are fetched as usual.
+- The last pair of a line is the pair with index ``H_ACTIVE - 1``, or the last pair before ``vin_de`` falls in a line shorter than that. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``, and it marks frame end.
 - The band of row ``y`` is ``y >> 3``. The zone column ``c`` of pair ``p`` is ``p / ZONE_W`` and its offset in the zone ``x = p - c * ZONE_W``; the zone row ``r`` of row ``y`` is ``y / ZONE_H`` and its offset ``yo = y - r * ZONE_H``. The counters step these without division.
-- A segment is the run of pairs of one row in one zone. The first segment of a zone in a frame is the one with ``yo = 0``.
+- A segment is the run of pairs of one row in one zone. The first segment of a zone in a frame is the first one that holds a pair of the zone, which with full lines is the one with ``yo = 0``.
 
 Syncs pass through unchanged and leave with the same latency as the data.
+
+Short lines
+-----------
+
+A line may have fewer than ``H_ACTIVE`` pairs, in any row including the last. Sources do this at mode changes and when a frame is cut short, and the block must take such lines as they come rather than wait for pairs that never arrive. The missing pairs are absent rather than black. They add nothing to any sum, do not move the guard's running load and, since ``vout_de`` follows ``vin_de``, leave no output pair.
+
+A short line ends at the last pair before ``vin_de`` falls. That pair closes its segment and, where it is the band's last row, its band, and the next row's gains are fetched in the blanking that follows as usual. In row ``V_ACTIVE - 1`` it is the last pair of the frame, so frame end, the frame controller's start 16 clocks later and its completion 1,024 clocks later all count from it, and the blanking rules below count from it too. For example, with ``H_ACTIVE`` 64 and a last row of 30 pairs, the frame ends at pair 29 of that row.
+
+A zone that gets no pair in a frame has a zero sum for the frame controller, while a ring read of its word in ``u_zone_mem`` is not defined for that frame. A zone whose first row in the frame is short gets its first segment from a later row, and that segment starts the zone's sum afresh.
+
+A frame with fewer than ``V_ACTIVE`` rows has no frame end. The controller does not run after it, and with ``RUN`` high the table window stays closed until a frame that ends.
 
 Raster rules
 ------------
@@ -238,7 +249,7 @@ Total gain. With ``g`` the pair's guard gain::
     idx  = tg >> (G - 8)               code-curve point, 8 bits
     frac = tg & (2^(G-8) - 1)          F = G - 8 bits
 
-Code curve. Word ``idx`` of ``u_code_mem`` holds the point ``P`` (bits 15:0, unsigned, 2^15 is unity) and the slope ``K`` (bits 31:16, signed). Pixel A reads port 0 and pixel B port 1. For each subpixel code ``x``::
+Code curve. Word ``idx`` of ``u_code_mem`` holds the point ``P`` (bits 15:0, unsigned, 2^15 is unity) and the slope ``K`` (bits 31:16, signed). Pixel A reads port 0 and pixel B port 1. To save read power, ``u_code_mem`` is read only for a pair in the raster with ``RUN`` high, on both ports, and for ring accesses on port 0. In every other clock, blanking included, both ports are idle. For each subpixel code ``x``::
 
     acc = x * (P * 2^F + K * frac) + (dv << (11 + F))
     y   = clamp(acc >>> (15 + F), 0, 1023)
@@ -284,9 +295,9 @@ Pixel reset. Every pixel-domain register with a reset returns to its reset value
 
 Ring reset. The ring node's packet state, its side of every handshake and the FIFO are cleared; ``ring_out_valid`` is low. Staging registers are data behind a crossing and have no reset, so they keep their contents. The video keeps running on its last applied settings.
 
-FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries.
+FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries. Entries still in the FIFO when either reset is asserted are dropped, so a byte is written only if the pixel side had taken it before the reset. After the release the ring side takes entries from the second rising edge of ``ring_clk`` and the pixel side from the second rising edge of ``pix_clk``, or at once in test mode. Both sides are then ready well before the first data byte of a packet can enter the FIFO, which is at the fifth ``ring_clk`` edge after the one that samples its header.
 
-Minimum lengths. ``pix_rst_n`` must be held low for at least 4 ``pix_clk`` and 4 ``ring_clk`` cycles (200 ns), and ``ring_rst_n`` for at least 4 cycles of each clock (200 ns). That covers the two-flop synchronizers of both domains and the FIFO's shared reset. After either reset ends, the first access may come at once; an access that needs the pixel domain gets "not ready" until the ring domain's copy of the pixel reset has released (two ring clocks).
+Minimum lengths. ``pix_rst_n`` must be held low for at least 4 ``pix_clk`` and 4 ``ring_clk`` cycles (200 ns), and ``ring_rst_n`` for at least 4 cycles of each clock (200 ns). That covers the two-flop synchronizers of both domains and the FIFO's shared reset. After either reset ends, the first access may come at once. Counting the rising edges of ``ring_clk`` from the first one after the reset pin rises (edge 0), a packet whose header is sampled at edge 0 or later is served in full, without "not ready" after a pixel reset, and a table write among them is taken whole. A header sampled at edge -1 is lost to a ring reset, and after a pixel reset the packet gets "not ready" if it needs the pixel domain. In test mode the pins reach the flops directly, so the first packet served is the one whose header is sampled at edge -2.
 
 Data registers behind a crossing (staging, table requests and their read data, the snapshot) have no reset. Each reset withdraws its own side of every handshake first, so the other side never copies data that is being cleared. The interface specification gives what each handshake does when either side is reset in each of its phases.
 

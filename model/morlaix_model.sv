@@ -252,6 +252,7 @@ package morlaix_model;
     int          row;
     int          pair;
     int          lines;
+    bit          frame_end_due;
 
     // guard
     longint      running_load;
@@ -269,6 +270,7 @@ package morlaix_model;
 
     // sums of the frame
     longint      zone_sum [ZONES];
+    bit          zone_touched [ZONES];
     longint      band_sum [BANDS];
     bit          zone_known;
     bit          frame_complete;
@@ -564,6 +566,7 @@ package morlaix_model;
       row = 0;
       pair = 0;
       lines = 0;
+      frame_end_due = 0;
       running_load = 0;
       guard_gain = GAIN_MAX;
       guard_slope = 0;
@@ -579,6 +582,7 @@ package morlaix_model;
       zone_known = 0;
       frame_complete = 0;
       foreach (zone_sum[z]) zone_sum[z] = 0;
+      foreach (zone_touched[z]) zone_touched[z] = 0;
       foreach (band_sum[b]) band_sum[b] = 0;
       row_cached = -1;
       row_known = 0;
@@ -639,6 +643,7 @@ package morlaix_model;
       guard_known = controller_budget == slope_before;
 
       foreach (zone_sum[z]) zone_sum[z] = 0;
+      foreach (zone_touched[z]) zone_touched[z] = 0;
       foreach (band_sum[b]) band_sum[b] = 0;
       zone_known = 1;
       row_cached = -1;
@@ -730,6 +735,12 @@ package morlaix_model;
       logic [79:0] result = '0;
       ok = 1;
 
+      // A last row shorter than H_ACTIVE ends the frame at its last pair, which is known
+      // only once vin_de has fallen. Ending it here, ahead of the controller's count,
+      // keeps the count the same as at pair H_ACTIVE - 1.
+      if (frame_end_due && !de) frame_end();
+      frame_end_due = 0;
+
       if (vs && !vs_last) frame_start();
       vs_last = vs;
 
@@ -747,6 +758,7 @@ package morlaix_model;
         end
         in_raster = pair < active.h_active && row < active.v_active;
         if (in_raster) result = process_pair(data, ok);
+        frame_end_due = in_raster && row == active.v_active - 1 && pair < active.h_active - 1;
       end
       de_last = de;
       return result;
@@ -779,6 +791,7 @@ package morlaix_model;
       // zone sums
       zone = 16 * (row / active.zone_h) + pair / active.zone_w;
       zone_sum[zone] = (zone_sum[zone] + current_a + current_b) & 64'hFFFF_FFFF;
+      zone_touched[zone] = 1;
       if (!loads_ok) zone_known = 0;
 
       // guard, written plainly
@@ -820,8 +833,10 @@ package morlaix_model;
     function void frame_end();
       int bank = write_bank;
       frame_complete = frame_open;
+      // A zone without pairs in the frame counts as zero, and its word is not defined.
       for (int z = 0; z < ZONES; z++) begin
-        if (zone_known && frame_complete) set_word(MEM_ZONE, 256 * bank + z, zone_sum[z]);
+        if (zone_known && frame_complete && zone_touched[z])
+          set_word(MEM_ZONE, 256 * bank + z, zone_sum[z]);
         else forget_word(MEM_ZONE, 256 * bank + z);
       end
       for (int b = 0; b < BANDS; b++) begin

@@ -12,6 +12,7 @@ module frame_ctl
 
   input  logic                 s1_frame_start,
   input  logic                 s1_frame_end,
+  input  logic [ZONES-1:0]     zone_started,
 
   input  logic                 set_run,
   input  logic [ROW_BITS-1:0]  set_v_active,
@@ -135,7 +136,7 @@ module frame_ctl
   // past it are not read and count as zero, because their words are stale.
   assign band_live = ({item_index, 3'b000} < set_v_active);
 
-  assign sum_rd_en = item_valid & ((item_kind == KIND_ZONE) | (item_kind[1] & band_live));
+  assign sum_rd_en = item_valid & (((item_kind == KIND_ZONE) & zone_started[item_index]) | (item_kind[1] & band_live));
   assign sum_rd_band = item_kind[1];
   assign sum_rd_addr = {sum_bank, item_index};
 

@@ -41,7 +41,8 @@ module load_acc
   input  logic                      tbl_write,
   input  logic [13:0]               tbl_addr,
   output logic                      tbl_rvalid,
-  output logic [31:0]               tbl_rdata
+  output logic [31:0]               tbl_rdata,
+  output logic [ZONES-1:0]          zone_started
 );
 
   // gain set B items 0-120 at words 135-255, items 121-206 at words 391-476
@@ -91,7 +92,7 @@ module load_acc
       s4_last <= 1'b0;
       zone_write <= 1'b0;
     end else begin
-      zone_read <= s1_valid & s1_segment_first & (s1_zone_y != '0);
+      zone_read <= s1_valid & s1_segment_first & zone_started[{s1_zone_row, s1_zone_col}];
       s3_zone_read <= zone_read;
       s4_zone_read <= s3_zone_read;
       s2_first <= s1_segment_first;
@@ -101,6 +102,17 @@ module load_acc
       s3_last <= s2_last;
       s4_last <= s3_last;
       zone_write <= s4_valid & s4_last;
+    end
+  end
+
+  // zones that have had a segment in this frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zone_started <= '0;
+    end else if (s1_frame_start) begin
+      zone_started <= '0;
+    end else if (s1_valid & s1_segment_first) begin
+      zone_started[{s1_zone_row, s1_zone_col}] <= 1'b1;
     end
   end
 

@@ -196,6 +196,8 @@ module morlaix
     .tbl_rdata    (tbl_current_rdata)
   );
 
+  logic [ZONES-1:0] zone_started;
+
   load_acc u_load_acc (
     .clk              (pix_clk),
     .rst_n            (pix_rst_sync_n),
@@ -226,7 +228,8 @@ module morlaix
     .tbl_write        (tbl_write),
     .tbl_addr         (tbl_addr),
     .tbl_rvalid       (tbl_sum_rvalid),
-    .tbl_rdata        (tbl_sum_rdata)
+    .tbl_rdata        (tbl_sum_rdata),
+    .zone_started     (zone_started)
   );
 
   inframe_guard u_guard (
@@ -254,6 +257,7 @@ module morlaix
     .rst_n           (pix_rst_sync_n),
     .s1_frame_start  (s1_frame_start),
     .s1_frame_end    (s1_frame_end),
+    .zone_started    (zone_started),
     .set_run         (set_run),
     .set_v_active    (set_v_active),
     .set_apl_scale   (set_apl_scale),

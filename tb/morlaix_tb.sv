@@ -374,6 +374,14 @@ module morlaix_tb;
 
   int          video_pairs;
   int          video_next_pairs;
+  int          video_short_pairs;
+  int          video_short_phase;
+  int          video_cut_row;
+  int          video_cut_pairs;
+  int          frame_short_pairs;
+  int          frame_short_phase;
+  int          frame_cut_row;
+  int          frame_cut_pairs;
   int          video_rows;
   int          video_hblank;
   int          video_front;
@@ -422,20 +430,35 @@ module morlaix_tb;
     return {next_random(), next_random()};
   endfunction
 
+  // Pairs in a row of the frame. Every fourth row may be short, and one more row may be cut
+  // (the last one unless another is named).
+  function automatic int row_pairs(int row);
+    int cut = frame_cut_row < 0 ? video_rows - 1 : frame_cut_row;
+    if (row == cut && frame_cut_pairs > 0) return frame_cut_pairs;
+    if (row % 4 == frame_short_phase && frame_short_pairs > 0) return frame_short_pairs;
+    return video_pairs;
+  endfunction
+
   // One frame: vs rise, front porch, lines, then blanking up to the next vs rise.
   task automatic video_frame();
     int back = video_back;
+    int clocks = video_front - video_hblank;
     video_pairs = video_next_pairs;
+    frame_short_pairs = video_short_pairs;
+    frame_short_phase = video_short_phase;
+    frame_cut_row = video_cut_row;
+    frame_cut_pairs = video_cut_pairs;
     video_running = 1;
+    for (int row = 0; row < video_rows; row++) clocks += row_pairs(row) + video_hblank;
     next_frame_start_time = $realtime + pix_period;
-    next_frame_end_time = $realtime + real'(video_front + video_rows * (video_pairs + video_hblank) -
-                                            video_hblank) * pix_period;
+    next_frame_end_time = $realtime + real'(clocks) * pix_period;
     video_clock(0, 0, 1, blank_data());
     frames_begun++;
     for (int i = 1; i < video_front; i++) video_clock(0, 0, i < 6, blank_data());
     for (int row = 0; row < video_rows; row++) begin
+      int pairs = row_pairs(row);
       video_in_line = 1;
-      for (int p = 0; p < video_pairs; p++) video_clock(1, 0, 0, video_pair(p, row));
+      for (int p = 0; p < pairs; p++) video_clock(1, 0, 0, video_pair(p, row));
       video_in_line = 0;
       lines_ended++;
       if (row == video_rows - 1) begin
@@ -1011,13 +1034,119 @@ module morlaix_tb;
       pixel_reset_release();
     endtask
 
-    task ring_reset_pulse(realtime width);
+    task ring_reset_assert();
       #(0.017);
       ring_rst_n = 0;
       model.ring_reset();
-      #(width);
+    endtask
+
+    task ring_reset_release();
       ring_rst_n = 1;
       if (snapshot_due != 0) snapshot_due = $realtime + 600.0;
+    endtask
+
+    task ring_reset_pulse(realtime width);
+      ring_reset_assert();
+      #(width);
+      ring_reset_release();
+    endtask
+
+    // Holds a reset for the minimum length, then sends a packet whose header is sampled
+    // `offset` rising ring_clk edges after the first edge that follows the release (before
+    // that edge when negative).
+    task release_packet(bit ring, int offset, byte_queue packet, output byte_queue back,
+                        output bit complete);
+      wait (!op_busy);
+      op_busy = 1;
+      @(negedge ring_clk);
+      if (ring) ring_reset_assert();
+      else pixel_reset_assert();
+      #(RESET_MIN + RING_PERIOD);
+      @(negedge ring_clk);
+      if (offset >= 0) begin
+        #(1.0);
+        if (ring) ring_reset_release();
+        else pixel_reset_release();
+        repeat (offset) @(negedge ring_clk);
+      end
+      fork
+        host.transfer_now(packet, back, complete);
+        if (offset < 0) begin
+          @(posedge ring_clk);
+          repeat (-offset - 1) @(posedge ring_clk);
+          #(5.0);
+          if (ring) ring_reset_release();
+          else pixel_reset_release();
+        end
+      join
+      op_busy = 0;
+    endtask
+
+    // The first packets after each reset ends, in normal and in test mode. Table reads
+    // after a pixel reset get not ready one edge early and are served on time; ID reads
+    // after a ring reset are lost one edge early. A table write on time is taken whole.
+    task check_release_edges(bit test);
+      int first = test ? -2 : 0;
+      byte_queue packet;
+      byte_queue back;
+      byte_queue values;
+      logic [7:0] status;
+      bit complete;
+      string mode = "";
+      if (test) mode = " in test mode";
+      test_mode = test;
+      for (int offset = first - 1; offset <= first; offset++) begin
+        int address = 'h7000 + 4 * (120 + 2 * offset + 8 * test);
+        packet = '{8'h10, 8'(address >> 8), 8'(address), 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        release_packet(0, offset, packet, back, complete);
+        #(300.0);
+        if (!complete) begin
+          error("table read after a pixel reset: bytes lost on the ring");
+        end else if (back[7] !== (offset < first ? STATUS_NOT_READY : STATUS_DONE)) begin
+          error($sformatf("table read sampled %0d edges after a pixel reset%s: status %s", offset,
+                          mode, status_name(back[7])));
+        end else if (back[7] === STATUS_DONE) begin
+          for (int i = 0; i < 4; i++) begin
+            byte unsigned value;
+            byte unsigned other;
+            int allowed;
+            model.expect_byte(address + i, value, other, allowed);
+            if (allowed == 1 && back[3 + i] !== value)
+              error($sformatf("table byte %04h reads %02h after a pixel reset, expected %02h",
+                              address + i, back[3 + i], value));
+          end
+        end
+
+        packet = '{8'h10, 8'h00, 8'(REG_ID), 8'h00, 8'h00};
+        release_packet(1, offset, packet, back, complete);
+        if (offset < first && complete)
+          error($sformatf("ID read sampled %0d edges after a ring reset%s was answered", offset,
+                          mode));
+        if (offset == first && !complete)
+          error($sformatf("ID read sampled %0d edges after a ring reset%s was lost", offset, mode));
+        else if (offset == first && (back[3] !== ID_VALUE || back[4] !== STATUS_DONE))
+          error($sformatf("ID read sampled %0d edges after a ring reset%s: ID %02h, status %s",
+                          offset, mode, back[3], status_name(back[4])));
+      end
+
+      for (int ring = 0; ring < 2; ring++) begin
+        int address = 'h7000 + 4 * (140 + 2 * ring + 4 * test);
+        logic [31:0] word = code_word(140 + 2 * ring + 4 * test, 5);
+        string domain = "pixel";
+        if (ring) domain = "ring";
+        packet = {8'h18, 8'(address >> 8), 8'(address), word_bytes(word), 8'h00};
+        release_packet(ring, first, packet, back, complete);
+        if (!complete || back[7] !== STATUS_DONE) begin
+          error($sformatf("table write sampled %0d edges after a %s reset%s: %s", first, domain,
+                          mode, complete ? status_name(back[7]) : "lost"));
+          for (int i = 0; i < 4; i++) model.maybe_byte(address + i, word[8 * i +: 8]);
+        end else begin
+          for (int i = 0; i < 4; i++) model.write_byte(address + i, word[8 * i +: 8]);
+        end
+        #(300.0);
+        table_read(address, 4, values, status, ACCEPT_DONE);
+      end
+      test_mode = 0;
     endtask
 
     // Holds both resets for at least the minimum length, then releases them.
@@ -1636,6 +1765,40 @@ module morlaix_tb;
       #(2000.0);
       for (int w = 0; w < 12; w++) table_read('h4000 + 2 * 900 + 4 * w, 4, values, status, ACCEPT_DONE);
 
+      // A ring reset 5 ns after the edge that pushes data byte `cut` of a burst. The bytes
+      // ahead of it were taken by the pixel side and are in their SRAM, that byte is still
+      // in the FIFO and is dropped, and the node takes nothing after it. The burst's words
+      // and their neighbours are read back after a write elsewhere.
+      for (int trial = 0; trial < 3; trial++) begin
+        int cut = trial == 0 ? 0 : trial == 1 ? 7 : random_range(1, 30);
+        int address = 'h5000 + 2 * (700 + 40 * trial);
+        byte_queue packet;
+        byte_queue back;
+        bit complete;
+        wait_frame_end();
+        #(CONTROLLER_LENGTH * pix_period + 500.0);
+        packet = '{8'h18, 8'(address >> 8), 8'(address)};
+        for (int i = 0; i < 32; i++) packet.push_back(8'(mix(1200 + trial, i)));
+        packet.push_back(8'h00);
+        wait (!op_busy);
+        op_busy = 1;
+        fork
+          host.transfer(packet, back, complete);
+          begin
+            do @(posedge ring_clk); while (!ring_in_valid);
+            repeat (5 + cut) @(posedge ring_clk);
+            #(5.0);
+            ring_reset_assert();
+            #(RESET_MIN);
+            ring_reset_release();
+          end
+        join
+        op_busy = 0;
+        for (int i = 0; i < cut; i++) model.write_byte(address + i, packet[3 + i]);
+        table_write(address + 64, word_bytes(mix(1210, trial)), status, ACCEPT_DONE);
+        for (int w = -1; w <= 8; w++) table_read(address + 4 * w, 4, values, status, ACCEPT_DONE);
+      end
+
       // table read cut in each phase
       for (int phase = 0; phase < 6; phase++) begin
         fork
@@ -1753,7 +1916,7 @@ module morlaix_tb;
       wait (!pix_rst_n);
       wait (pix_rst_n);
       @(negedge ring_clk);
-      table_read('h7000, 4, values, status, ACCEPT_NOT_READY | ACCEPT_DONE, 1);
+      table_read('h7000, 4, values, status, ACCEPT_DONE, 1);
       check_register(REG_COMMIT, 1);
       table_read('h7000, 4, values, status, ACCEPT_DONE);
       wait_frames(1);
@@ -1912,6 +2075,17 @@ module morlaix_tb;
         wait_frames(1);
         check_snapshot();
       end
+
+      // first accesses after each reset, with the video stopped so that no line meets a
+      // release
+      video_stop = 1;
+      wait (!video_running);
+      check_release_edges(0);
+      check_release_edges(1);
+      start_video(64, 18, 48, 120, 1300, PATTERN_PATCHES, 1023);
+      restart(s);
+      wait_frames(1);
+      check_snapshot();
     endtask
 
     // power-up order: tables with RUN low and no video, then RUN
@@ -2052,6 +2226,87 @@ module morlaix_tb;
       end
     endtask
 
+    // Reads the zone sums of zone row 8 and one other zone, and every band sum, of the frame
+    // just ended, in the window after its controller run. Words the model does not know are
+    // read unchecked.
+    task check_last_sums();
+      byte_queue values;
+      logic [7:0] status;
+      int bank = model.write_bank;
+      for (int c = 0; c < ZONE_COLUMNS; c++)
+        table_read('h6000 + 4 * (256 * bank + 128 + c), 4, values, status, ACCEPT_DONE);
+      table_read('h6000 + 4 * (256 * bank + random_range(0, 127)), 4, values, status, ACCEPT_DONE);
+      for (int b = 0; b < (model.active.v_active + 7) >> 3; b++)
+        table_read('h6800 + 4 * (256 * bank + b), 4, values, status, ACCEPT_DONE);
+    endtask
+
+    // rows shorter than H_ACTIVE, in the frame and at its end
+    task test_short_rows();
+      settings_t s = small_raster();
+      settings_t cut;
+      logic [7:0] status;
+      s.run = 1;
+      s.dither = 1;
+      s.guard_enable = 1;
+      s.budget = gain_scaled(600_000_000);
+      bring_up(s, 1023);
+      video_back = clocks_for(50000.0);
+
+      // The last row ends after one pair, at a zone edge, one pair short and anywhere, with
+      // short rows inside the frame from the fourth frame on. The frame ends at the last
+      // pair, so the window opens 1,024 clocks later and the sums are written.
+      for (int trial = 0; trial < 6; trial++) begin
+        int word = random_range(0, 255);
+        video_cut_pairs = trial == 0 ? 1 : trial == 1 ? 32 : trial == 2 ? 63 : random_range(2, 62);
+        video_short_pairs = trial < 3 ? 0 : random_range(1, 63);
+        wait_frame_start();
+        wait_frame_end();
+        #((CONTROLLER_LENGTH + 20) * pix_period + 300.0);
+        table_write('h7000 + 4 * word, word_bytes(code_word(word, 0)), status, ACCEPT_DONE);
+        check_last_sums();
+        if (trial % 2 == 1) check_snapshot();
+      end
+      video_cut_pairs = 0;
+      video_short_pairs = 0;
+      wait_frames(2);
+      check_snapshot();
+
+      // A zone with no pair in the frame counts as zero: with V_ACTIVE 17 the last zone row
+      // is the cut row 16 alone, so zone columns 8 to 15 of it get nothing.
+      note("zone columns 8 to 15 of zone row 8 without pairs");
+      cut = s;
+      cut.v_active = 17;
+      commit_settings(cut);
+      wait_applied();
+      video_cut_row = 16;
+      video_cut_pairs = 30;
+      wait_frame_start();
+      wait_frame_end();
+      #((CONTROLLER_LENGTH + 20) * pix_period + 300.0);
+      check_last_sums();
+      wait_frames(1);
+      check_snapshot();
+      wait_frames(1);
+      check_snapshot();
+
+      // The first row of each zone row short and the second full, so the second row brings
+      // the first pairs of the frame to the zones past the cut.
+      note("first row of every other zone row short");
+      video_cut_row = -1;
+      video_cut_pairs = 0;
+      commit_settings(s);
+      wait_applied();
+      video_short_phase = 0;
+      video_short_pairs = 21;
+      wait_frame_start();
+      wait_frame_end();
+      #((CONTROLLER_LENGTH + 20) * pix_period + 300.0);
+      check_last_sums();
+      wait_frames(1);
+      check_snapshot();
+      wait_frames(1);
+    endtask
+
     // short run for unknown control outputs after reset
     task test_xcheck();
       settings_t s = small_raster();
@@ -2119,6 +2374,14 @@ module morlaix_tb;
     video_code_max = 1023;
     video_pairs = 64;
     video_next_pairs = 64;
+    video_short_pairs = 0;
+    video_short_phase = 1;
+    video_cut_row = -1;
+    video_cut_pairs = 0;
+    frame_short_pairs = 0;
+    frame_short_phase = 1;
+    frame_cut_row = -1;
+    frame_cut_pairs = 0;
     video_rows = 18;
     video_hblank = 48;
     video_front = 120;
@@ -2153,6 +2416,7 @@ module morlaix_tb;
       "powerup": tests.test_powerup();
       "commit": tests.test_commit();
       "xcheck": tests.test_xcheck();
+      "short_rows": tests.test_short_rows();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
