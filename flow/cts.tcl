@@ -28,8 +28,9 @@ proc is_clock_gate {inst} {
 }
 
 # Items {object x y} in groups of at most size, by strips across the die and then along each strip,
-# so that each group lies close together.
-proc spatial_groups {items size} {
+# so that each group lies close together. A group also ends where the next item lies farther than
+# reach from its first, or a strip with few items strings distant registers on one gate.
+proc spatial_groups {items size {reach 1e9}} {
     set count [expr {int(ceil(double([llength $items]) / $size))}]
     set strips [expr {int(ceil(sqrt($count)))}]
     set per_strip [expr {int(ceil(double([llength $items]) / $strips))}]
@@ -37,8 +38,20 @@ proc spatial_groups {items size} {
     set groups {}
     for {set strip 0} {$strip < $strips} {incr strip} {
         set members [lsort -real -index 2 [lrange $items [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]]
-        for {set start 0} {$start < [llength $members]} {incr start $size} {
-            lappend groups [lrange $members $start [expr {$start + $size - 1}]]
+        set group {}
+        foreach member $members {
+            if {[llength $group]} {
+                lassign [lindex $group 0] first first_x first_y
+                lassign $member object x y
+                if {[llength $group] == $size || abs($x - $first_x) + abs($y - $first_y) > $reach} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $member
+        }
+        if {[llength $group]} {
+            lappend groups $group
         }
     }
     return $groups
@@ -119,7 +132,7 @@ foreach inst $gates {
     set gated [lsearch -all -inline -not [lmap iterm [$output getITerms] {
         expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_location $iterm]] : ""}
     }] ""]
-    set groups [spatial_groups $gated $clock_gate_fanout]
+    set groups [spatial_groups $gated $clock_gate_fanout $clock_gate_reach]
     lassign [centre_of [lindex $groups 0]] x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     if {[llength $groups] < 2} continue

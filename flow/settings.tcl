@@ -97,6 +97,7 @@ set clock_buffer_distance 800
 set clock_gate_pattern {dlclkp_\d+$}
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_fanout 4
+set clock_gate_reach 120.0
 set clock_gate_slew 0.16
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pad_tolerance 0.08
