@@ -286,12 +286,60 @@ dict for {instance binding} [dict get $patched_guard instances] {
         }
     }
 }
+
+# A port that the patched guard has and the base guard lacks joins the base net that carries the same
+# signal. Net names differ between the two netlists, and register names don't, so that net is the one
+# on the same pin of a register that shares the port's net in the patched netlist.
+set patched_top [dict get $patched $top]
+set guard_ports {}
+dict for {port bits} [lindex [dict get $patched_top instances $guard_instance] 1] {
+    if {[dict exists [dict get $base_guard ports] $port]} continue
+    foreach bit [port_bits $patched_guard $port] top_bit $bits {
+        dict set guard_ports $bit $top_bit
+    }
+}
+set top_buffer_input {}
+dict for {name cell} [dict get $patched_top cells] {
+    lassign $cell master connections
+    if {[regexp {__(clk)?buf_\d+$} $master]} {
+        dict set top_buffer_input [dict get $connections X] [dict get $connections A]
+    }
+}
+proc top_root {bit} {
+    while {[dict exists $::top_buffer_input $bit]} {
+        set bit [dict get $::top_buffer_input $bit]
+    }
+    return $bit
+}
+proc register_net {top_bit} {
+    set root [top_root $top_bit]
+    dict for {name cell} [dict get $::patched_top cells] {
+        lassign $cell master connections
+        if {![is_flop $master]} continue
+        dict for {pin net_name} $connections {
+            if {[top_root $net_name] ne $root} continue
+            set inst [$::block findInst [string map {[ \\[ ] \\]} [string trimleft $name "\\"]]]
+            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+                return [[$inst findITerm $pin] getNet]
+            }
+        }
+    }
+    return "NULL"
+}
+
 dict for {bit names} $new_wires {
-    if {![dict exists $wire_net $bit]} {
+    if {[dict exists $wire_net $bit]} continue
+    if {[dict exists $guard_ports $bit]} {
+        set net [register_net [dict get $guard_ports $bit]]
+        if {$net eq "NULL"} {
+            error "eco: no net in the base database for the guard's new port $bit"
+        }
+        puts "eco: the guard's new port $bit joins [$net getName]"
+    } else {
         set net [odb::dbNet_create $block [database_name $guard_path "\\[lindex $names 0]"]]
-        dict set wire_net $bit $net
         puts "eco: new net [$net getName]"
     }
+    dict set wire_net $bit $net
 }
 
 # snapshot of every cell, to count what the ECO adds, removes and moves
@@ -669,7 +717,7 @@ legalize_new_cells
 # dont_touch, and so is every net without a pin on a new cell, or the repairs would rework the whole
 # block. Timing uses placement estimates, since the new nets have no routes yet, so the repairs keep
 # margins for the wires to come.
-set eco_slew_margin 35
+set eco_slew_margin 25
 set eco_setup_margin 0.30
 set held {}
 set status {}
