@@ -8,6 +8,7 @@ include flow/flow.mk
 include tests/tests.mk
 include formal/formal.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: all ci bench mutants coverage early signoff picture
 
@@ -42,6 +43,7 @@ signoff: gds eco
 	$(MAKE) --no-print-directory targets LAYOUT_DEF=$(FINAL)/$(FLOW_TOP).def || status=1; \
 	$(MAKE) --no-print-directory formal-b || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run signoff/morlaix_b.toml --out $(SIGNOFF_OUT)/full_b || status=1; \
 	exit $$status
 

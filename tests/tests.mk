@@ -1,4 +1,4 @@
-# Own checks: make equivalence, scan-sim, xcheck and targets
+# Own checks: make equivalence, scan-sim, xcheck, targets and eco-checks
 
 include tools/equivalence.mk
 include tools/sim.mk
@@ -50,3 +50,89 @@ targets: $(FLOORPLAN_DEF) $(LAYOUT_DEF) tests/targets/check_targets.py | $(SRAM_
 	    --lef $(CELL_LEF) --lef $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	    --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef > build/targets/targets.txt; \
 	status=$$?; cat build/targets/targets.txt; exit $$status
+
+# B stepping: the ECO against the base's final layout (make eco-checks)
+ECO_CHECK_BASE_DEF ?= build/flow/8_final/morlaix.def
+ECO_CHECK_DEF ?= build/eco/morlaix.def
+ECO_CHECK_NETLIST ?= build/eco/morlaix.v
+ECO_CHECK_LOG ?= build/eco/eco.log
+ECO_CHECK_BUILD ?= build/eco_checks
+ECO_CELL_LIMIT := 250
+ECO_CHECK_LEFS = --lef $(CELL_LEF) --lef $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+    --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+.PHONY: eco-checks eco-count eco-clock-leaves scan-sim-b xcheck-b-netlist eco-checks-selftest
+
+# The ECO's outputs are not prerequisites, so that these checks never start the ECO. A missing
+# input fails the check that reads it.
+eco-checks:
+	status=0; \
+	for check in eco-count eco-clock-leaves scan-sim-b xcheck-b-netlist; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# cells added, removed, moved or resized, at most ECO_CELL_LIMIT
+eco-count: tests/eco/count_changes.py tests/eco/layout_files.py
+	mkdir -p $(ECO_CHECK_BUILD)
+	python3 tests/eco/count_changes.py --base-def $(ECO_CHECK_BASE_DEF) --eco-def $(ECO_CHECK_DEF) \
+	    --limit $(ECO_CELL_LIMIT) --list $(ECO_CHECK_BUILD)/changes.txt
+
+# new registers on the base's clock leaves, clock trees untouched
+eco-clock-leaves: tests/eco/clock_leaves.py tests/eco/layout_files.py | $(SRAM_VIEWS)/done
+	python3 tests/eco/clock_leaves.py --base-def $(ECO_CHECK_BASE_DEF) --eco-def $(ECO_CHECK_DEF) \
+	    $(ECO_CHECK_LEFS) --clock pix_clk --clock ring_clk
+
+# chains traced against the ECO's log, then shifted through at those lengths
+scan-sim-b: tests/eco/scan_chains.py tests/eco/layout_files.py tests/scan/scan_shift_tb.sv | $(SRAM_VIEWS)/done
+	mkdir -p $(ECO_CHECK_BUILD)/scan
+	python3 tests/eco/scan_chains.py --netlist $(ECO_CHECK_NETLIST) --log $(ECO_CHECK_LOG) \
+	    --base-def $(ECO_CHECK_BASE_DEF) $(ECO_CHECK_LEFS) --plusargs $(ECO_CHECK_BUILD)/scan/lengths.f
+	$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(ECO_CHECK_NETLIST) $(SRAM_MODELS),-f $(ECO_CHECK_BUILD)/scan/lengths.f,$(ECO_CHECK_BUILD)/scan/scan_shift.log)
+
+# four-state reset on the ECO's netlist
+xcheck-b-netlist: tests/xcheck/xcheck_tb.sv
+	mkdir -p $(ECO_CHECK_BUILD)/xcheck
+	@test -f $(ECO_CHECK_NETLIST) || { echo "xcheck-b-netlist: no netlist $(ECO_CHECK_NETLIST)"; exit 1; }
+	$(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(ECO_CHECK_NETLIST) $(SRAM_MODELS),,$(ECO_CHECK_BUILD)/xcheck/netlist.log)
+
+# Each check on small generated inputs, good and bad: every case must come out as expected.
+ECO_SELFTEST = $(ECO_CHECK_BUILD)/selftest
+SELFTEST_COUNT = python3 tests/eco/count_changes.py --base-def $(ECO_SELFTEST)/count/base.def \
+    --eco-def $(ECO_SELFTEST)/count
+SELFTEST_CLOCK = python3 tests/eco/clock_leaves.py --base-def $(ECO_SELFTEST)/clock/base.def --lef $(CELL_LEF) \
+    --clock pix_clk --eco-def $(ECO_SELFTEST)/clock
+SELFTEST_TRACE = python3 tests/eco/scan_chains.py --log $(ECO_SELFTEST)/scan/good.log \
+    --base-def $(ECO_SELFTEST)/scan/base.def --lef $(CELL_LEF) --plusargs $(ECO_SELFTEST)/scan/traced.f \
+    --netlist $(ECO_SELFTEST)/scan
+
+# $(call eco_expect,pass or fail,CASE,COMMAND)
+define eco_expect
+if ( $(3) ) > $(ECO_SELFTEST)/$(2).log 2>&1; then result=pass; else result=fail; fi; \
+	echo "selftest: $(2): $$result, expected $(1)"; [ $$result = $(1) ] || status=1;
+endef
+
+eco-checks-selftest: tests/eco/make_cases.py tests/eco/count_changes.py tests/eco/clock_leaves.py \
+    tests/eco/scan_chains.py tests/eco/layout_files.py tests/scan/scan_shift_tb.sv tests/xcheck/xcheck_tb.sv
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	python3 tests/eco/make_cases.py $(ECO_SELFTEST)
+	@status=0; \
+	for case in moved_250 moved_251 added_removed_251 resized_251; do \
+	    expected=fail; [ $$case = moved_250 ] && expected=pass; \
+	    $(call eco_expect,$$expected,count_$$case,$(SELFTEST_COUNT)/$$case.def) \
+	done; \
+	for case in good new_buffer tap_driven logic_driven moved_tree; do \
+	    expected=fail; [ $$case = good ] && expected=pass; \
+	    $(call eco_expect,$$expected,clock_$$case,$(SELFTEST_CLOCK)/$$case.def) \
+	done; \
+	for case in good broken off_chain; do \
+	    expected=fail; [ $$case = good ] && expected=pass; \
+	    $(call eco_expect,$$expected,scan_trace_$$case,$(SELFTEST_TRACE)/$$case.v) \
+	done; \
+	$(call eco_expect,pass,scan_sim_good,$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(ECO_SELFTEST)/scan/good.v,-f $(ECO_SELFTEST)/scan/good.f,$(ECO_SELFTEST)/scan/good_sim.log)) \
+	$(call eco_expect,fail,scan_sim_broken,$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(ECO_SELFTEST)/scan/broken.v,-f $(ECO_SELFTEST)/scan/good.f,$(ECO_SELFTEST)/scan/broken_sim.log)) \
+	$(call eco_expect,fail,scan_sim_wrong_length,$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(ECO_SELFTEST)/scan/good.v,-f $(ECO_SELFTEST)/scan/wrong_length.f,$(ECO_SELFTEST)/scan/wrong_length_sim.log)) \
+	$(call eco_expect,pass,xcheck_good,$(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(ECO_SELFTEST)/xcheck/good.v,,$(ECO_SELFTEST)/xcheck/good_sim.log)) \
+	$(call eco_expect,fail,xcheck_unreset,$(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(ECO_SELFTEST)/xcheck/unreset.v,,$(ECO_SELFTEST)/xcheck/unreset_sim.log)) \
+	exit $$status
