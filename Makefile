@@ -29,12 +29,12 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place/$(FLOW_TOP).def --out $(SIGNOFF_OUT)/early
 
 # what runs on every landing
-ci: bench mutants coverage formal formal-fault-check place equivalence early
+ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check place equivalence early
 
 # Everything from a clean checkout: the base to GDS and the B stepping, the whole sign-off of both,
 # and our own checks on the final layout. Each runs even when one before it failed.
 FINAL := $(FLOW_BUILD)/8_final
-signoff: gds eco
+signoff: gds eco eco-sources
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory clocks || status=1; \
@@ -42,6 +42,7 @@ signoff: gds eco
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets LAYOUT_DEF=$(FINAL)/$(FLOW_TOP).def || status=1; \
 	$(MAKE) --no-print-directory formal-b || status=1; \
+	$(MAKE) --no-print-directory xcheck-b || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run signoff/morlaix_b.toml --out $(SIGNOFF_OUT)/full_b || status=1; \

@@ -58,9 +58,9 @@
   "bench": {
     "top": "morlaix_tb",
     "files": [
-      "model/morlaix_model.sv",
+      "build/eco/model/morlaix_model.sv",
       "tb/ring_host.sv",
-      "tb/morlaix_tb.sv"
+      "build/eco/tb/morlaix_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -68,20 +68,21 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=guard +seed=2",
+      "+test=guard +seed=2 +margin=15",
       "+test=window +seed=3",
       "+test=controller +seed=4",
       "+test=raster +seed=5",
-      "+test=reset_ring +seed=6",
-      "+test=reset_pixel +seed=7",
-      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_ring +seed=6 +margin=9",
+      "+test=reset_pixel +seed=7 +margin=9",
+      "+test=resets +seed=8 +margin=9 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=powerup +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=commit +seed=10",
-      "+test=xcheck +seed=11"
+      "+test=commit +seed=10 +margin=6",
+      "+test=short_rows +seed=11",
+      "+test=hysteresis +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/morlaix_model.sv",
+  "model": "build/eco/model/morlaix_model.sv",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -119,3 +119,41 @@ Second review
      - serious
      - Commit refused when a grid row or column lies outside the raster or a zone exceeds 8,192 pairs.
      - Bench ``raster``.
+
+B stepping review
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - The margin counts in units of 2^24, so the widest band is 15 x 2^24 (2.5 x 10^8), while one pair moves ``D`` by up to 2^32 down and 2^33 up. On a one-pair grille (``L`` alternating 262,144 and 0, frame gain 16,320, step 16, floor 16 steps, slope 2,123,366,400) every black pair moves ``D`` by about eight widest bands, and the gain steps down and up on alternate pairs as with ``m = 0``.
+     - serious
+     - The unit follows the per-pair swing of ``D`` at the budgets in use and is 2^30, so ``m = 2`` spans one pair at a slope near 2^31 and ``m = 15`` about 7.5. The test stays a 4-bit add and zero tests behind the 54-bit add (specification, B stepping: hysteresis).
+     - Bench ``hysteresis`` on that grille: 1,061 reversals in 1,152 pairs at ``m = 0``, 32 at ``m = 2`` and 1 at ``m = 15``; the same run with the unit at 2^24 seen to fail. B guard proof over every margin.
+   * - H2
+     - The staged margin has no reset, so software written for the base, which never writes ``GUARD_MARGIN``, commits a random margin on B silicon.
+     - serious
+     - The staged margin clears at the first ``ring_clk`` edge after the ring reset is released, not when it is asserted, so a frame start that still copies a withdrawn commit finds the margin as written. This takes one more register and one new port of the guard's settings, on the ring domain's synchronized reset (interface specification, resets and handshakes).
+     - Bench ``legacy`` and ``hysteresis``, from a random start with ``GUARD_MARGIN`` never written, then a commit without it after a ring reset that follows a margin write; ``hysteresis`` also keeps margin 2 in use through a ring reset and staged through a pixel reset, and puts ring resets from 22 ns before to 8 ns after the frame start that applies a commit (three withdrawn, three whole). Four-state run ``xcheck-b``: the committed margin is 0 in every clock. A margin without reset failed ``legacy`` and ``xcheck-b``, and one cleared when the reset is asserted failed ``hysteresis``.
+   * - H3
+     - The B testbench ran the base model, which reads ``GUARD_MARGIN`` as zero and has no margin in its step rule, and no run wrote a non-zero margin, so nothing checked the hysteresis.
+     - serious
+     - Model and testbench changes for the B stepping are patches applied to copies, which the B stepping's design file names. The reset runs use margin 9, the guard cases margin 15 and the commit races margin 6.
+     - B bench, twelve runs (bench_b). The runs ``workload``, ``window``, ``controller`` and ``raster`` at margin 0 give the same checksum of every output pair on the base RTL as on the B RTL with the same testbench and seed (on the base RTL ``raster`` fails only on reading back ``GUARD_MARGIN``, which the base ignores). In the base runs at margins 6 and 9 the margin never decides a step, so their outputs equal those at margin 0, and ``hysteresis`` checks the margin through the resets.
+   * - H4
+     - The B proof's plain loop used the old unit and no reset of the margin, and no fault showed that the proof can fail on a wrong margin.
+     - minor
+     - Plain loop with the 2^30 unit and the margin's ring reset; the margin is free at every commit. A fault task whose up step ignores the margin.
+     - ``make formal-b`` by k-induction; ``make formal-b-fault-check`` sees the fault at step 6.
+   * - H5
+     - The B sign-off's record of the frozen layout speaks of four new registers, but the margin is held in both clock domains, and its reset adds one more.
+     - minor
+     - Nine new registers: five on ``ring_clk`` (staged margin and ``ring_reset_last``) and four on ``pix_clk`` (active margin). The frozen reason is to be corrected to that count.
+     - ECO record of new flops, open until the ECO is run.

@@ -98,7 +98,7 @@ In the table space byte address ``base + 4w + k`` is byte ``k`` (bits ``8k+7:8k`
 Registers
 ---------
 
-Multi-byte registers are little endian. "Reset" is the value of the active copy after a pixel reset; staging registers have no reset and read back what was last written (after power-up, an unknown value until written).
+Multi-byte registers are little endian. "Reset" is the value of the active copy after a pixel reset; staging registers have no reset and read back what was last written (after power-up, an unknown value until written). The staging register of ``GUARD_MARGIN`` is the exception in the B stepping: it reads 0 after every ring reset, so a host that never writes it commits a margin of 0.
 
 ======= ================ ==== ============ ====================================================================
 Address Name             Type Reset        Function
@@ -118,7 +118,7 @@ Address Name             Type Reset        Function
 0x20    ``GUARD_ENABLE`` RW   0            bit 0: the guard may step the gain
 0x21    ``GUARD_STEP``   RW   4            bits 3:0: step is 2^min(value, G-1)
 0x22    ``GUARD_FLOOR``  RW   16           floor, in steps below the frame gain
-0x23    ``GUARD_MARGIN`` RW   0            bits 3:0: hysteresis margin (B stepping); reads 0 and ignores writes in the base release
+0x23    ``GUARD_MARGIN`` RW   0            bits 3:0: hysteresis margin (B stepping) in units of 2^30 of running load; staging reads 0 after a ring reset. Reads 0 and ignores writes in the base release
 0x40-41 ``FRAME_COUNT``  RO   --           snapshot: frame count
 0x42-43 ``FRAME_GAIN``   RO   --           snapshot: frame gain applied from this frame start
 0x44-48 ``FRAME_TOTAL``  RO   --           snapshot: frame total ``T`` of the last controller run, 40 bits
@@ -176,12 +176,12 @@ Host write to the set in use                         Applied from the next line 
 Resets and handshakes
 =====================
 
-Both resets are asserted asynchronously and released through a synchronizer in their own domain. The minimum length of each is 200 ns (four cycles of both clocks). Registers that hold data behind a crossing (staging, read data, snapshot) have no reset.
+Both resets are asserted asynchronously and released through a synchronizer in their own domain. The minimum length of each is 200 ns (four cycles of both clocks). Registers that hold data behind a crossing (staging, read data, snapshot) have no reset, except the B stepping's staged ``GUARD_MARGIN``, which clears at the first ``ring_clk`` edge after the ring domain's reset is released.
 
 ================ ================================ ================================================================================
 Handshake        Reset, phase                     Outcome
 ================ ================================ ================================================================================
-Commit           ring reset, request up           Request withdrawn. If the pixel domain had already copied at a frame start the commit took effect, else not. Staging is kept, so committing again is safe.
+Commit           ring reset, request up           Request withdrawn. If the pixel domain had already copied at a frame start the commit took effect, else not. Staging is kept, so committing again is safe. In the B stepping a frame start up to three pixel clocks after the reset is asserted may still copy the commit, and it finds ``GUARD_MARGIN`` as written, because the staged margin clears only after the reset ends: the commit is applied whole or not at all. The staged margin then reads 0, and a host that commits again writes ``GUARD_MARGIN`` first.
 Commit           ring reset, acknowledge up       Request withdrawn; the pixel domain drops its acknowledge. The commit took effect.
 Commit           pixel reset, any phase           Acknowledge withdrawn and active settings reset; the ring domain sees its copy of the pixel reset and withdraws the request. Settings are at reset values.
 Table write      ring reset, any phase            Packet ends, both FIFO pointers clear. Bytes already written stay written.

@@ -169,13 +169,29 @@ A formal proof in the design's own tests shows the retimed loop equal to the pla
 B stepping: hysteresis
 ----------------------
 
-The B stepping adds a 4-bit margin ``m`` (``GUARD_MARGIN``). A stepped-down gain steps up only once the running load is below the ramp by the margin::
+The B stepping adds a 4-bit margin ``m`` (``GUARD_MARGIN``). A stepped-down gain steps up only once the running load has fallen below the ramp by ``m`` units of 2^30::
 
     g(n+1) = step_down(g(n))  if D(n+1) > 0
-             step_up(g(n))    if D(n+1) <= -(m << 24)
+             step_up(g(n))    if D(n+1) <= -(m << 30)
              g(n)             otherwise
 
-With ``m = 0`` this is the base rule. In the base release the field reads zero and ignores writes.
+With ``m = 0`` this is the base rule, and the output is the base's bit for bit. In the base release the field reads zero and ignores writes.
+
+The margin is a guard setting like the others: it is staged, committed and read back with them and takes effect at the frame start that applies the commit, and its active copy is 0 after a pixel reset. It is the one staged setting that a ring reset clears: the staged margin clears at the first ``ring_clk`` edge after the ring domain's reset is released, before any packet can reach it, so a host written for the base, which never writes ``GUARD_MARGIN``, commits ``m = 0``. The clear waits for the end of the reset because the pixel domain may still copy a withdrawn commit in the two or three pixel clocks that its synchronized request takes to fall, and that copy must find the margin as written (interface specification, resets and handshakes).
+
+Unit. The margin has to hold the gain through the swing of ``D`` from one pair to the next, so its unit follows that swing. A black pair takes ``S`` off ``D``, and a full-white pair at a gain near the frame gain adds up to just under 2^33 less ``S``. The budgets in use put ``S`` between about 2^30 and 2^32, so one pair moves ``D`` by about 2^31. With a unit of 2^30, ``m = 1`` is half a pair at ``S = 2^31``, ``m = 2`` spans the pair-to-pair swing of a one-pair pattern and ``m = 15`` holds the gain through 7 to 8 black pairs (4 at the largest ``S``). A power of two keeps the test cheap behind the 54-bit add: it needs a 4-bit add on bits 33:30 of the new ``D``, an AND of bits 53:34 and zero tests, and no wide compare.
+
+For example, take a one-pair grille on a 64 x 18 raster, with ``L`` alternating 262,144 and 0 along every row, frame gain 16,320, step 16, floor 16 steps and ``S`` = 2,123,366,400. The load matches the budget at ``g`` = 16,200, between two steps. With ``m = 0`` the gain falls to the floor in the first 16 pairs and from then on steps up after every black pair and down after every white one. The table gives the guard's steps in one frame of 1,152 pairs and how often a step reversed the direction of the step before it (testbench run ``hysteresis`` of the B bench, run bench_b).
+
+=========== ======= =========
+Margin      Steps   Reversals
+=========== ======= =========
+0           1,151   1,061
+2           492     32
+15          32      1
+=========== ======= =========
+
+At the unit of 2^24 first planned, even ``m = 15`` (2.5 x 10^8) is less than one black pair: the same run with that unit gives 1,017 reversals at ``m = 2`` and 911 at ``m = 15``.
 
 Frame controller
 ================
@@ -293,7 +309,7 @@ Each domain has an active-low reset: ``pix_rst_n`` and ``ring_rst_n``. Each is a
 
 Pixel reset. Every pixel-domain register with a reset returns to its reset value: counters, pipeline valid bits, the guard, the frame controller (frame gain ``2^G - 1``, set A in use, write bank 0, ``RUN`` low so the window is open), active settings at their reset values, and the pixel side of every handshake withdrawn. ``vout_de``, ``vout_hs`` and ``vout_vs`` are low and ``vout_data`` zero while it is asserted and until the input has passed the pipeline. SRAM contents are kept. The ring node holds its own copy of the pixel reset, asserted asynchronously and released through a synchronizer in the ring domain, and from the first ring clock of a pixel reset it answers "not ready" to every access that needs the pixel domain (table accesses and ``COMMIT``). A commit in progress is withdrawn and does not take effect.
 
-Ring reset. The ring node's packet state, its side of every handshake and the FIFO are cleared; ``ring_out_valid`` is low. Staging registers are data behind a crossing and have no reset, so they keep their contents. The video keeps running on its last applied settings.
+Ring reset. The ring node's packet state, its side of every handshake and the FIFO are cleared; ``ring_out_valid`` is low. Staging registers are data behind a crossing and have no reset, so they keep their contents. In the B stepping the staged margin is the one exception (B stepping: hysteresis). The video keeps running on its last applied settings.
 
 FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries. Entries still in the FIFO when either reset is asserted are dropped, so a byte is written only if the pixel side had taken it before the reset. After the release the ring side takes entries from the second rising edge of ``ring_clk`` and the pixel side from the second rising edge of ``pix_clk``, or at once in test mode. Both sides are then ready well before the first data byte of a packet can enter the FIFO, which is at the fifth ``ring_clk`` edge after the one that samples its header.
 

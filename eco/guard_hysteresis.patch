@@ -1,13 +1,18 @@
 --- a/rtl/guard_settings.sv
 +++ b/rtl/guard_settings.sv
-@@ -1,5 +1,4 @@
+@@ -1,9 +1,9 @@
 -// Guard settings: ring-domain staging, active copies loaded at frame start, and read-back.
 -// GUARD_MARGIN (0x23) is reserved here and reads as zero.
 +// Guard settings: ring-domain staging, active copies loaded at frame start, and read-back
  module guard_settings (
    input  logic       clk,
    input  logic       rst_n,
-@@ -13,7 +12,8 @@
+   input  logic       ring_clk,
++  input  logic       ring_rst_n,
+ 
+   input  logic       cfg_write,
+   input  logic [7:0] cfg_addr,
+@@ -13,7 +13,8 @@
    input  logic       settings_load,
    output logic       guard_enable,
    output logic [3:0] step_setting,
@@ -17,25 +22,35 @@
  );
  
    localparam logic [7:0] ADDR_ENABLE = 8'h20;
-@@ -25,6 +25,7 @@
+@@ -25,8 +26,15 @@
    logic       staged_enable;
    logic [3:0] staged_step;
    logic [7:0] staged_floor;
 +  logic [3:0] staged_margin;
++  logic       ring_reset_last;
  
++  // The margin is the one staged setting that a ring reset clears, so that a host that never
++  // writes it commits zero. It clears in the first ring clock after the reset ends, not when the
++  // reset is asserted: a frame start may still copy a withdrawn commit in the few pixel clocks
++  // that its request takes to fall, and must find the margin as written.
    always_ff @(posedge ring_clk) begin
++    ring_reset_last <= !ring_rst_n;
      if (cfg_write && cfg_addr == ADDR_ENABLE) begin
-@@ -36,6 +37,9 @@
+       staged_enable <= cfg_wdata[0];
+     end
+@@ -36,6 +44,11 @@
      if (cfg_write && cfg_addr == ADDR_FLOOR) begin
        staged_floor <= cfg_wdata;
      end
-+    if (cfg_write && cfg_addr == ADDR_MARGIN) begin
++    if (ring_reset_last && ring_rst_n) begin
++      staged_margin <= 4'd0;
++    end else if (cfg_write && cfg_addr == ADDR_MARGIN) begin
 +      staged_margin <= cfg_wdata[3:0];
 +    end
    end
  
    // read-back
-@@ -44,7 +48,7 @@
+@@ -44,7 +57,7 @@
        ADDR_ENABLE: cfg_rdata = {7'd0, staged_enable};
        ADDR_STEP:   cfg_rdata = {4'd0, staged_step};
        ADDR_FLOOR:  cfg_rdata = staged_floor;
@@ -44,7 +59,7 @@
        default:     cfg_rdata = 8'd0;
      endcase
    end
-@@ -55,10 +59,12 @@
+@@ -55,10 +68,12 @@
        guard_enable <= 1'b0;
        step_setting <= 4'd4;
        floor_steps <= 8'd16;
@@ -61,8 +76,8 @@
 +++ b/rtl/guard_step.sv
 @@ -1,4 +1,5 @@
 -// Step decision of the guard from the sign of the new running load
-+// Step decision of the guard from the sign of the new running load D, with hysteresis: a step up
-+// needs D at or below -(margin << 24)
++// Step decision of the guard from the new running load D: down while D is above zero, and up once
++// D is at or below -(margin << 30)
  module guard_step
    import morlaix_pkg::*;
  (
@@ -77,7 +92,7 @@
  
 -  logic load_high;
 +  localparam int TOP = RUNNING_LOAD_BITS - 1;
-+  localparam int MARGIN_SHIFT = 24;
++  localparam int MARGIN_SHIFT = 30;
 +  localparam int NIBBLE_TOP = MARGIN_SHIFT + 3;
 +
 +  logic       negative;
@@ -93,10 +108,10 @@
 +  assign high_zero = running_sum[TOP:MARGIN_SHIFT] == '0;
 +  assign load_high = !negative && !(high_zero && low_zero);
 +
-+  // The margin test sits behind the 54-bit add in the loop, so it is built from reductions and a
-+  // 4-bit add rather than a wide compare. Only a D whose bits above NIBBLE_TOP are all ones (within
-+  // 16 steps of 2^24 below zero) needs the margin added. Any other negative D is below, and a D of
-+  // zero or more is below only when D and the margin are both zero.
++  // The margin test follows the 54-bit add in the loop, so it is built from reductions and a
++  // 4-bit add instead of a wide compare. Only a D within 16 units below zero (all ones above
++  // NIBBLE_TOP) needs the margin added. Any other negative D is below, and a D of zero or more is
++  // below only when D and the margin are both zero.
 +  assign near_zero = &running_sum[TOP:NIBBLE_TOP+1];
 +  assign nibble_sum = {1'b0, running_sum[NIBBLE_TOP:MARGIN_SHIFT]} + {1'b0, margin};
 +
@@ -118,7 +133,7 @@
  endmodule
 --- a/rtl/inframe_guard.sv
 +++ b/rtl/inframe_guard.sv
-@@ -1,10 +1,11 @@
+@@ -1,16 +1,18 @@
  // Every pair in the raster adds L * g to the running load D and takes the
  // slope S off it, and the sign of the new D steps the next pair's gain down,
 -// or back up toward the frame gain. The multiply stays out of the loop because
@@ -135,7 +150,14 @@
  module inframe_guard
    import morlaix_pkg::*;
  (
-@@ -47,19 +48,21 @@
+   input  logic                      clk,
+   input  logic                      rst_n,
+   input  logic                      ring_clk,
++  input  logic                      ring_rst_n,
+ 
+   input  logic                      s5_valid,
+   input  logic [PAIR_LOAD_BITS-1:0] s5_load,
+@@ -47,19 +49,22 @@
    logic       guard_enable;
    logic [3:0] step_setting;
    logic [7:0] floor_steps;
@@ -156,6 +178,7 @@
 +    .clk            (clk),
 +    .rst_n          (rst_n),
 +    .ring_clk       (ring_clk),
++    .ring_rst_n     (ring_rst_n),
 +    .cfg_write      (cfg_write),
 +    .cfg_addr       (cfg_addr),
 +    .cfg_wdata      (cfg_wdata),
@@ -168,7 +191,7 @@
    );
  
    // frame gain and slope
-@@ -164,6 +167,7 @@
+@@ -164,6 +169,7 @@
      .running_sum  (running_sum),
      .down_allowed (down_allowed),
      .up_allowed   (up_allowed),
@@ -176,3 +199,13 @@
      .step_down    (step_down),
      .step_up      (step_up)
    );
+--- a/rtl/morlaix.sv
++++ b/rtl/morlaix.sv
+@@ -236,6 +236,7 @@
+     .clk             (pix_clk),
+     .rst_n           (pix_rst_sync_n),
+     .ring_clk        (ring_clk),
++    .ring_rst_n      (ring_rst_sync_n),
+     .s5_valid        (s5_valid),
+     .s5_load         (s5_load),
+     .s1_frame_start  (s1_frame_start),

@@ -16,7 +16,7 @@ gds = "build/eco/morlaix.gds"
 start = "build/flow/8_final/morlaix.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["u_guard/u_settings/*", "u_guard/u_step/*"]
-reason = "the B stepping replaces the cells of the guard's settings and step submodules and clocks four new registers from the settings' clock leaves; no other cell is moved or removed"
+reason = "the B stepping replaces the cells of the guard's settings and step submodules and adds nine registers on the settings' clock leaves, five on ring_clk (the staged margin and the ring reset's last state) and four on pix_clk (the active margin); no other cell is moved or removed"
 
 # modes: one SDC, case analysis by SIGNOFF_MODE
 [[mode]]

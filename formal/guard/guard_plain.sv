@@ -7,6 +7,7 @@ module guard_plain
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      ring_clk,
+  input  logic                      ring_rst_n,
 
   input  logic                      s5_valid,
   input  logic [PAIR_LOAD_BITS-1:0] s5_load,
@@ -28,15 +29,18 @@ module guard_plain
 
   localparam int G = GAIN_BITS;
   localparam int W = RUNNING_LOAD_BITS;
-  localparam int MARGIN_SHIFT = 24;
+  localparam int MARGIN_SHIFT = 30;
 
   // settings
   logic       staged_enable;
   logic [3:0] staged_step;
   logic [7:0] staged_floor;
   logic [3:0] staged_margin;
+  logic       ring_reset_last;
 
+  // the margin clears in the first ring clock after a ring reset
   always_ff @(posedge ring_clk) begin
+    ring_reset_last <= !ring_rst_n;
     if (cfg_write && cfg_addr == 8'h20) begin
       staged_enable <= cfg_wdata[0];
     end
@@ -46,7 +50,9 @@ module guard_plain
     if (cfg_write && cfg_addr == 8'h22) begin
       staged_floor <= cfg_wdata;
     end
-    if (cfg_write && cfg_addr == 8'h23 && HYSTERESIS) begin
+    if (ring_reset_last && ring_rst_n) begin
+      staged_margin <= 4'd0;
+    end else if (cfg_write && cfg_addr == 8'h23 && HYSTERESIS) begin
       staged_margin <= cfg_wdata[3:0];
     end
   end

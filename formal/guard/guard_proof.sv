@@ -4,6 +4,7 @@ module guard_proof
 (
   input logic                      clk,
   input logic                      rst_n,
+  input logic                      ring_rst_n,
   input logic                      s5_valid,
   input logic [PAIR_LOAD_BITS-1:0] s5_load,
   input logic                      s1_frame_start,
@@ -43,6 +44,9 @@ module guard_proof
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (clk),
+`ifdef GUARD_HYSTERESIS
+    .ring_rst_n     (ring_rst_n),
+`endif
     .s5_valid       (s5_valid),
     .s5_load        (s5_load),
     .s1_frame_start (s1_frame_start),
@@ -65,6 +69,7 @@ module guard_proof
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (clk),
+    .ring_rst_n     (ring_rst_n),
     .s5_valid       (s5_valid),
     .s5_load        (s5_load),
     .s1_frame_start (s1_frame_start),
@@ -99,6 +104,7 @@ module guard_proof
       assume (dut.u_settings.staged_floor == plain.staged_floor);
 `ifdef GUARD_HYSTERESIS
       assume (dut.u_settings.staged_margin == plain.staged_margin);
+      assume (dut.u_settings.ring_reset_last == plain.ring_reset_last);
 `endif
     end
     if (settings_load) begin
@@ -150,6 +156,7 @@ module guard_proof
     assert (dut.u_settings.floor_steps == plain.floor_steps);
 `ifdef GUARD_HYSTERESIS
     assert (dut.u_settings.staged_margin == plain.staged_margin);
+    assert (dut.u_settings.ring_reset_last == plain.ring_reset_last);
     assert (dut.u_settings.margin_setting == plain.margin_setting);
 `endif
     assert (dut.frame_gain_held == plain.frame_gain_held);
