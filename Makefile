@@ -8,6 +8,7 @@ include flow/flow.mk
 include tests/tests.mk
 include formal/formal.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: all ci bench mutants coverage early signoff picture
 

@@ -2,29 +2,42 @@
 Integration notes
 =================
 
-Morlaix-PLC is delivered as one hard block with nine SRAMs inside. These notes say how the chip places it, clocks it, resets it, feeds it and times its ports. The ports and registers are in the interface specification.
+Morlaix-PLC is delivered as one hard block with nine SRAMs inside. These notes say how the chip places it, clocks it, resets it, feeds it and times its ports, and what the hand-off views hold. The ports and registers are in the interface specification.
 
 Placement and pins
 ==================
 
-The block is a 2:1 rectangle, long east-west, with the pixel path running west to east through its middle. Pins sit on three edges:
+The block is a 2:1 rectangle of 3361.56 by 1680.78 um, long east-west, with the pixel path running west to east through its middle. Signal pins sit on three edges, at the positions of the base's abstract:
 
-======================================================= ==========================================================
-Pins                                                    Edge
-======================================================= ==========================================================
-``vin_*``                                               west, centred on the spine, next to the WRGB converter
-``vout_*``                                              east, centred on the spine, toward the panel-link encoder
-``ring_*``, ``test_mode``, ``scan_en``, ``scan_*``      south, below the gap between ``u_band_mem`` and ``u_curve_mem``
-``pix_clk``, ``ring_clk``, ``pix_rst_n``                southwest corner
-supplies ``vccd1``, ``vssd1``                           west and east ends of the met5 straps
-======================================================= ==========================================================
+======================================================= ============= ======= ===================================================
+Pins                                                    Edge          Layer   Position
+======================================================= ============= ======= ===================================================
+``vin_*``                                               west          met3    y = 785.7 to 897.3 um, next to the WRGB converter
+``vout_*``                                              east          met3    y = 785.7 to 897.3 um, toward the panel-link encoder
+``ring_*``, ``test_mode``, ``scan_en``, ``scan_*``      south         met2    x = 2226.2 to 2274.0 um
+``pix_clk``, ``ring_clk``, ``pix_rst_n``                south         met2    x = 24.1 to 26.0 um, at the southwest corner
+supplies ``VPWR``, ``VGND``                             west, east    met5    both ends of each met5 strap (see Power)
+======================================================= ============= ======= ===================================================
 
-Signals use met1 to met4 inside the block. The chip routes over it on met5 only where the straps leave room, and must not cross the SRAMs on met4.
+The ``ring_*`` pins lie below the gap between ``u_band_mem`` and ``u_curve_mem``. Signals use met1 to met4 inside the block, and the abstract blocks li1 to met4 over all of it. The chip can route over the block only on met5, east-west between the supply straps, which leave 26.8 um between each other.
 
 Clocks and resets
 =================
 
-``pix_clk`` (83.2 MHz) and ``ring_clk`` (20 MHz) come from the clock generator at the southwest corner and are asynchronous to each other. In the scan modes both run at 25 MHz from their own pins. Each reset is active low, may be asserted asynchronously and must be held for at least 200 ns. The block synchronizes the release in each domain itself, so the chip needs no reset synchronizer of its own. Either reset may be applied alone; the specification says what each does.
+``pix_clk`` (83.2 MHz) and ``ring_clk`` (20 MHz) come from the clock generator at the southwest corner and are asynchronous to each other. In the scan modes both run at 25 MHz from their own pins.
+
+Each clock has its own tree inside the block. Its insertion, from the clock pin to the block's register and SRAM clock pins, is the clock tree arcs of the timing models (at a sharp edge at the pin, without derates):
+
+========== =============== =============== ===============
+Clock      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+========== =============== =============== ===============
+pix_clk    2.598-2.988 ns  1.486-1.708 ns  1.022-1.167 ns
+ring_clk   1.806-2.001 ns  0.991-1.142 ns  0.671-0.789 ns
+========== =============== =============== ===============
+
+These figures come from the base views of the signoff-full2 layout. The models' arcs count from the clock pin, so their setup, hold and clock to output times carry the insertion, and the chip's timer sees it from them. The chip's tree builder does not. The chip's tree must reach the block's clock pins earlier than the chip's registers that talk to the block, by about the insertion, because the port budgets count from the mean arrival at the block's registers. A tree balanced to the clock pins instead puts the inputs' hold times (up to 2.3 ns at the slow corner, see Hand-off views) on the chip's paths.
+
+Each reset is active low, may be asserted asynchronously and must be held for at least 200 ns. The block synchronizes the release in each domain itself, so the chip needs no reset synchronizer of its own. Either reset may be applied alone; the specification says what each does.
 
 Port budgets
 ============
@@ -38,8 +51,14 @@ Ports           Budget outside the block                  Drive and load
 ``vout_*``      output delay 6.0 ns                      20 fF
 ``ring_in_*``   input delay 22.5 ns of 50 ns             ``sky130_fd_sc_hd__buf_4``
 ``ring_out_*``  output delay 22.5 ns                     10 fF
+``scan_in*``    input delay, a quarter of the chain's    ``sky130_fd_sc_hd__buf_4``
+                clock period (10 ns in the scan modes)
+``scan_out*``   output delay, the same                   10 fF
+resets          reach every flop within 12 ns            ``sky130_fd_sc_hd__buf_4``
 clocks                                                   driven by ``sky130_fd_sc_hd__clkbuf_8``
 =============== ======================================== ==============================================
+
+Chains 14 and 15 run on ``ring_clk`` and the others on ``pix_clk``. ``test_mode`` and ``scan_en`` are static in every mode and carry no budget.
 
 The pixel latency is eleven clocks for every pair, so the syncs stay aligned with the data at the panel link.
 
@@ -56,4 +75,58 @@ After a pixel reset the output is black and the table window is open. The host l
 Power
 =====
 
-The grid is fed at the west and east ends of the met5 straps. The static drop budget of 3% per rail is the block's own; in the chip the drops of the chip grid and the block add, so the chip's share must be taken from the chip budget.
+The block has one supply pair, ``VPWR`` and ``VGND``, which the chip connects to its ``vccd1`` and ``vssd1``. The SRAMs' own ``vccd1`` and ``vssd1`` are joined to them inside. The grid ends in 28 met5 straps for each net, 3.2 um wide and running east-west over the whole block. ``VPWR`` straps start at y = 16.12 um and ``VGND`` straps at y = 46.12 um, each every 60 um. Each strap has a pin 10 um long at the west edge and another at the east edge, and the rest of the strap is an obstruction in the abstract. The chip must join all 112 pins on met5, from both sides, because the block's drop was analysed with the grid fed there and nowhere else.
+
+In signoff-full2 the block drew 129.2 mW (about 72 mA at 1.8 V) and its worst static drop was 0.56% (10.2 mV) of the supply, on the worse rail, against the block's own budget of 3%. In the chip, the drop of the chip's grid up to the block's pins adds to this, so the chip's share must be taken from the chip budget.
+
+Hand-off views
+==============
+
+``make views`` writes the views of both revisions from their final layouts, the base into ``build/views/base`` and the B stepping into ``build/views/b``. The base is taken from the flow's routed database and GDS (``build/flow``), and the B stepping from the ECO's (``build/eco``). ``VIEWS_BASE_FLOW`` and ``VIEWS_ECO_BUILD`` name other layout folders, to make views of an earlier layout. The SRAM views are those of the base's flow run.
+
+======================== =============================================================== ==========================
+File                     Content                                                         Read by
+======================== =============================================================== ==========================
+``morlaix.gds``          the revision's GDS, with the pins also on the metal datatype    the chip's GDS merge
+``morlaix.v``            final netlist without fill, tap and decap cells or supplies     timing, simulation
+``morlaix.pg.v``         final netlist with every cell and its supply pins               LVS
+``morlaix.lef``          abstract: outline, pins, obstructions, antenna figures          the chip's floorplan and routing
+``morlaix.CORNER.lib``   timing model in mode ``func``                                   the chip's timing
+``morlaix.CORNER.spef``  parasitics of every routed net                                  flat timing of the block
+``morlaix.MODE.sdc``     constraints of ``func``, ``shift`` or ``capture``               flat timing of the block
+======================== =============================================================== ==========================
+
+CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. The GDS is copied, and every other view is written by the router from the revision's database, one session per step, and each session loads exactly one corner. With several corners loaded, a fast model takes the slow corner's clock to output times and hides hold misses at the chip.
+
+The abstract blocks li1 to met4 over the whole block. On met5 it blocks only the supply straps between their pins, which the router's own abstract would block over the whole block, pins included. Every signal pin carries its antenna metal areas and the gate or diffusion area behind it, so the chip's antenna repair sees the nets inside.
+
+Parasitics are extracted with the kit's rules files that sign-off uses, ``max`` at ss, ``nom`` at tt and ``min`` at ff.
+
+Each model is written with its corner's parasitics and the ``func`` constraints, less the ``set_driving_cell`` on the two clocks, so that the chip's own clock driver is counted once. ``test_mode`` and ``scan_en`` are held low in ``func``, so they have no arcs, and the scan modes at the chip are timed flat with the netlist, parasitics and constraints. Note that the models' setup and hold times carry the block's 5% derates, while their clock tree and clock to output arcs carry none. The chip must apply its own cell derates to the block as to any cell. With the block's derates (0.95 early, 1.05 late), clock to output at the pixel outputs agrees with flat timing of the block to 3 ps at the slow corner (4.049 ns times 0.95 against 3.850 ns flat, and 5.805 ns times 1.05 against 6.096 ns). The models leave out the 12 ns bounds between the two clocks, which concern paths inside the block only.
+
+The constraints of each mode are read at the slow corner on its parasitics and written with plain numbers, so they need only standard SDC. Each port delay keeps its reference register, the one at the mean clock arrival, as chosen at the slow corner. Sign-off chooses it again at every corner, so flat timing at tt and ff from these files can differ from sign-off's by the spread of the tree.
+
+The port timing of the base models, from the block's clock pin at a sharp edge, with 20 fF on the pixel outputs and 10 fF on the others:
+
+============ ========== ============ =========== ==========================
+Clock        Corner     Setup (ns)   Hold (ns)   Clock to output (ns)
+============ ========== ============ =========== ==========================
+pix_clk      ss         2.499        2.331       4.049 to 5.805
+pix_clk      tt         1.046        1.354       2.243 to 3.185
+pix_clk      ff         0.554        0.945       1.519 to 2.098
+ring_clk     ss         -0.232       1.456       3.593 to 4.440
+ring_clk     tt         -0.229       0.859       1.975 to 2.398
+ring_clk     ff         -0.206       0.615       1.324 to 1.584
+============ ========== ============ =========== ==========================
+
+Setup and hold are the worst over each clock's inputs, scan inputs aside. These figures come from the signoff-full2 layout, and ``make views`` prints them again for each revision.
+
+Estimates
+---------
+
+The SRAMs have a typical view only (``TT_1p8V_25C``), so at ss and ff their arcs are the typical figures with the 10% derate of the block's constraints. No port path passes through an SRAM, so the port arcs above are not affected. The models' minimum period and all flat timing of paths through the SRAMs are estimates at every corner.
+
+Read-back
+---------
+
+``make views`` fails unless every view reads back in the open tool that would consume it. OpenROAD reads the abstract and each model, checks that their pins agree bit by bit and in direction, that supply pins lie on met5 at the west and east edges, that li1 to met4 are blocked and met5 only on its straps, and that every signal pin has antenna figures. It then times the block as an instance in a wrapper and prints the figures above. sta reads each corner's cell library, the SRAM views, the netlist and the corner's parasitics, then each mode's constraints, and runs ``report_checks``. Every net with a load must have parasitics. Any warning or error in these logs fails the target, because that is how both tools report a name that matches nothing. The logs and the intermediate files are in ``work/`` under each revision.
