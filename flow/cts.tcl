@@ -410,7 +410,7 @@ proc register_sinks {net} {
     expr {[llength $registers] ? $registers : $sinks}
 }
 
-# Taps whose leaf trees came out shallower get delay cells after the tap, so that every tap's latest
+# Taps whose leaf trees came out shallower get delay cells ahead of the tap, so that every tap's latest
 # register meets the latest of the clock. Latencies are read on placement estimates with the clock
 # layers, which came within 0.1 ns of the extracted tree, where global routes read up to 0.35 ns late.
 estimate_parasitics -placement
@@ -426,7 +426,8 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     set padded 0
     dict for {tap latest} $tap_latest {
         if {$target - $latest < $clock_pad_tolerance} continue
-        set pad [insert_buffer -net [$tap getName] -buffer_cell $clock_pad_cell -buffer_name clock_pad]
+        set tap_input [get_pins "[[[$tap getFirstOutput] getInst] getName]/A"]
+        set pad [insert_buffer -load_pins $tap_input -buffer_cell $clock_pad_cell -buffer_name clock_pad]
         lappend tree_cells [$block findInst [get_full_name $pad]]
         incr padded
     }

@@ -33,10 +33,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die is exactly aspect_ratio:1 and the core sits about core_margin inside it, on the site
-# grid. The die height h solves (ratio * h - 2 * margin_x) * (h - 2 * margin_y) = core_target.
+# The outline was fixed at RTL freeze, sized then for the starting utilization at aspect_ratio:1
+# with the core about core_margin inside the die. Later RTL changes keep it, and the starting
+# utilization moves with them.
 foreach lib [[ord::get_db] getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break
@@ -45,16 +44,13 @@ set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set ratio $aspect_ratio
-set linear [expr {$margin_x + $ratio * $margin_y}]
-set die_height [expr {($linear + sqrt($linear * $linear - $ratio * (4.0 * $margin_x * $margin_y - $core_target))) / $ratio}]
-set die_height [expr {ceil($die_height * 100.0) / 100.0}]
-set die_width [expr {$ratio * $die_height}]
+lassign $die_outline die_width die_height
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # tracks, from the kit's table
 set tracks_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info

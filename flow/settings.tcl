@@ -42,6 +42,8 @@ set rtl_files [concat rtl/morlaix_pkg.sv [lsort [lsearch -all -inline -not [glob
 # floorplan
 set utilization 0.46
 set aspect_ratio 2.0
+# outline at RTL freeze, from the 46% sizing of the netlist then
+set die_outline {3361.56 1680.78}
 set core_margin 2.0
 set edge_channel 50.0
 set macro_gap 60.0
