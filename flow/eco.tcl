@@ -537,7 +537,8 @@ foreach instance $changed {
                 regexp {__(df[a-z]+)_(\d+)$} $master -> kind size
                 set master sky130_fd_sc_hd__s${kind}_$size
             }
-            set cell_name $prefix$name
+            # Synthesis escapes a register name with brackets, and the base keeps the brackets escaped.
+            set cell_name [string map {[ \\[ ] \\]} $prefix$name]
             if {![is_flop $master]} {
                 set cell_name ${prefix}eco$name
             }
@@ -713,6 +714,44 @@ proc legalize_new_cells {} {
 }
 legalize_new_cells
 
+# Each new register joins the scan chain of its clock leaf, behind the nearest register of the
+# guard on that leaf whose output feeds exactly one scan input. This comes ahead of the repairs,
+# because the link to the next register of the chain can be a long wire.
+proc scan_successors {net} {
+    lsearch -all -inline -not [lmap iterm [$net getITerms] {
+        expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : ""}
+    }] ""
+}
+foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    set clock_net [[$flop findITerm CLK] getNet]
+    set best ""
+    set best_distance 1e18
+    foreach iterm [$clock_net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $flop || ![string match $guard_path* [$other getName]] || [$other findITerm SCD] eq "NULL"} continue
+        set q [[$other findITerm Q] getNet]
+        if {$q eq "NULL" || [llength [scan_successors $q]] != 1} continue
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $other
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no register of the guard on [$clock_net getName] to chain [$flop getName] behind"
+    }
+    set previous [[$best findITerm Q] getNet]
+    set successor [lindex [scan_successors $previous] 0]
+    $successor disconnect
+    $successor connect [[$flop findITerm Q] getNet]
+    [$flop findITerm SCD] connect $previous
+    touch $previous
+    touch [[$flop findITerm Q] getNet]
+    puts "eco: [$flop getName] chained between [$best getName] and [[$successor getInst] getName]"
+}
+
 # Repairs size and buffer the new logic alone. Meanwhile every base cell is locked and under
 # dont_touch, and so is every net without a pin on a new cell, or the repairs would rework the whole
 # block. Timing uses placement estimates, since the new nets have no routes yet, so the repairs keep
@@ -763,43 +802,6 @@ foreach inst [$block getInsts] {
             touch [$iterm getNet]
         }
     }
-}
-
-# Each new register joins the scan chain of its clock leaf, behind the nearest register of the
-# guard on that leaf whose output feeds exactly one scan input.
-proc scan_successors {net} {
-    lsearch -all -inline -not [lmap iterm [$net getITerms] {
-        expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : ""}
-    }] ""
-}
-foreach flop $new_flops {
-    lassign [$flop getLocation] x y
-    set clock_net [[$flop findITerm CLK] getNet]
-    set best ""
-    set best_distance 1e18
-    foreach iterm [$clock_net getITerms] {
-        set other [$iterm getInst]
-        if {$other eq $flop || ![string match $guard_path* [$other getName]] || [$other findITerm SCD] eq "NULL"} continue
-        set q [[$other findITerm Q] getNet]
-        if {$q eq "NULL" || [llength [scan_successors $q]] != 1} continue
-        lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $other
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no register of the guard on [$clock_net getName] to chain [$flop getName] behind"
-    }
-    set previous [[$best findITerm Q] getNet]
-    set successor [lindex [scan_successors $previous] 0]
-    $successor disconnect
-    $successor connect [[$flop findITerm Q] getNet]
-    [$flop findITerm SCD] connect $previous
-    touch $previous
-    touch [[$flop findITerm Q] getNet]
-    puts "eco: [$flop getName] chained between [$best getName] and [[$successor getInst] getName]"
 }
 
 # Chain lengths: the placement step's, plus the new registers. A register's chain is found by

@@ -72,7 +72,7 @@ eco-checks:
 	done; \
 	exit $$status
 
-# cells added, removed, moved or resized, at most ECO_CELL_LIMIT
+# cells added, moved or resized, at most ECO_CELL_LIMIT; removed cells reported
 eco-count: tests/eco/count_changes.py tests/eco/layout_files.py
 	mkdir -p $(ECO_CHECK_BUILD)
 	python3 tests/eco/count_changes.py --base-def $(ECO_CHECK_BASE_DEF) --eco-def $(ECO_CHECK_DEF) \
@@ -118,8 +118,8 @@ eco-checks-selftest: tests/eco/make_cases.py tests/eco/count_changes.py tests/ec
 	mkdir -p $(ECO_SELFTEST)
 	python3 tests/eco/make_cases.py $(ECO_SELFTEST)
 	@status=0; \
-	for case in moved_250 moved_251 added_removed_251 resized_251; do \
-	    expected=fail; [ $$case = moved_250 ] && expected=pass; \
+	for case in moved_250 removed_300 moved_251 added_moved_251 resized_251; do \
+	    expected=fail; case $$case in moved_250|removed_300) expected=pass;; esac; \
 	    $(call eco_expect,$$expected,count_$$case,$(SELFTEST_COUNT)/$$case.def) \
 	done; \
 	for case in good new_buffer tap_driven logic_driven moved_tree; do \

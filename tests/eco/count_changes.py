@@ -50,9 +50,9 @@ kinds = ("added", "removed", "moved", "resized")
 print(f"eco-count: base {args.base_def}, {len(base)} cells; ECO {args.eco_def}, {len(eco)} cells")
 for group in ("logic", "physical"):
     print(f"eco-count: {group:8} " + ", ".join(f"{kind} {counts.get((group, kind), 0)}" for kind in kinds))
-total = sum(counts.get(("logic", kind), 0) for kind in kinds)
-print("eco-count: rule: logic cells added, removed, moved or resized count against the limit; "
-      "fill, decap and tap cells are physical only and do not count")
+total = sum(counts.get(("logic", kind), 0) for kind in ("added", "moved", "resized"))
+print("eco-count: rule: logic cells added, moved or resized count against the limit, as the statement of "
+      "work says; removed cells are counted and reported; fill, decap and tap cells are physical only")
 verdict = "PASS" if total <= args.limit else "FAIL"
 print(f"eco-count: {total} logic cells changed, limit {args.limit}: {verdict}")
 sys.exit(0 if verdict == "PASS" else 1)

@@ -47,7 +47,8 @@ write_def(out / "count/base.def", gates + fillers + taps)
 write_def(out / "count/moved_250.def", moved(gates, 250) + new_fillers + taps)
 write_def(out / "count/moved_251.def", moved(gates, 251) + new_fillers + taps)
 added = [(f"eco_g{index}", "nor2_1", *row_place(400 + index), "N") for index in range(126)]
-write_def(out / "count/added_removed_251.def", gates[125:] + added + fillers + taps)
+write_def(out / "count/added_moved_251.def", moved(gates, 125) + added + fillers + taps)
+write_def(out / "count/removed_300.def", fillers + taps)
 resized = [(name, "nand2_2" if index < 251 else master, x, y, orientation)
            for index, (name, master, x, y, orientation) in enumerate(gates)]
 write_def(out / "count/resized_251.def", resized + fillers + taps)
