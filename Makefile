@@ -3,6 +3,8 @@
 SIGNOFF := signoff
 CONFIG := signoff/morlaix.toml
 SIGNOFF_OUT := build/signoff
+# --release for the release run, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include tests/tests.mk
@@ -32,11 +34,14 @@ early: place
 ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check place equivalence early
 
 # Everything from a clean checkout: the base to GDS and the B stepping, the whole sign-off of both,
-# and our own checks on the final layout. Each runs even when one before it failed.
+# our own checks on both final layouts, and the hand-off views. The two sign-offs run side by side
+# (about 10 GB each), and every step runs even when one before it failed.
 FINAL := $(FLOW_BUILD)/8_final
 signoff: gds eco eco-sources
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/morlaix_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b > $(SIGNOFF_OUT)/full_b.log 2>&1 & stepping=$$!; \
 	$(MAKE) --no-print-directory clocks || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL)/$(FLOW_TOP).v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
@@ -45,7 +50,11 @@ signoff: gds eco eco-sources
 	$(MAKE) --no-print-directory xcheck-b || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(SIGNOFF) run signoff/morlaix_b.toml --out $(SIGNOFF_OUT)/full_b || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	wait $$base || status=1; \
+	cat $(SIGNOFF_OUT)/full.log; \
+	wait $$stepping || status=1; \
+	cat $(SIGNOFF_OUT)/full_b.log; \
 	exit $$status
 
 # the README's picture, a smaller copy of the final layout's

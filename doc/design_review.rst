@@ -141,19 +141,74 @@ B stepping review
      - The staged margin has no reset, so software written for the base, which never writes ``GUARD_MARGIN``, commits a random margin on B silicon.
      - serious
      - The staged margin clears at the first ``ring_clk`` edge after the ring reset is released, not when it is asserted, so a frame start that still copies a withdrawn commit finds the margin as written. This takes one more register and one new port of the guard's settings, on the ring domain's synchronized reset (interface specification, resets and handshakes).
-     - Bench ``legacy`` and ``hysteresis``, from a random start with ``GUARD_MARGIN`` never written, then a commit without it after a ring reset that follows a margin write; ``hysteresis`` also keeps margin 2 in use through a ring reset and staged through a pixel reset, and puts ring resets from 22 ns before to 8 ns after the frame start that applies a commit (three withdrawn, three whole). Four-state run ``xcheck-b``: the committed margin is 0 in every clock. A margin without reset failed ``legacy`` and ``xcheck-b``, and one cleared when the reset is asserted failed ``hysteresis``.
+     - Bench ``hysteresis``, from a random start with ``GUARD_MARGIN`` never written, then a commit without it after a ring reset that follows a margin write; ``hysteresis`` also keeps margin 2 in use through a ring reset and staged through a pixel reset, and puts ring resets from 22 ns before to 8 ns after the frame start that applies a commit (three withdrawn, three whole). Four-state run ``xcheck-b``: the committed margin is 0 in every clock. A margin without reset failed the bench run ``legacy`` and ``xcheck-b``, and one cleared when the reset is asserted failed ``hysteresis``.
    * - H3
+     - The ECO ran only on a scratch base. The committed flow's repairs rebuilt gates across the borders of the guard's settings and step submodules, so ``make eco`` stopped with no net for ``u_settings/cfg_rdata[0]``.
+     - serious
+     - The base flow holds the submodules' gates under dont_touch from the start of placement, so every border bit is a net of the routed base, and the base was closed and signed off with it. A new port of the guard joins the base net of the same signal, found through a register on it. The B stepping's ``[frozen]`` start is the signed-off base DEF.
+     - ``make eco`` on the committed base (ECO record eco-b1), the ``frozen`` check of the B sign-off, and the base never placed again after its sign-off in ``make signoff``.
+   * - H4
+     - Nothing checked the B stepping's scan links or four-state behaviour: the scan shift ran only on the base netlist with the base's chain lengths, the four-state simulation only on the base RTL, and equivalence holds ``scan_en`` at 0.
+     - serious
+     - The new registers join the chains of their clock leaves, and the ECO prints the new chain lengths.
+     - ``make scan-sim-b`` traces every chain of the ECO netlist against those lengths and shifts through it; ``make xcheck-b`` runs the four-state simulation on the patched RTL and ``make xcheck-b-netlist`` on the ECO netlist. All three run in ``make signoff``, and each was seen to fail on a bad input (a cut scan link, a length one too long, an unreset margin).
+   * - H5
+     - The ``[frozen]`` reason of the B sign-off spoke of four new registers, while the patch adds eight, four in each clock domain, and no record gave the guard loop's own worst setup path.
+     - minor
+     - The reason now counts nine registers, five on ``ring_clk`` (staged margin and ``ring_reset_last``) and four on ``pix_clk`` (active margin). The ECO record gives the stage 7 path in the base and in the B stepping.
+     - ``eco-clock-leaves`` lists the nine; ECO record eco-b1 (stage 7 setup at ss).
+   * - H6
      - The B testbench ran the base model, which reads ``GUARD_MARGIN`` as zero and has no margin in its step rule, and no run wrote a non-zero margin, so nothing checked the hysteresis.
      - serious
      - Model and testbench changes for the B stepping are patches applied to copies, which the B stepping's design file names. The reset runs use margin 9, the guard cases margin 15 and the commit races margin 6.
      - B bench, twelve runs (bench_b). The runs ``workload``, ``window``, ``controller`` and ``raster`` at margin 0 give the same checksum of every output pair on the base RTL as on the B RTL with the same testbench and seed (on the base RTL ``raster`` fails only on reading back ``GUARD_MARGIN``, which the base ignores). In the base runs at margins 6 and 9 the margin never decides a step, so their outputs equal those at margin 0, and ``hysteresis`` checks the margin through the resets.
-   * - H4
+   * - H7
      - The B proof's plain loop used the old unit and no reset of the margin, and no fault showed that the proof can fail on a wrong margin.
      - minor
      - Plain loop with the 2^30 unit and the margin's ring reset; the margin is free at every commit. A fault task whose up step ignores the margin.
      - ``make formal-b`` by k-induction; ``make formal-b-fault-check`` sees the fault at step 6.
-   * - H5
-     - The B sign-off's record of the frozen layout speaks of four new registers, but the margin is held in both clock domains, and its reset adds one more.
+
+Findings from testing
+=====================
+
+Cases that the bench and the mutants found after the reviews, with their covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - A short first row of a zone row leaves the zones past its end to start their sum in a later row, which added onto the word from two frames before, and a zone with no pair kept that word for the frame controller.
+     - serious
+     - Short lines are legal (specification, short lines). The load accumulators keep a started bit per zone, cleared at frame start, and the frame controller reads an unstarted zone as zero.
+     - Bench ``short_rows``, which failed on the earlier RTL.
+   * - T2
+     - Mutant: the FIFO pointers are not reset.
      - minor
-     - Nine new registers: five on ``ring_clk`` (staged margin and ``ring_reset_last``) and four on ``pix_clk`` (active margin). The frozen reason is to be corrected to that count.
-     - ECO record of new flops, open until the ECO is run.
+     - None needed in the design; the bench lacked the case.
+     - Bench ``reset_ring``: a ring reset 5 ns after the edge that pushes a byte of a burst in the window, then every word read back. Caught.
+   * - T3
+     - Mutant: the pixel side's FIFO reset bypass in test mode is inverted.
+     - minor
+     - None. The pixel-side pointer leaves reset within two pixel clocks of the pin, and a packet's first entry cannot arrive before the fifth ring edge after its header.
+     - Bench ``resets``: the first packet served after each reset, at edges -1 and 0, and -3 and -2 in test mode. Survives; the new checks fail with the bypass removed or inverted.
+   * - T4
+     - Mutant: the refusal count steps by two.
+     - minor
+     - None. No register holds the count, so it can't be read through the ring, and the FIFO held at most one entry in every run.
+     - A directed attempt with 22 held gain reads, each with a write one clock behind, kept the depth at one. Survives.
+   * - T5
+     - Mutant: bit 3 of the zone interpolation product.
+     - minor
+     - None. The other addend is the gain times 256, so no carry from bit 3 reaches a kept bit.
+     - A SAT check of the interpolation at ``GAIN_BITS`` 14 proves the mutant equal, and gives a counterexample for bit 8. Survives.
+   * - T6
+     - Mutant: the code memory is read in clocks without a pair.
+     - minor
+     - The specification now states the read rule (code curve). The extra reads are overwritten before use and the output is gated.
+     - No bench check: the bench may not reach inside the block, and the netlists lack the wrapper's enable. Survives, listed in the README.
