@@ -756,7 +756,7 @@ foreach flop $new_flops {
 # dont_touch, and so is every net without a pin on a new cell, or the repairs would rework the whole
 # block. Timing uses placement estimates, since the new nets have no routes yet, so the repairs keep
 # margins for the wires to come.
-set eco_slew_margin 25
+set eco_slew_margin 35
 set eco_setup_margin 0.30
 set held {}
 set status {}
@@ -786,6 +786,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/edit_electrical.rpt
+set_effort high
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -15,15 +15,16 @@ dict for {layer adjustment} $route_layer_adjustments {
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# SRAM input diodes
-# Sign-off's antenna check can count an SRAM input's met4 as cut off from its driver, and then allows
-# only the ratio of a net without diffusion. Each SRAM input gets a diode just outside the halo below
-# its pin, ahead of routing, so that its met4 always has the diode's diffusion.
+# SRAM input buffers
+# Sign-off's antenna check can count the met4 at an SRAM input as cut off from its driver and its
+# diodes, and then allows only the ratio of a net without diffusion (signoff-full5: 425 against 400 at
+# a din pin that had a diode). Each SRAM input gets a buffer of its own just outside the halo beside
+# its pin, ahead of routing, so that the net on the pin is a short stub. Repair must leave them.
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $diode_cell]
+set buffer_master [[ord::get_db] findMaster $sram_input_buffer]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
-set sram_diodes 0
+set sram_buffers {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
@@ -36,17 +37,25 @@ foreach macro [$block getInsts] {
         } else {
             set y [expr {[$box yMax] + $halo}]
         }
-        set diode [odb::dbInst_create $block $diode_master sram_diode_[incr sram_diodes]]
-        [$diode findITerm DIODE] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
+        set index [expr {[llength $sram_buffers] + 1}]
+        set buffer [odb::dbInst_create $block $buffer_master sram_input_buffer_$index]
+        set stub [odb::dbNet_create $block sram_input_$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $stub
+        $iterm disconnect
+        $iterm connect $stub
+        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        lappend sram_buffers [$buffer getName]
     }
 }
 detailed_placement
-puts "route: $sram_diodes diodes at SRAM inputs"
+set_dont_touch [get_cells $sram_buffers]
+puts "route: [llength $sram_buffers] buffers at SRAM inputs"
 
 # global route, repair on its wires, antennas
-# Slew is repaired with a margin, because extraction read up to 8% more than the global routes.
+# Slew is repaired with a margin, because extraction read up to 8% more than the global routes
+# (0.54 ns against 0.50 ns on one net of flow12 with a margin of 15%).
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin

@@ -111,10 +111,11 @@ set hold_margin 0.10
 # routing
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set diode_cell sky130_fd_sc_hd__diode_2
+set sram_input_buffer sky130_fd_sc_hd__buf_2
 set antenna_margin 30
 set antenna_rounds 3
 set route_slack_floor -0.30
-set route_slew_margin 15
+set route_slew_margin 25
 set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
