@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 include flow/flow.mk
 include tests/tests.mk
 include formal/formal.mk
+include formal/identity.mk
 include eco/eco.mk
 include flow/handoff.mk
 
@@ -31,7 +32,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place/$(FLOW_TOP).def --out $(SIGNOFF_OUT)/early
 
 # what runs on every landing
-ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check place equivalence early
+ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check place equivalence early
 
 # Everything from a clean checkout: the base to GDS and the B stepping, the whole sign-off of both,
 # our own checks on both final layouts, and the hand-off views. The two sign-offs run side by side

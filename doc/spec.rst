@@ -164,7 +164,7 @@ Stage 6 forms ``Q = L * gd`` for the pair in stage 6, a whole clock for the mult
 
 Stage 7 adds ``Q`` and zero, one or two shifted copies of ``L`` (added or subtracted) to ``D - S``, tests the sign and selects the next gain. The outputs are identical to the plain form in every clock. Shifting "hold" into the records in empty clocks keeps the identity across blanking and any other gap: after a gap of one clock ``r2`` carries the last real step and ``r1`` is "hold". Frame start sets ``gd`` to the frame gain and both records to "hold", so the first pair of a frame starts exact.
 
-A formal proof in the design's own tests shows the retimed loop equal to the plain one, cycle for cycle, for every frame gain, step, floor and load, with arbitrary gaps and frame starts. It runs on smtbmc with z3 or abc pdr, because the sums are wider than the installed Yices handles safely.
+A formal proof in the design's own tests shows the retimed loop equal to the plain one, cycle for cycle, for every frame gain, step, floor and load, with arbitrary gaps and frame starts. It runs on smtbmc with z3. The loop proof can't carry an equality of operands into a multiplier, so it assumes the product bridge: wherever the pair in stage 7 is valid, with g = gd + c modulo 2^54, Q = L x gd (33 bits) and the correction equal to L x c modulo 2^54, it takes L x g = Q + correction modulo 2^54. A separate proof (``make formal-identity``) shows that statement for every value of its signals, at the same widths and all unsigned, so the assumption removes nothing. It runs on smtbmc with Yices in three steps, each assuming the one before (L x g = L x t for a free t held equal to gd + c, then L x g = L x (gd + c), then the bridge), each in under a second. Before the solver runs, the target checks that the bridge assumed in the loop proof and the one proved read the same, line for line. Its fault task extends Q by sign instead of zero and fails at L = 361,294 and gd = 15,829, where Q is above 2^32. Neither z3 nor Yices proved the bridge in one step within 15 minutes.
 
 B stepping: hysteresis
 ----------------------
