@@ -31,11 +31,11 @@ Each clock has its own tree inside the block. Its insertion, from the clock pin 
 ========== =============== =============== ===============
 Clock      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========== =============== =============== ===============
-pix_clk    2.598-2.988 ns  1.486-1.708 ns  1.022-1.167 ns
-ring_clk   1.806-2.001 ns  0.991-1.142 ns  0.671-0.789 ns
+pix_clk    2.656-2.862 ns  1.516-1.642 ns  1.032-1.137 ns
+ring_clk   2.232-2.317 ns  1.214-1.283 ns  0.813-0.874 ns
 ========== =============== =============== ===============
 
-These figures come from the base views of the signoff-full2 layout. The models' arcs count from the clock pin, so their setup, hold and clock to output times carry the insertion, and the chip's timer sees it from them. The chip's tree builder does not. The chip's tree must reach the block's clock pins earlier than the chip's registers that talk to the block, by about the insertion, because the port budgets count from the mean arrival at the block's registers. A tree balanced to the clock pins instead puts the inputs' hold times (up to 2.3 ns at the slow corner, see Hand-off views) on the chip's paths.
+These figures come from the base views of the closing layout (run signoff-release1). The models' arcs count from the clock pin, so their setup, hold and clock to output times carry the insertion, and the chip's timer sees it from them. The chip's tree builder does not. The chip's tree must reach the block's clock pins earlier than the chip's registers that talk to the block, by about the insertion, because the port budgets count from the mean arrival at the block's registers. A tree balanced to the clock pins instead puts the inputs' hold times (up to 2.5 ns at the slow corner, see Hand-off views) on the chip's paths.
 
 Each reset is active low, may be asserted asynchronously and must be held for at least 200 ns. The block synchronizes the release in each domain itself, so the chip needs no reset synchronizer of its own. Either reset may be applied alone; the specification says what each does.
 
@@ -102,7 +102,7 @@ The abstract blocks li1 to met4 over the whole block. On met5 it blocks only the
 
 Parasitics are extracted with the kit's rules files that sign-off uses, ``max`` at ss, ``nom`` at tt and ``min`` at ff.
 
-Each model is written with its corner's parasitics and the ``func`` constraints, less the ``set_driving_cell`` on the two clocks, so that the chip's own clock driver is counted once. ``test_mode`` and ``scan_en`` are held low in ``func``, so they have no arcs, and the scan modes at the chip are timed flat with the netlist, parasitics and constraints. Note that the models' setup and hold times carry the block's 5% derates, while their clock tree and clock to output arcs carry none. The chip must apply its own cell derates to the block as to any cell. With the block's derates (0.95 early, 1.05 late), clock to output at the pixel outputs agrees with flat timing of the block to 3 ps at the slow corner (4.049 ns times 0.95 against 3.850 ns flat, and 5.805 ns times 1.05 against 6.096 ns). The models leave out the 12 ns bounds between the two clocks, which concern paths inside the block only.
+Each model is written with its corner's parasitics and the ``func`` constraints, less the ``set_driving_cell`` on the two clocks, so that the chip's own clock driver is counted once. ``test_mode`` and ``scan_en`` are held low in ``func``, so they have no arcs, and the scan modes at the chip are timed flat with the netlist, parasitics and constraints. Note that the models' setup and hold times carry the block's 5% derates, while their clock tree and clock to output arcs carry none. The chip must apply its own cell derates to the block as to any cell. With the block's derates (0.95 early, 1.05 late), clock to output at the pixel outputs agreed with flat timing of the block to 3 ps at the slow corner on the signoff-full2 layout (4.049 ns times 0.95 against 3.850 ns flat, and 5.805 ns times 1.05 against 6.096 ns). The models leave out the 12 ns bounds between the two clocks, which concern paths inside the block only.
 
 The constraints of each mode are read at the slow corner on its parasitics and written with plain numbers, so they need only standard SDC. Each port delay keeps its reference register, the one at the mean clock arrival, as chosen at the slow corner. Sign-off chooses it again at every corner, so flat timing at tt and ff from these files can differ from sign-off's by the spread of the tree.
 
@@ -111,15 +111,15 @@ The port timing of the base models, from the block's clock pin at a sharp edge, 
 ============ ========== ============ =========== ==========================
 Clock        Corner     Setup (ns)   Hold (ns)   Clock to output (ns)
 ============ ========== ============ =========== ==========================
-pix_clk      ss         2.499        2.331       4.049 to 5.805
-pix_clk      tt         1.046        1.354       2.243 to 3.185
-pix_clk      ff         0.554        0.945       1.519 to 2.098
-ring_clk     ss         -0.232       1.456       3.593 to 4.440
-ring_clk     tt         -0.229       0.859       1.975 to 2.398
-ring_clk     ff         -0.206       0.615       1.324 to 1.584
+pix_clk      ss         2.886        2.474       3.838 to 5.495
+pix_clk      tt         1.226        1.451       2.136 to 2.984
+pix_clk      ff         0.653        1.014       1.446 to 1.983
+ring_clk     ss         -0.488       1.822       3.886 to 4.685
+ring_clk     tt         -0.345       1.041       2.090 to 2.518
+ring_clk     ff         -0.265       0.725       1.382 to 1.654
 ============ ========== ============ =========== ==========================
 
-Setup and hold are the worst over each clock's inputs, scan inputs aside. These figures come from the signoff-full2 layout, and ``make views`` prints them again for each revision.
+Setup and hold are the worst over each clock's inputs, scan inputs aside. These figures come from the closing layout (run signoff-release1), and ``make views`` prints them again for each revision.
 
 Estimates
 ---------

@@ -16,3 +16,18 @@ signoff-full2,2026-12-25,0ff8564,signoff,0.794,0.000,0.087,0,5,442110,44393,"who
 flow3,2026-12-25,bc99ce9-dirty,route,0.192,0.000,0.089,0,,,,"platform LEFs, antenna rounds after detailed routing, and2_0 kept out, guard submodules held; sign-off c1 on it: setup +0.361, 1 antenna net, no npc.2"
 flow4,2026-12-25,bc99ce9-dirty,route,0.066,0.000,0.054,0,,,,"507 diodes at SRAM inputs and the kit's cut resistances in extraction; sign-off a2: antenna passes; own clock check: pix_clk skew 1.223 ns at ss (gain memory read clock alone on a tap)"
 flow5,2026-12-25,bb9a0e0,route,0.431,0.000,0.093,0,,437665,44838,"taps with only SRAM sinks padded like the others; own clock check: pix_clk insertion 3.162 ns and skew 0.422 ns at ss"
+flow6,2026-12-25,965414b,route,0.309,0.000,0.035,0,,453870,46026,"RTL with a started bit per zone (bench run short_rows); own clock check: clock-pin slew 0.169 ns at tt on a gate copy with registers 270 um apart"
+flow7,2026-12-25,965414b-dirty,route,0.528,0.000,0.092,0,,,,"gate copies within 60 um: tree driver splits broke the 0.5 ns slew limit at ss on tap 4"
+flow8,2026-12-25,965414b-dirty,route,0.171,0.000,0.086,0,,,,"six registers a gate copy within 60 um: clock check clean, pix_clk insertion 3.455 ns at ss"
+flow9,2026-12-25,9a7d8b4,route,0.443,0.000,0.099,0,,,,"four registers a gate copy within 120 um: clock check clean, pix_clk insertion 3.423 ns and skew 0.283 ns at ss; the base of signoff-full4"
+eco1,2026-12-25,7445809-dirty,eco,0.196,0.000,0.085,0,0,,,"B stepping on flow9: 178 cells added, 85 removed, none moved; repair margins 35% slew, 0.30 ns setup"
+eco2,2026-12-25,7445809-dirty,eco,-0.135,,0.085,0,0,,,"repair margins 15% and 0.15 ns: 151 added, 17 slew misses after routing; rejected"
+eco4,2026-12-25,7445809,eco,0.266,0.000,0.085,0,0,,,"repair margins 25% and 0.30 ns: 164 added, 85 removed, none moved; eco-checks pass (249 cells changed)"
+signoff-full4,2026-12-25,9a7d8b4,signoff,0.604,0.000,0.098,0,0,446840,,"whole sign-off of flow9: 28 checks pass; goals fail on die area 5.6653e6 um2 (at most 5.651e6)"
+flow10,2026-12-25,9a7d8b4-dirty,route,0.293,0.000,0.058,0,,,,"outline fixed at RTL freeze (46.1% starting utilization); a delay pad after tap 3 broke the 0.5 ns slew limit (0.508 ns)"
+flow11,2026-12-25,876ea78,route,0.419,0.000,0.067,0,,,,"pads ahead of their tap: clock check clean, pix_clk insertion 3.109 ns and skew 0.249 ns at ss"
+signoff-full5,2026-12-25,3c42747,signoff,,,,0,,,,"whole sign-off of flow11, stopped after antenna failed one SRAM input (425 against 400 at code memory din0[13]); the checks before it passed"
+signoff-b2,2026-12-25,3c42747,signoff,,,,0,,,,"whole sign-off of the B stepping on flow11 (eco6), stopped with signoff-full5; antenna failed as in the base, parasitics, power, ir, frozen, equiv and rtl passed"
+flow12,2026-12-25,3c42747-dirty,route,0.107,0.000,0.066,0,,,,"a buffer at each SRAM input in place of its diode: sign-off antenna passes (a3); one slew miss of 0.54 ns in the flow's report"
+flow13,2026-12-25,04a1640,route,0.174,0.000,0.064,0,,,,"route-stage slew margin 25%: no slew miss; clock check clean, pix_clk insertion 3.123 ns, skew 0.254 ns; the closing base layout"
+eco9,2026-12-25,04a1640,eco,0.144,0.000,0.072,0,0,,,"B stepping on flow13: 188 cells added, 91 removed, none moved; eco-checks pass"
