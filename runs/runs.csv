@@ -31,3 +31,8 @@ signoff-b2,2026-12-25,3c42747,signoff,,,,0,,,,"whole sign-off of the B stepping 
 flow12,2026-12-25,3c42747-dirty,route,0.107,0.000,0.066,0,,,,"a buffer at each SRAM input in place of its diode: sign-off antenna passes (a3); one slew miss of 0.54 ns in the flow's report"
 flow13,2026-12-25,04a1640,route,0.174,0.000,0.064,0,,,,"route-stage slew margin 25%: no slew miss; clock check clean, pix_clk insertion 3.123 ns, skew 0.254 ns; the closing base layout"
 eco9,2026-12-25,04a1640,eco,0.144,0.000,0.072,0,0,,,"B stepping on flow13: 188 cells added, 91 removed, none moved; eco-checks pass"
+signoff-full6,2026-12-25,04a1640,signoff,0.352,0.000,0.074,0,0,448131,45582,"whole sign-off of flow13 with --record: SIGNOFF PASS, 29 checks"
+signoff-b3,2026-12-25,04a1640,signoff,0.352,0.000,0.074,0,0,448929,45679,"whole sign-off of the B stepping (eco9) with --record: SIGNOFF PASS, 30 checks; frozen: 188 added, 91 removed, none moved"
+equivalence-e1,2026-12-25,5b3892c,equivalence,,,,,,,,"own equivalence of the placed netlist (flow13) against the RTL: INCONCLUSIVE, also with resets named (e2) and in settled mode (e3)"
+equivalence-e4,2026-12-25,68428ae,equivalence,,,,,,,,"the same with golden_x dont_care: EQUIVALENT, certificate checked"
+ci-1,2026-12-25,68428ae,ci,,,,,,,,".ci/run in a fresh checkout with an empty HOME: passed in 16 min 9 s, beside the release run"
