@@ -77,7 +77,7 @@ Power
 
 The block has one supply pair, ``VPWR`` and ``VGND``, which the chip connects to its ``vccd1`` and ``vssd1``. The SRAMs' own ``vccd1`` and ``vssd1`` are joined to them inside. The grid ends in 28 met5 straps for each net, 3.2 um wide and running east-west over the whole block. ``VPWR`` straps start at y = 16.12 um and ``VGND`` straps at y = 46.12 um, each every 60 um. Each strap has a pin 10 um long at the west edge and another at the east edge, and the rest of the strap is an obstruction in the abstract. The chip must join all 112 pins on met5, from both sides, because the block's drop was analysed with the grid fed there and nowhere else.
 
-In signoff-full2 the block drew 129.2 mW (about 72 mA at 1.8 V) and its worst static drop was 0.56% (10.2 mV) of the supply, on the worse rail, against the block's own budget of 3%. In the chip, the drop of the chip's grid up to the block's pins adds to this, so the chip's share must be taken from the chip budget.
+In signoff-full6 the block drew 128.4 mW on the workload (about 71 mA at 1.8 V) and its worst static drop was 0.56% (10.1 mV) of the supply, on the worse rail, against the block's own budget of 3%. In the chip, the drop of the chip's grid up to the block's pins adds to this, so the chip's share must be taken from the chip budget.
 
 Hand-off views
 ==============

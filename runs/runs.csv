@@ -36,3 +36,4 @@ signoff-b3,2026-12-25,04a1640,signoff,0.352,0.000,0.074,0,0,448929,45679,"whole 
 equivalence-e1,2026-12-25,5b3892c,equivalence,,,,,,,,"own equivalence of the placed netlist (flow13) against the RTL: INCONCLUSIVE, also with resets named (e2) and in settled mode (e3)"
 equivalence-e4,2026-12-25,68428ae,equivalence,,,,,,,,"the same with golden_x dont_care: EQUIVALENT, certificate checked"
 ci-1,2026-12-25,68428ae,ci,,,,,,,,".ci/run in a fresh checkout with an empty HOME: passed in 16 min 9 s, beside the release run"
+signoff-release1,2026-12-25,68428ae,signoff,0.352,0.000,0.074,0,0,448131,45582,"make signoff SIGNOFF_FLAGS=--release in a clean checkout: SIGNOFF PASS for morlaix (30 checks) and morlaix_b (31), own checks and views pass, 37 min"
