@@ -1,5 +1,5 @@
 Closure after the short-line fix (flow6 to flow13, signoff-full4, signoff-full5)
-===============================================================================
+================================================================================
 
 The bench run ``short_rows`` called for a started bit per zone (commit 965414b), which added 144
 registers and about 600 cells. Eight flow runs from synthesis to GDS and two whole sign-off runs

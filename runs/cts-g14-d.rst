@@ -33,15 +33,15 @@ right after the first placement.
 Figures
 -------
 
-===========================================  ==========  ==========
-Figure                                       cts-g14-b   cts-g14-d
-===========================================  ==========  ==========
-Sign-off slew, pins over 0.5 ns at ss        739         0
-Worst slew at ss (ns)                        1.285 (SCE) 0.311 (SRAM ``wmask0``)
-Setup WNS, extracted, func (ns)              +0.401      +0.644
-Hold WNS, extracted, func (ns)               +0.083      +0.104
-Global route overflow, DRC, antennas         0, 0, 0     0, 0, 0
-===========================================  ==========  ==========
+===========================================  ============  ========================
+Figure                                       cts-g14-b     cts-g14-d
+===========================================  ============  ========================
+Sign-off slew, pins over 0.5 ns at ss        739           0
+Worst slew at ss (ns)                        1.285 (SCE)   0.311 (SRAM ``wmask0``)
+Setup WNS, extracted, func (ns)              +0.401        +0.644
+Hold WNS, extracted, func (ns)               +0.083        +0.104
+Global route overflow, DRC, antennas         0, 0, 0       0, 0, 0
+===========================================  ============  ========================
 
 Sign-off (``--only electrical``) passed all 28 items, ``port_buffers`` included::
 

@@ -46,15 +46,15 @@ Fixes
 Steps
 -----
 
-====================================================  =========  =======
-Tree (pix_clk, tree stage)                            Insertion  Skew
-====================================================  =========  =======
-cts-g14-e (old tree)                                  3.872      0.789
-A driver for every branch, gates with their group     3.729      0.743
-Sinks and SRAM pins on the nearest tap                3.332      0.240
-Leaf cells up to 800 um apart                         3.200      0.229
-Delay cells by placement estimates, gate drivers      3.201      0.230
-====================================================  =========  =======
+====================================================  ==========  =======
+Tree (pix_clk, tree stage)                            Insertion   Skew
+====================================================  ==========  =======
+cts-g14-e (old tree)                                  3.872       0.789
+A driver for every branch, gates with their group     3.729       0.743
+Sinks and SRAM pins on the nearest tap                3.332       0.240
+Leaf cells up to 800 um apart                         3.200       0.229
+Delay cells by placement estimates, gate drivers      3.201       0.230
+====================================================  ==========  =======
 
 The taps are now reached at about 1.75 ns. The largest leaf trees (1,090 and 883 sinks, with the
 ``zr`` and snapshot gates) take 1.2 ns, and the others are padded up to them. These settings were
@@ -74,17 +74,17 @@ The clock check on the routed layout::
     tt_025C_1v80  func     pix_clk     3963      1.919      1.692    0.227      0.278      0.134
     ff_n40C_1v95  func     pix_clk     3963      1.324      1.169    0.155      0.206      0.092
 
-=========================================  ===========  ===========
-Check (pix_clk, routed)                    cts-g14-b    cts-g14-f
-=========================================  ===========  ===========
-Insertion at ss (ns), limit 3.5            3.995        3.260
-Skew at ss (ns), limit 0.6                 0.645        0.385
-Worst clock pin slew at tt (ps), limit 150 270          134
-ring_clk insertion / skew at ss (ns)       2.248/0.100  2.224/0.211
-Setup / hold WNS, extracted (ns)           +0.401/0.083 +0.097/0.104
-Cells / cell area (um2)                    43,440/      43,743/
-                                           429,900      439,086
-=========================================  ===========  ===========
+===========================================  =============  =============
+Check (pix_clk, routed)                      cts-g14-b      cts-g14-f
+===========================================  =============  =============
+Insertion at ss (ns), limit 3.5              3.995          3.260
+Skew at ss (ns), limit 0.6                   0.645          0.385
+Worst clock pin slew at tt (ps), limit 150   270            134
+ring_clk insertion / skew at ss (ns)         2.248/0.100    2.224/0.211
+Setup / hold WNS, extracted (ns)             +0.401/0.083   +0.097/0.104
+Cells / cell area (um2)                      43,440/        43,743/
+                                             429,900        439,086
+===========================================  =============  =============
 
 Routing has no overflow, no DRC and no antenna fault, and the router's own slew, load and fanout
 report on extracted wires is empty.

@@ -30,18 +30,18 @@ base (net5051 here).
 Repair margins
 --------------
 
-===============================  ========  ========  ========
-Figure                           eco1      eco2      eco4
-===============================  ========  ========  ========
-Slew margin, repair (%)          35        15        25
-Setup margin, repair (ns)        0.30      0.15      0.30
-Cells added                      178       151       164
-Cells removed                    85        85        85
-Cells moved                      0         0         0
-Setup at ss, flow's reading (ns) +0.196    -0.135    +0.266
-Hold at ff, flow's reading (ns)  +0.085    +0.085    +0.085
-Slew and load misses             0         17        0
-===============================  ========  ========  ========
+=================================  ========  ========  ========
+Figure                             eco1      eco2      eco4
+=================================  ========  ========  ========
+Slew margin, repair (%)            35        15        25
+Setup margin, repair (ns)          0.30      0.15      0.30
+Cells added                        178       151       164
+Cells removed                      85        85        85
+Cells moved                        0         0         0
+Setup at ss, flow's reading (ns)   +0.196    -0.135    +0.266
+Hold at ff, flow's reading (ns)    +0.085    +0.085    +0.085
+Slew and load misses               0         17        0
+=================================  ========  ========  ========
 
 Of eco1's 178 cells, 62 were repair buffers and remapped gates, most of them on base nets that gained
 a pin on a new gate. eco2's smaller margins left slew misses on the new settings logic after routing
@@ -55,12 +55,12 @@ The flow's own timing on extracted wires, which reads about 0.17 ns more pessimi
 (closure record c1). The guard's decision path (stage 7, ``step_prior`` to ``gain``) runs through
 the new compare in the B stepping.
 
-=================================================  ==================  ==================
-Path                                               base (flow9)        B (eco4)
-=================================================  ==================  ==================
-Stage 7 setup at ss, step_prior[1] to gain         +0.443 ns (gain 10) +0.266 ns (gain 3)
-Worst hold at ff into the guard's settings, step   +0.223 ns           +0.224 ns
-=================================================  ==================  ==================
+=================================================  ====================  ===================
+Path                                               base (flow9)          B (eco4)
+=================================================  ====================  ===================
+Stage 7 setup at ss, step_prior[1] to gain         +0.443 ns (gain 10)   +0.266 ns (gain 3)
+Worst hold at ff into the guard's settings, step   +0.223 ns             +0.224 ns
+=================================================  ====================  ===================
 
 ECO rules
 ---------

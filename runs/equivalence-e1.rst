@@ -1,5 +1,5 @@
 Our own equivalence proof after the started bits (e1 to e4)
-==========================================================
+===========================================================
 
 After the started bits per zone went into the RTL (commit 965414b), CI's ``make equivalence`` (the
 netlist of global placement against the RTL) and the first step of ``make eco-equivalence`` (the

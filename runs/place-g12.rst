@@ -11,13 +11,13 @@ First run (place-g12-a)
 
 The first run closed to -0.134 ns. The worst 20 endpoints, by the units where their paths start and end:
 
-==============  ==============  =====  ===========
-From            To              Paths  Worst (ns)
-==============  ==============  =====  ===========
-``u_current``   ``u_guard``     7      -0.134
-``u_guard``     ``u_scaler``    9      -0.128
-``u_frame_ctl`` ``u_frame_ctl`` 4      +0.192
-==============  ==============  =====  ===========
+===============  ===============  =====  ===========
+From             To               Paths  Worst (ns)
+===============  ===============  =====  ===========
+``u_current``    ``u_guard``      7      -0.134
+``u_guard``      ``u_scaler``     9      -0.128
+``u_frame_ctl``  ``u_frame_ctl``  4      +0.192
+===============  ===============  =====  ===========
 
 The first group is the stage 6 product ``L * gd`` into ``u_guard/s6_product``. The second is the total
 gain formed from ``u_guard/s7_guard_gain`` and latched by ``u_code_mem`` as its address. That path
