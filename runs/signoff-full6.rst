@@ -10,25 +10,25 @@ signoff/morlaix_b.toml --record`` on its ECO, eco9, side by side at commit 04a16
 
 Their figures are in ``runs/signoff.csv``, which the release run compares against.
 
-==================================  ==================  ==================
-Figure                              base (full6)        B stepping (b3)
-==================================  ==================  ==================
-Setup slack at ss (ns)              +0.352              +0.352
-Hold slack at ff (ns)               +0.074              +0.074
-Clock latency, pix_clk at ss (ns)   2.923               2.923
-Clock skew (ns)                     0.242               0.242
-Port skew (ns)                      0.146               0.147
-Clock-pin slew at tt (ps)           121                 121
-Static IR drop                      0.563%              0.563%
-Power on the workload (mW)          128.4               128.4
-DRC markers                         0                   0
-Antenna nets                        0                   0
-Line / branch coverage              100% / 99.76%       100% / 99.77%
-Mutants caught, all / control       90% / 95%           90% / 95%
-Synthesized cells                   31,797              32,117
-Placed cells                        45,582              45,679
-Die (um)                            3,361.56 x 1,680.78 3,361.56 x 1,680.78
-==================================  ==================  ==================
+=================================  ===================  ===================
+Figure                             base (full6)         B stepping (b3)
+=================================  ===================  ===================
+Setup slack at ss (ns)             +0.352               +0.352
+Hold slack at ff (ns)              +0.074               +0.074
+Clock latency, pix_clk at ss (ns)  2.923                2.923
+Clock skew (ns)                    0.242                0.242
+Port skew (ns)                     0.146                0.147
+Clock-pin slew at tt (ps)          121                  121
+Static IR drop                     0.563%               0.563%
+Power on the workload (mW)         128.4                128.4
+DRC markers                        0                    0
+Antenna nets                       0                    0
+Line / branch coverage             100% / 99.76%        100% / 99.77%
+Mutants caught, all / control      90% / 95%            90% / 95%
+Synthesized cells                  31,797               32,117
+Placed cells                       45,582               45,679
+Die (um)                           3,361.56 x 1,680.78  3,361.56 x 1,680.78
+=================================  ===================  ===================
 
 The B stepping's ``frozen`` check: 188 cells added, 91 removed, none moved or resized, 436 nets
 rerouted, and no change to placement, clock tree, ports or pins.

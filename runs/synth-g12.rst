@@ -13,19 +13,19 @@ Combinational cells of the flat netlist are counted with the unit of the nearest
 that they feed, so the split between neighbouring units is approximate. The guard count is exact,
 since it is a module of its own.
 
-==============  ======
-Instance        Cells
-==============  ======
-``u_video_in``     736
+===============  ======
+Instance         Cells
+===============  ======
+``u_video_in``   736
 ``u_current``    2,428
-``u_load_acc``     640
+``u_load_acc``   640
 ``u_guard``      2,510
 ``u_frame_ctl``  2,761
-``u_scaler``    15,745
+``u_scaler``     15,745
 ``u_ring``       2,912
-top                563
-total           28,299
-==============  ======
+top              563
+total            28,299
+===============  ======
 
 The netlist holds 4,371 registers and 282,595 um2 of cells, against 2,279,368 um2 of macros.
 
@@ -35,15 +35,15 @@ Gain precision
 The same RTL was built with only ``GAIN_BITS`` changed in the package, to find the width nearest the
 planned 36,000 cells:
 
-============  ======  =========
-GAIN_BITS     Cells   Registers
-============  ======  =========
-10            25,467  4,229
-11            26,866  4,292
-12            28,299  4,371
-13            29,489  4,450
-14            31,229  4,528
-============  ======  =========
+=========  ======  =========
+GAIN_BITS  Cells   Registers
+=========  ======  =========
+10         25,467  4,229
+11         26,866  4,292
+12         28,299  4,371
+13         29,489  4,450
+14         31,229  4,528
+=========  ======  =========
 
 No width in the accepted range reaches 36,000 cells. 14 comes nearest, about 13% short.
 
