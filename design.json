@@ -5,6 +5,7 @@
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
+    "rtl/sram_port_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/video_in.sv",

@@ -7,6 +7,7 @@ module current_est
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      s1_valid,
   input  logic [79:0]               s1_data,
@@ -58,6 +59,8 @@ module current_est
 
   sram_512x32 u_table_w (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (table_enable[0]),
     .p0_write     (table_write[0]),
     .p0_byte_mask (lane_mask),
@@ -71,6 +74,8 @@ module current_est
 
   sram_512x32 u_table_r (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (table_enable[1]),
     .p0_write     (table_write[1]),
     .p0_byte_mask (lane_mask),
@@ -84,6 +89,8 @@ module current_est
 
   sram_512x32 u_table_g (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (table_enable[2]),
     .p0_write     (table_write[2]),
     .p0_byte_mask (lane_mask),
@@ -97,6 +104,8 @@ module current_est
 
   sram_512x32 u_table_b (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (table_enable[3]),
     .p0_write     (table_write[3]),
     .p0_byte_mask (lane_mask),

@@ -9,6 +9,7 @@ module frame_ctl
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 s1_frame_start,
   input  logic                 s1_frame_end,
@@ -376,6 +377,8 @@ module frame_ctl
 
   sram_256x32 u_curve_mem (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (lookup | curve_access),
     .p0_write     (curve_access & tbl_write),
     .p0_byte_mask (lane_mask),
@@ -394,6 +397,8 @@ module frame_ctl
 
   sram_256x32 u_gain_mem (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (set_a_write | gain_access),
     .p0_write     (busy | tbl_write),
     .p0_byte_mask (busy ? 4'hF : lane_mask),

@@ -9,6 +9,7 @@ module load_acc
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      s1_valid,
   input  logic [3:0]                s1_zone_col,
@@ -256,6 +257,8 @@ module load_acc
 
   sram_512x32 u_zone_mem (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (zone_write),
     .p0_write     (1'b1),
     .p0_byte_mask (4'hF),
@@ -291,6 +294,8 @@ module load_acc
 
   sram_512x32 u_band_mem (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (band_p0_enable),
     .p0_write     (1'b1),
     .p0_byte_mask (4'hF),

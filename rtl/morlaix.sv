@@ -180,6 +180,7 @@ module morlaix
   current_est u_current (
     .clk          (pix_clk),
     .rst_n        (pix_rst_sync_n),
+    .scan_en      (scan_en),
     .s1_valid     (s1_valid),
     .s1_data      (s1_data),
     .s4_gain_a    (s4_gain_a),
@@ -201,6 +202,7 @@ module morlaix
   load_acc u_load_acc (
     .clk              (pix_clk),
     .rst_n            (pix_rst_sync_n),
+    .scan_en          (scan_en),
     .s1_valid         (s1_valid),
     .s1_zone_col      (s1_zone_col),
     .s1_zone_row      (s1_zone_row),
@@ -255,6 +257,7 @@ module morlaix
   frame_ctl u_frame_ctl (
     .clk             (pix_clk),
     .rst_n           (pix_rst_sync_n),
+    .scan_en         (scan_en),
     .s1_frame_start  (s1_frame_start),
     .s1_frame_end    (s1_frame_end),
     .zone_started    (zone_started),

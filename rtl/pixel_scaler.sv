@@ -189,6 +189,8 @@ module pixel_scaler
   // with RUN low, black at the output.
   sram_256x32 u_code_mem (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .p0_enable    (tbl_hit | pixel_read),
     .p0_write     (tbl_hit & tbl_write),
     .p0_byte_mask (4'b0001 << tbl_addr[1:0]),

@@ -88,3 +88,8 @@ max = 0
 figure = "die_area_um2"
 min = 5600000
 max = 5651000
+
+# Release 1.1 power target on the workload at tt, SRAM supply figures above included
+[[goal]]
+figure = "power_mw"
+max = 110.0

@@ -109,3 +109,9 @@ reason = "table read address and data are held while the handshake's request or 
 scheme = "qualified"
 from = ["u_ring.u_snapshot.snap_*"]
 reason = "the snapshot is held while the snapshot request is up; the ring side copies it on the synchronized request"
+
+# A gated SRAM port must sample a deselect after its last access (design review P1): with the delayed
+# enable dropped from the zone memory's write port, the bench must fail.
+[[fault]]
+patch = "tests/faults/sram_gate_without_delay.patch"
+fails = "bench"
