@@ -94,6 +94,7 @@ proc worst_slew {pin} {
 # and the gates' clock pins, which the typical corner holds to its limit.
 set ::clock_tree_built 1
 set misses {}
+set extremes {}
 set summary [open $reports/$corner.rpt w]
 puts $summary [format "%-13s %-8s %-9s %6s %10s %10s %8s %10s %10s" \
     corner mode clock sinks "insertion" "earliest" "skew" "tree slew" "pin slew"]
@@ -114,9 +115,16 @@ foreach mode $clock_check_modes {
         set pin_slew 0.0
         foreach name $sinks {
             set arrival [get_property [get_pins $name] arrival_max_rise]
-            set latest [expr {max($latest, $arrival)}]
-            set earliest [expr {min($earliest, $arrival)}]
+            if {$arrival > $latest} {
+                set latest $arrival
+                set latest_sink $name
+            }
+            if {$arrival < $earliest} {
+                set earliest $arrival
+                set earliest_sink $name
+            }
         }
+        dict set extremes "$mode $clock_port" [list $latest_sink $earliest_sink]
         foreach name [concat $sinks $gate_pins] {
             set slew [worst_slew [get_pins $name]]
             set pin_slew [expr {max($pin_slew, $slew)}]
@@ -142,6 +150,10 @@ foreach mode $clock_check_modes {
             lappend misses [format "%s %s %s: skew %.3f ns, over %.3f" $corner $mode $clock_port $skew $clock_skew_limit]
         }
     }
+}
+dict for {key sinks} $extremes {
+    lassign $sinks latest_sink earliest_sink
+    puts $summary "$corner $key: latest $latest_sink, earliest $earliest_sink"
 }
 foreach miss $misses {
     puts $summary "MISS $miss"

@@ -120,11 +120,43 @@ set centre_x [expr {$die_width / 2}]
 set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 
-# Each clock gate is copied so that every copy drives a few registers nearby without a tree of its
-# own. A gate and the registers behind it then arrive within one gate delay of each other, which a
+# The gate of an SRAM port drives only the macro's clock pin. It goes just outside the macro's edge
+# beside that pin, so that the gated clock has no wire to speak of.
+proc sram_clock_pin {gate} {
+    foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set pin [sram_clock_pin $inst]
+    if {$pin eq ""} continue
+    lassign [pin_location $pin] x y
+    set box [[$pin getInst] getBBox]
+    set offset [expr {$macro_halo + $row_height}]
+    set edges [list \
+        [expr {$x - [microns [$box xMin]]}] [list [expr {[microns [$box xMin]] - $offset}] $y] \
+        [expr {[microns [$box xMax]] - $x}] [list [expr {[microns [$box xMax]] + $offset}] $y] \
+        [expr {$y - [microns [$box yMin]]}] [list $x [expr {[microns [$box yMin]] - $offset}]] \
+        [expr {[microns [$box yMax]] - $y}] [list $x [expr {[microns [$box yMax]] + $offset}]]]
+    lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] x y
+    $inst swapMaster [$db findMaster $sram_gate_cell]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend sram_gates $inst
+}
+puts "cts: [llength $sram_gates] SRAM port gates beside their clock pins"
+
+# Each other clock gate is copied so that every copy drives a few registers nearby without a tree of
+# its own. A gate and the registers behind it then arrive within one gate delay of each other, which a
 # gate with a tree below it can't do.
 set gates [lsearch -all -inline -not [lmap inst [$block getInsts] {
-    expr {[is_clock_gate $inst] ? $inst : ""}
+    expr {[is_clock_gate $inst] && $inst ni $::sram_gates ? $inst : ""}
 }] ""]
 foreach inst $gates {
     $inst swapMaster [$db findMaster $clock_gate_cell]
@@ -256,14 +288,26 @@ foreach iterm $sinks {
     dict set tap_of $iterm [nearest_tap {*}[pin_location $iterm]]
 }
 
-# An SRAM port whose capture flops are fenced beside it has its clock pin on the tap of most of them,
+# An SRAM port whose capture flops are fenced beside it has its clock gate on the tap of most of them,
 # and the rest follow, so that the half-period read path shares the tree down to the tap. The ports
-# that face the edge channel keep the tap nearest their clock pin, because their flops stay with the
-# logic in the spine.
+# that face the edge channel keep the tap nearest their gate, because their flops stay with the logic
+# in the spine.
+proc port_gate {clock_pin} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] ni $::sram_gates} {
+        return NULL
+    }
+    [$driver getInst] findITerm CLK
+}
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach port_index {0 1} {
-        set clock_pin [$inst findITerm clk$port_index]
+        set clock_pin [port_gate [$inst findITerm clk$port_index]]
         if {$clock_pin eq "NULL" || ![dict exists $tap_of $clock_pin]} continue
         set captures {}
         foreach iterm [$inst getITerms] {
@@ -297,8 +341,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The SRAM gates stay out of the leaf trees, and are joined ahead of their taps once those are built.
+set sram_gate_taps {}
 dict for {iterm tap} $tap_of {
-    $iterm connect $tap
+    if {[$iterm getInst] in $sram_gates} {
+        dict set sram_gate_taps $iterm $tap
+    } else {
+        $iterm connect $tap
+    }
 }
 
 # cells, rules and legal places of the trunk and the balanced tree
@@ -318,6 +368,27 @@ clock_tree_synthesis -clk_nets [concat [lmap tap $taps { $tap getName }] [list [
     -buf_list $clock_leaf_cells -max_skew $clock_leaf_skew -max_slew $clock_leaf_slew \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
+# Each SRAM gate gets an inverter beside it, fed from the input of its tap, where the clock is inverted.
+# The input of a tap comes about a leaf tree's depth ahead of its registers, so after the inverter and
+# the gate the macro's pin is near them, where a gate at the end of a leaf tree would add its own delay
+# to the latest latency of the block. The tap's driver is strong and carries the long wire to the
+# macro's edge.
+dict for {iterm tap} $sram_gate_taps {
+    set gate [$iterm getInst]
+    set tap_input [[[$tap getFirstOutput] getInst] findITerm A]
+    set driver [odb::dbInst_create $block [$db findMaster $sram_driver_cell] "[$gate getName]_driver"]
+    lassign [$iterm getAvgXY] found x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect [$tap_input getNet]
+    set net [odb::dbNet_create $block "[$driver getName]_clock"]
+    $net setSigType CLOCK
+    [$driver getFirstOutput] connect $net
+    $iterm connect $net
+    lappend tree_cells $driver
+}
+detailed_placement
+
 # The tree builder holds the slew at register pins only. A clock gate whose pin is slower than
 # clock_gate_slew gets the next larger cell of the tree as its driver, or, where that is already the
 # largest, a copy of it beside the driver that takes the eastern half of its loads.
@@ -327,7 +398,7 @@ set split_count 0
 for {set round 0} {$round < 3} {incr round} {
     set slow_drivers {}
     foreach inst [$block getInsts] {
-        if {![is_clock_gate $inst]} continue
+        if {![is_clock_gate $inst] || $inst in $sram_gates} continue
         set pin [get_pins "[$inst getName]/CLK"]
         if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_gate_slew} {
             dict set slow_drivers [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] 1
@@ -440,6 +511,47 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 }
 dict for {tap latest} $tap_latest {
     puts [format "cts: %s latest register at %.3f ns" [$tap getName] $latest]
+}
+
+# Delay cells go beside each SRAM gate while its macro's pin is more than sram_pad_gap ahead of its
+# tap's latest register. The estimates read the routed tree up to 0.2 ns early here, so the gap that
+# is left puts the pins near the registers once routed.
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_arrival {iterm} {
+    get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+for {set round 0} {$round < $sram_pad_rounds} {incr round} {
+    set padded 0
+    dict for {iterm tap} $sram_gate_taps {
+        set gate [$iterm getInst]
+        if {[dict get $tap_latest $tap] - [pin_arrival [sram_clock_pin $gate]] < $sram_pad_gap} continue
+        set pad [insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $sram_pad_cell \
+            -buffer_name sram_clock_pad -net_name sram_clock_pad]
+        set pad [$block findInst [get_full_name $pad]]
+        lassign [$iterm getAvgXY] found x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        lappend tree_cells $pad
+        incr padded
+    }
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {iterm tap} $sram_gate_taps {
+    set pin [sram_clock_pin [$iterm getInst]]
+    puts [format "cts: %s at %.3f ns, its tap's latest register at %.3f ns" [pin_name $pin] [pin_arrival $pin] [dict get $tap_latest $tap]]
+}
+
+foreach gate $sram_gates {
+    set pin [sram_clock_pin $gate]
+    set arrival [get_property [get_pins [pin_name $pin]] arrival_max_rise]
+    set tap [dict get $tap_of [$gate findITerm CLK]]
+    puts [format "cts: %s at %.3f ns, its tap's latest register at %.3f ns" [pin_name $pin] $arrival [dict get $tap_latest $tap]]
 }
 
 # The cells of the trunk, the balanced tree and the delay cells stay as built through the repairs,

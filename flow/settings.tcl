@@ -98,6 +98,11 @@ set clock_leaf_slew 0.15
 set clock_buffer_distance 800
 set clock_gate_pattern {dlclkp_\d+$}
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set sram_gate_cell sky130_fd_sc_hd__sdlclkp_2
+set sram_driver_cell sky130_fd_sc_hd__clkinv_4
+set sram_pad_cell sky130_fd_sc_hd__clkbuf_4
+set sram_pad_rounds 6
+set sram_pad_gap 0.30
 set clock_gate_fanout 4
 set clock_gate_reach 120.0
 set clock_gate_slew 0.16
