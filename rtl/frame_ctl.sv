@@ -67,6 +67,9 @@ module frame_ctl
     KIND_BAND_GAIN = 2'd3
   } kind_t;
 
+  // Gates of registers with a reset also open while it is asserted. A simulator applies an
+  // asynchronous reset only on an edge, and a reset that is already low at time zero has none.
+
   // run control; tick counts the clocks since frame end
   logic       busy;
   logic [9:0] tick;
@@ -81,13 +84,31 @@ module frame_ctl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      tick <= '0;
     end else if (start) begin
       busy <= 1'b1;
-      tick <= 10'd1;
     end else if (cut | complete) begin
       busy <= 1'b0;
-    end else if (busy) begin
+    end
+  end
+
+  logic tick_step;
+  logic tick_clk;
+
+  assign tick_step = start | (busy & ~cut & ~complete);
+
+  clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick <= '0;
+    end else if (start) begin
+      tick <= 10'd1;
+    end else begin
       tick <= tick + 10'd1;
     end
   end
@@ -109,6 +130,8 @@ module frame_ctl
   kind_t      item_kind;
   logic [7:0] item_index;
   logic       item_last;
+  logic       item_step;
+  logic       item_clk;
   logic       band_live;
 
   assign item_last = (item_kind == KIND_APL) | (item_index == ((item_kind == KIND_ZONE) ? LAST_ZONE : LAST_BAND));
@@ -116,19 +139,35 @@ module frame_ctl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
-      item_kind <= KIND_ZONE;
-      item_index <= '0;
     end else if (cut | ~busy) begin
       item_valid <= 1'b0;
     end else if (tick == FIRST_READ_TICK) begin
       item_valid <= 1'b1;
-      item_kind <= KIND_ZONE;
-      item_index <= '0;
     end else if (item_valid & item_last) begin
       item_valid <= (item_kind != KIND_BAND_GAIN);
+    end
+  end
+
+  assign item_step = busy & ~cut & ((tick == FIRST_READ_TICK) | item_valid);
+
+  clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_kind <= KIND_ZONE;
+      item_index <= '0;
+    end else if (tick == FIRST_READ_TICK) begin
+      item_kind <= KIND_ZONE;
+      item_index <= '0;
+    end else if (item_last) begin
       item_kind <= kind_t'(item_kind + 2'd1);
       item_index <= '0;
-    end else if (item_valid) begin
+    end else begin
       item_index <= item_index + 8'd1;
     end
   end
@@ -178,29 +217,62 @@ module frame_ctl
   logic [39:0] remaining;
   logic [47:0] drop;
   logic [47:0] drop_next;
+  logic        total_load;
+  logic        remaining_load;
+  logic        drop_load;
+  logic        total_clk;
+  logic        remaining_clk;
+  logic        drop_clk;
 
   assign drop_next = drop + {8'd0, remaining};
+  assign total_load = start | (stage_valid[3] & (stage_kind[3] == KIND_ZONE));
+  assign remaining_load = start | (stage_valid[3] & ((stage_kind[3] == KIND_BAND_SUM) | (stage_kind[3] == KIND_BAND_GAIN)));
+  assign drop_load = start | (stage_valid[3] & (stage_kind[3] == KIND_BAND_GAIN));
 
-  always_ff @(posedge clk) begin
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_load),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (remaining_load),
+    .test_enable (scan_en),
+    .gated_clk   (remaining_clk)
+  );
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_load),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     if (start) begin
       total <= '0;
+    end else begin
+      total <= total + {8'd0, read_sum};
+    end
+  end
+
+  always_ff @(posedge remaining_clk) begin
+    if (start) begin
       remaining <= '0;
+    end else if (stage_kind[3] == KIND_BAND_SUM) begin
+      remaining <= remaining + {8'd0, read_sum};
+    end else begin
+      remaining <= remaining - {8'd0, read_sum};
+    end
+  end
+
+  always_ff @(posedge drop_clk) begin
+    if (start) begin
       drop <= '0;
-    end else if (stage_valid[3]) begin
-      case (stage_kind[3])
-        KIND_ZONE: begin
-          total <= total + {8'd0, read_sum};
-        end
-        KIND_BAND_SUM: begin
-          remaining <= remaining + {8'd0, read_sum};
-        end
-        KIND_BAND_GAIN: begin
-          remaining <= remaining - {8'd0, read_sum};
-          drop <= drop_next;
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      drop <= drop_next;
     end
   end
 
@@ -266,28 +338,59 @@ module frame_ctl
   assign apl_gap = {1'b0, curve_gain} - {1'b0, frame_gain};
   assign band_slope = {1'b0, curve_gain} - {1'b0, band_gain};
 
-  always_ff @(posedge clk) begin
-    if (result_zone & ~stage_index[8][0]) begin
-      zone_gain_even <= curve_gain;
-    end
-    if (result_band) begin
-      band_gain <= curve_gain;
-    end
-    // added to the frame gain modulo 2^G; the sum always lies between the gain and the target
-    if (result_apl) begin
-      apl_step <= G'(apl_gap >>> set_apl_shift);
-    end
+  logic zone_even_result;
+  logic zone_gain_clk;
+  logic band_gain_clk;
+  logic apl_step_clk;
+
+  assign zone_even_result = result_zone & ~stage_index[8][0];
+
+  clock_gate u_zone_gain_gate (
+    .clk         (clk),
+    .enable      (zone_even_result),
+    .test_enable (scan_en),
+    .gated_clk   (zone_gain_clk)
+  );
+
+  clock_gate u_band_gain_gate (
+    .clk         (clk),
+    .enable      (result_band),
+    .test_enable (scan_en),
+    .gated_clk   (band_gain_clk)
+  );
+
+  clock_gate u_apl_step_gate (
+    .clk         (clk),
+    .enable      (result_apl),
+    .test_enable (scan_en),
+    .gated_clk   (apl_step_clk)
+  );
+
+  always_ff @(posedge zone_gain_clk) begin
+    zone_gain_even <= curve_gain;
+  end
+
+  always_ff @(posedge band_gain_clk) begin
+    band_gain <= curve_gain;
+  end
+
+  // added to the frame gain modulo 2^G; the sum always lies between the gain and the target
+  always_ff @(posedge apl_step_clk) begin
+    apl_step <= G'(apl_gap >>> set_apl_shift);
   end
 
   // gain-set writes: a zone word after its odd zone, a band word once the next band's gain is known
   logic        write_valid;
   logic [7:0]  write_item;
   logic [31:0] write_data;
+  logic        write_load;
+  logic        write_item_load;
+  logic        write_item_clk;
+  logic        write_data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_item <= '0;
       last_band <= 1'b0;
     end else if (cut) begin
       write_valid <= 1'b0;
@@ -295,22 +398,45 @@ module frame_ctl
     end else begin
       write_valid <= (result_zone & stage_index[8][0]) | (result_band & (stage_index[8] != 8'd0)) | last_band;
       last_band <= result_band & (stage_index[8] == LAST_BAND);
-      if (result_zone) begin
-        write_item <= ZONE_ITEM_BASE + {1'b0, stage_index[8][7:1]};
-      end else if (result_band) begin
-        write_item <= stage_index[8] - 8'd1;
-      end else if (last_band) begin
-        write_item <= LAST_BAND;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The item holds in the clock that cuts a run, while the data still load.
+  assign write_load = result_zone | result_band | last_band;
+  assign write_item_load = write_load & ~cut;
+
+  clock_gate u_write_item_gate (
+    .clk         (clk),
+    .enable      (write_item_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_item_clk)
+  );
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_item_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_item <= '0;
+    end else if (result_zone) begin
+      write_item <= ZONE_ITEM_BASE + {1'b0, stage_index[8][7:1]};
+    end else if (result_band) begin
+      write_item <= stage_index[8] - 8'd1;
+    end else begin
+      write_item <= LAST_BAND;
+    end
+  end
+
+  always_ff @(posedge write_data_clk) begin
     if (result_zone) begin
       write_data <= {{(16-G){1'b0}}, curve_gain, {(16-G){1'b0}}, zone_gain_even};
     end else if (result_band) begin
       write_data <= {{(15-G){band_slope[G]}}, band_slope, {(16-G){1'b0}}, band_gain};
-    end else if (last_band) begin
+    end else begin
       write_data <= {16'd0, {(16-G){1'b0}}, band_gain};
     end
   end
@@ -325,20 +451,17 @@ module frame_ctl
 
   // completion and overrun
   logic window_open;
+  logic completion_clk;
+  logic slope_load;
+  logic slope_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_gain <= '1;
-      gain_set <= 1'b0;
       window_open <= 1'b0;
       overrun <= 1'b0;
-      frame_total <= '0;
     end else if (complete) begin
-      frame_gain <= frame_gain + apl_step;
-      gain_set <= ~gain_set;
       window_open <= 1'b1;
       overrun <= 1'b0;
-      frame_total <= total;
     end else begin
       if (s1_frame_start) begin
         window_open <= 1'b0;
@@ -349,10 +472,39 @@ module frame_ctl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_completion_gate (
+    .clk         (clk),
+    .enable      (complete | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_gain <= '1;
+      gain_set <= 1'b0;
+      frame_total <= '0;
+    end else begin
+      frame_gain <= frame_gain + apl_step;
+      gain_set <= ~gain_set;
+      frame_total <= total;
+    end
+  end
+
+  // loads on every clock while RUN is low
+  assign slope_load = ~set_run | complete;
+
+  clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      (slope_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_slope <= '0;
-    end else if (~set_run | complete) begin
+    end else begin
       frame_slope <= set_budget;
     end
   end

@@ -106,13 +106,28 @@ module load_acc
     end
   end
 
+  // Gates of registers with a reset also open while it is asserted. A simulator applies an
+  // asynchronous reset only on an edge, and a reset that is already low at time zero has none.
+
   // zones that have had a segment in this frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic zone_started_load;
+  logic zone_started_clk;
+
+  assign zone_started_load = s1_frame_start | (s1_valid & s1_segment_first);
+
+  clock_gate u_zone_started_gate (
+    .clk         (clk),
+    .enable      (zone_started_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (zone_started_clk)
+  );
+
+  always_ff @(posedge zone_started_clk or negedge rst_n) begin
     if (!rst_n) begin
       zone_started <= '0;
     end else if (s1_frame_start) begin
       zone_started <= '0;
-    end else if (s1_valid & s1_segment_first) begin
+    end else begin
       zone_started[{s1_zone_row, s1_zone_col}] <= 1'b1;
     end
   end
@@ -156,18 +171,30 @@ module load_acc
   logic [BAND_BITS-1:0] band_index;
   logic                 band_write;
   logic [SUM_BITS-1:0]  band_sum;
+  logic                 band_index_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_last_pipe <= '0;
-      band_index <= '0;
       band_write <= 1'b0;
     end else begin
       band_last_pipe <= {band_last_pipe[6:2], s1_band_last};
-      if (s1_band_last) begin
-        band_index <= s1_band;
-      end
       band_write <= s7_valid & band_last_pipe[7];
+    end
+  end
+
+  clock_gate u_band_index_gate (
+    .clk         (clk),
+    .enable      (s1_band_last | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (band_index_clk)
+  );
+
+  always_ff @(posedge band_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_index <= '0;
+    end else begin
+      band_index <= s1_band;
     end
   end
 
@@ -194,6 +221,7 @@ module load_acc
   logic       ctl_band;
   logic       zone_port_busy;
   logic       band_port_busy;
+  logic       ring_read_clk;
 
   assign ring_request = tbl_valid & ~tbl_write & (tbl_addr[13:12] == 2'b10);
   assign ctl_zone = ctl_rd_en & ~ctl_rd_band;
@@ -205,18 +233,29 @@ module load_acc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_wait <= 1'b0;
-      ring_band <= 1'b0;
-      ring_word <= '0;
       ring_return <= 1'b0;
       tbl_rvalid <= 1'b0;
     end else begin
       ring_wait <= ring_request | (ring_wait & ~ring_issue);
-      if (ring_request) begin
-        ring_band <= tbl_addr[11];
-        ring_word <= tbl_addr[10:2];
-      end
       ring_return <= ring_issue;
       tbl_rvalid <= ring_return;
+    end
+  end
+
+  clock_gate u_ring_read_gate (
+    .clk         (clk),
+    .enable      (ring_request | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ring_read_clk)
+  );
+
+  always_ff @(posedge ring_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_band <= 1'b0;
+      ring_word <= '0;
+    end else begin
+      ring_band <= tbl_addr[11];
+      ring_word <= tbl_addr[10:2];
     end
   end
 

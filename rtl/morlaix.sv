@@ -146,6 +146,7 @@ module morlaix
   video_in u_video_in (
     .clk              (pix_clk),
     .rst_n            (pix_rst_sync_n),
+    .scan_en          (scan_en),
     .vin_de           (vin_de),
     .vin_hs           (vin_hs),
     .vin_vs           (vin_vs),

@@ -4,6 +4,7 @@ module ring_active
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  s1_frame_start,
   input  logic                  commit_pending,
   output logic                  settings_load,
@@ -33,10 +34,21 @@ module ring_active
   output logic [31:0]           set_budget
 );
 
+  logic settings_clk;
+
   // staging is stable while the request is up, so the whole set copies in one clock
   assign settings_load = s1_frame_start & commit_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens while the reset is asserted. A simulator applies an asynchronous
+  // reset only on an edge, and a reset that is already low at time zero has none.
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_run <= 1'b0;
       set_dither <= 1'b0;
@@ -49,7 +61,7 @@ module ring_active
       set_zone_scale <= 16'h0100;
       set_ir_scale <= 16'h0100;
       set_budget <= 32'd0;
-    end else if (settings_load) begin
+    end else begin
       set_run <= stage_run;
       set_dither <= stage_dither;
       set_h_active <= stage_h_active;

@@ -154,6 +154,7 @@ module ring_node
   ring_packet u_packet (
     .clk          (ring_clk),
     .rst_n        (ring_rst_n),
+    .scan_en      (scan_en),
     .pix_ready    (pix_ready),
     .in_valid     (ring_in_valid),
     .in_data      (ring_in_data),
@@ -186,6 +187,7 @@ module ring_node
   ring_settings u_settings (
     .clk                (ring_clk),
     .rst_n              (ring_rst_n),
+    .scan_en            (scan_en),
     .pix_ready          (pix_ready),
     .reg_addr           (reg_addr),
     .reg_wdata          (reg_wdata),
@@ -239,6 +241,7 @@ module ring_node
   ring_active u_active (
     .clk              (pix_clk),
     .rst_n            (pix_rst_n),
+    .scan_en          (scan_en),
     .s1_frame_start   (s1_frame_start),
     .commit_pending   (commit_pending),
     .settings_load    (settings_load),
@@ -290,6 +293,7 @@ module ring_node
   );
 
   ring_table_fifo u_table_fifo (
+    .scan_en         (scan_en),
     .ring_clk        (ring_clk),
     .ring_fifo_rst_n (ring_fifo_rst_n),
     .push            (fifo_push),
@@ -308,6 +312,7 @@ module ring_node
   );
 
   ring_table_read u_table_read (
+    .scan_en      (scan_en),
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
     .pix_ready    (pix_ready),
@@ -331,6 +336,7 @@ module ring_node
   ring_table_port u_table_port (
     .clk            (pix_clk),
     .rst_n          (pix_rst_n),
+    .scan_en        (scan_en),
     .table_window   (table_window),
     .fifo_not_empty (fifo_not_empty),
     .fifo_addr      (fifo_entry_addr),

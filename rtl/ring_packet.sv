@@ -8,6 +8,7 @@ module ring_packet
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pix_ready,
 
   input  logic        in_valid,
@@ -66,6 +67,8 @@ module ring_packet
   logic              header_ours;
   logic              header_write;
   logic [15:0]       address;
+  logic              address_step;
+  logic              address_clk;
 
   // byte in stage 1
   logic              ours;
@@ -136,15 +139,21 @@ module ring_packet
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      case (position_1)
-        3'd1: address[15:8] <= data_1;
-        3'd2: address[7:0] <= data_1;
-        3'd3, 3'd4: address <= address + 16'd1;
-        default: ;
-      endcase
-    end
+  assign address_step = valid_1 & (position_1 != 3'd0) & (position_1 <= POS_MORE);
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_step),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    case (position_1)
+      3'd1: address[15:8] <= data_1;
+      3'd2: address[7:0] <= data_1;
+      default: address <= address + 16'd1;
+    endcase
   end
 
   // stage 1: classify the byte

@@ -4,6 +4,7 @@ module ring_settings
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  pix_ready,
 
   // register access from the packet engine
@@ -60,6 +61,7 @@ module ring_settings
   logic        blocked;
   logic        commit_write;
   logic        stage_write;
+  logic        stage_clk;
   logic        raster_ok;
   logic [7:0]  status_rdata;
   logic [15:0] frame_gain_wide;
@@ -113,33 +115,38 @@ module ring_settings
   end
 
   // staging registers, kept through a ring reset
-  always_ff @(posedge clk) begin
-    if (stage_write) begin
-      case (reg_addr)
-        8'h01: begin
-          stage_run <= reg_wdata[0];
-          stage_dither <= reg_wdata[1];
-        end
-        8'h04: stage_h_active[7:0] <= reg_wdata;
-        8'h05: stage_h_active[PAIR_BITS-1:8] <= reg_wdata[PAIR_BITS-9:0];
-        8'h06: stage_v_active[7:0] <= reg_wdata;
-        8'h07: stage_v_active[ROW_BITS-1:8] <= reg_wdata[ROW_BITS-9:0];
-        8'h08: stage_zone_w <= reg_wdata;
-        8'h09: stage_zone_h <= reg_wdata;
-        8'h0C: stage_apl_scale[7:0] <= reg_wdata;
-        8'h0D: stage_apl_scale[15:8] <= reg_wdata;
-        8'h0E: stage_apl_shift <= reg_wdata[2:0];
-        8'h10: stage_zone_scale[7:0] <= reg_wdata;
-        8'h11: stage_zone_scale[15:8] <= reg_wdata;
-        8'h12: stage_ir_scale[7:0] <= reg_wdata;
-        8'h13: stage_ir_scale[15:8] <= reg_wdata;
-        8'h14: stage_budget[7:0] <= reg_wdata;
-        8'h15: stage_budget[15:8] <= reg_wdata;
-        8'h16: stage_budget[23:16] <= reg_wdata;
-        8'h17: stage_budget[31:24] <= reg_wdata;
-        default: ;
-      endcase
-    end
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_write),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    case (reg_addr)
+      8'h01: begin
+        stage_run <= reg_wdata[0];
+        stage_dither <= reg_wdata[1];
+      end
+      8'h04: stage_h_active[7:0] <= reg_wdata;
+      8'h05: stage_h_active[PAIR_BITS-1:8] <= reg_wdata[PAIR_BITS-9:0];
+      8'h06: stage_v_active[7:0] <= reg_wdata;
+      8'h07: stage_v_active[ROW_BITS-1:8] <= reg_wdata[ROW_BITS-9:0];
+      8'h08: stage_zone_w <= reg_wdata;
+      8'h09: stage_zone_h <= reg_wdata;
+      8'h0C: stage_apl_scale[7:0] <= reg_wdata;
+      8'h0D: stage_apl_scale[15:8] <= reg_wdata;
+      8'h0E: stage_apl_shift <= reg_wdata[2:0];
+      8'h10: stage_zone_scale[7:0] <= reg_wdata;
+      8'h11: stage_zone_scale[15:8] <= reg_wdata;
+      8'h12: stage_ir_scale[7:0] <= reg_wdata;
+      8'h13: stage_ir_scale[15:8] <= reg_wdata;
+      8'h14: stage_budget[7:0] <= reg_wdata;
+      8'h15: stage_budget[15:8] <= reg_wdata;
+      8'h16: stage_budget[23:16] <= reg_wdata;
+      8'h17: stage_budget[31:24] <= reg_wdata;
+      default: ;
+    endcase
   end
 
   // guard settings live in the guard

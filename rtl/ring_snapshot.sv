@@ -29,6 +29,8 @@ module ring_snapshot
 );
 
   logic          capture;
+  logic          capture_start;
+  logic          min_gain_clk;
   logic          snapshot_start;
   logic          snapshot_busy;
   logic          snapshot_pending;
@@ -46,18 +48,25 @@ module ring_snapshot
   // The minimum gain is taken in the frame start clock, before the guard clears it. The
   // rest is taken one clock later, when the frame count and the overrun of a run cut short
   // by this frame start have been updated.
+  assign capture_start = s1_frame_start & ~snapshot_busy;
+
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       capture <= 1'b0;
     end else begin
-      capture <= s1_frame_start & ~snapshot_busy;
+      capture <= capture_start;
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (s1_frame_start & ~snapshot_busy) begin
-      snap_min_gain <= guard_min_gain;
-    end
+  clock_gate u_min_gain_gate (
+    .clk         (pix_clk),
+    .enable      (capture_start),
+    .test_enable (scan_en),
+    .gated_clk   (min_gain_clk)
+  );
+
+  always_ff @(posedge min_gain_clk) begin
+    snap_min_gain <= guard_min_gain;
   end
 
   clock_gate u_capture_gate (

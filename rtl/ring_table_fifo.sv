@@ -1,5 +1,7 @@
 // eight-entry asynchronous FIFO of table write bytes, ring to pixel domain
 module ring_table_fifo (
+  input  logic        scan_en,
+
   // ring side, write
   input  logic        ring_clk,
   input  logic        ring_fifo_rst_n,
@@ -39,24 +41,44 @@ module ring_table_fifo (
   logic [2:0]  refusal_gray_sync;
   logic [2:0]  refusal_seen;
 
-  // write pointer
+  logic        push_taken;
+  logic        write_pointer_clk;
+  logic        entry_clk;
+  logic        read_pointer_clk;
+
+  // write pointer and entries
   assign write_bin_next = write_bin + 4'd1;
   assign full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
+  assign push_taken = push & ~full;
 
-  always_ff @(posedge ring_clk or negedge ring_fifo_rst_n) begin
+  // The pointer gates also open while their reset is asserted. A simulator applies an
+  // asynchronous reset only on an edge, and a reset that is already low at time zero has none.
+  clock_gate u_write_pointer_gate (
+    .clk         (ring_clk),
+    .enable      (push_taken | ~ring_fifo_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk         (ring_clk),
+    .enable      (push_taken),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge ring_fifo_rst_n) begin
     if (!ring_fifo_rst_n) begin
       write_bin <= 4'd0;
       write_gray <= 4'd0;
-    end else if (push & ~full) begin
+    end else begin
       write_bin <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (push & ~full) begin
-      entry[write_bin[2:0]] <= {push_addr, push_data};
-    end
+  always_ff @(posedge entry_clk) begin
+    entry[write_bin[2:0]] <= {push_addr, push_data};
   end
 
   sync_2ff #(
@@ -116,11 +138,18 @@ module ring_table_fifo (
   assign entry_data = entry[read_bin[2:0]][7:0];
   assign read_bin_next = read_bin + 4'd1;
 
-  always_ff @(posedge pix_clk or negedge pix_fifo_rst_n) begin
+  clock_gate u_read_pointer_gate (
+    .clk         (pix_clk),
+    .enable      (pop | ~pix_fifo_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge pix_fifo_rst_n) begin
     if (!pix_fifo_rst_n) begin
       read_bin <= 4'd0;
       read_gray <= 4'd0;
-    end else if (pop) begin
+    end else begin
       read_bin <= read_bin_next;
       read_gray <= read_bin_next ^ (read_bin_next >> 1);
     end

@@ -2,6 +2,7 @@
 module ring_table_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        table_window,
 
   // write FIFO
@@ -26,6 +27,9 @@ module ring_table_port (
 );
 
   logic read_turn;
+  logic command_load;
+  logic tbl_addr_clk;
+  logic tbl_wdata_clk;
 
   // no write goes out while a read is waiting for its word
   assign fifo_pop = fifo_not_empty & ~read_wait;
@@ -45,13 +49,32 @@ module ring_table_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign command_load = fifo_pop | read_issue;
+
+  clock_gate u_tbl_addr_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (tbl_addr_clk)
+  );
+
+  clock_gate u_tbl_wdata_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (tbl_wdata_clk)
+  );
+
+  always_ff @(posedge tbl_addr_clk) begin
     if (fifo_pop) begin
       tbl_addr <= fifo_addr;
-      tbl_wdata <= fifo_data;
-    end else if (read_issue) begin
+    end else begin
       tbl_addr <= {read_word, 2'b00};
     end
+  end
+
+  always_ff @(posedge tbl_wdata_clk) begin
+    tbl_wdata <= fifo_data;
   end
 
 endmodule

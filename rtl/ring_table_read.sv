@@ -1,5 +1,7 @@
 // table read: one word at a time through a handshake into the pixel domain
 module ring_table_read (
+  input  logic        scan_en,
+
   // ring side
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -29,12 +31,19 @@ module ring_table_read (
   logic pending;
   logic take;
   logic word_closed;
+  logic read_word_clk;
+  logic word_clk;
 
   // request address, held while the request is up
-  always_ff @(posedge ring_clk) begin
-    if (start) begin
-      read_word <= start_word;
-    end
+  clock_gate u_read_word_gate (
+    .clk         (ring_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk) begin
+    read_word <= start_word;
   end
 
   ring_handshake u_handshake (
@@ -80,11 +89,16 @@ module ring_table_read (
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (take) begin
-      word <= tbl_rdata;
-      word_closed <= closed;
-    end
+  clock_gate u_word_gate (
+    .clk         (pix_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= tbl_rdata;
+    word_closed <= closed;
   end
 
 endmodule

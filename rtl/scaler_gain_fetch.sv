@@ -108,27 +108,43 @@ module scaler_gain_fetch
   logic [G-1:0]       band_base;
   logic signed [15:0] band_ramp;
   logic signed [16:0] band_sum;
+  logic               band_data;
+  logic               band_done;
+  logic               band_clk;
+  logic               bgr_clk;
 
   assign band_product = $signed(word_data[31:16]) * $signed({1'b0, s1_row[2:0]});
+  assign band_data = step == BAND_DATA;
+  assign band_done = step == BAND_DONE;
 
-  always_ff @(posedge clk) begin
-    if (step == BAND_DATA) begin
-      band_base <= word_data[G-1:0];
-      band_ramp <= 16'(band_product >>> 3);
-    end
+  clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (band_data),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    band_base <= word_data[G-1:0];
+    band_ramp <= 16'(band_product >>> 3);
   end
 
   assign band_sum = $signed({(17 - G)'(0), band_base}) + band_ramp;
 
-  always_ff @(posedge clk) begin
-    if (step == BAND_DONE) begin
-      if (band_sum[16]) begin
-        bgr <= '0;
-      end else if (|band_sum[15:G]) begin
-        bgr <= '1;
-      end else begin
-        bgr <= band_sum[G-1:0];
-      end
+  clock_gate u_bgr_gate (
+    .clk         (clk),
+    .enable      (band_done),
+    .test_enable (scan_en),
+    .gated_clk   (bgr_clk)
+  );
+
+  always_ff @(posedge bgr_clk) begin
+    if (band_sum[16]) begin
+      bgr <= '0;
+    end else if (|band_sum[15:G]) begin
+      bgr <= '1;
+    end else begin
+      bgr <= band_sum[G-1:0];
     end
   end
 
@@ -141,21 +157,36 @@ module scaler_gain_fetch
   logic [G-1:0]      gain_high;
   logic signed [G:0] difference_low;
   logic signed [G:0] difference_high;
+  logic              near_clk;
+  logic              far_clk;
 
   assign near_data = step[0] && (step >= FIRST_NEAR) && (step < LAST_FAR);
   assign far_data = !step[0] && (step > FIRST_NEAR) && (step <= LAST_FAR);
 
-  always_ff @(posedge clk) begin
-    if (near_data) begin
-      near_word_low <= word_data[G-1:0];
-      near_word_high <= word_data[16+G-1:16];
-    end
-    if (far_data) begin
-      gain_low <= near_word_low;
-      gain_high <= near_word_high;
-      difference_low <= $signed({1'b0, word_data[G-1:0]}) - $signed({1'b0, near_word_low});
-      difference_high <= $signed({1'b0, word_data[16+G-1:16]}) - $signed({1'b0, near_word_high});
-    end
+  clock_gate u_near_gate (
+    .clk         (clk),
+    .enable      (near_data),
+    .test_enable (scan_en),
+    .gated_clk   (near_clk)
+  );
+
+  clock_gate u_far_gate (
+    .clk         (clk),
+    .enable      (far_data),
+    .test_enable (scan_en),
+    .gated_clk   (far_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
+    near_word_low <= word_data[G-1:0];
+    near_word_high <= word_data[16+G-1:16];
+  end
+
+  always_ff @(posedge far_clk) begin
+    gain_low <= near_word_low;
+    gain_high <= near_word_high;
+    difference_low <= $signed({1'b0, word_data[G-1:0]}) - $signed({1'b0, near_word_low});
+    difference_high <= $signed({1'b0, word_data[16+G-1:16]}) - $signed({1'b0, near_word_high});
   end
 
   // one column a step, even columns on odd steps

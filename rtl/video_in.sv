@@ -7,6 +7,7 @@ module video_in
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  vin_de,
   input  logic                  vin_hs,
@@ -126,8 +127,23 @@ module video_in
     s1_data <= vin_data;
   end
 
+  // Gates of registers with a reset also open while it is asserted. A simulator applies an
+  // asynchronous reset only on an edge, and a reset that is already low at time zero has none.
+
   // row, zone row and row offset
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic row_load;
+  logic row_clk;
+
+  assign row_load = s1_frame_start | row_step;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_row <= '0;
       s1_zone_row <= '0;
@@ -136,7 +152,7 @@ module video_in
       s1_row <= '0;
       s1_zone_row <= '0;
       s1_zone_y <= '0;
-    end else if (row_step) begin
+    end else begin
       s1_row <= s1_row + ROW_BITS'(1);
       if (s1_zone_y == zone_y_last) begin
         s1_zone_row <= s1_zone_row + 4'd1;
@@ -150,10 +166,19 @@ module video_in
   assign s1_band = s1_row[ROW_BITS-1:3];
 
   // frame count
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_count_clk;
+
+  clock_gate u_frame_count_gate (
+    .clk         (clk),
+    .enable      (s1_frame_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-    end else if (s1_frame_start) begin
+    end else begin
       frame_count <= frame_count + 16'd1;
     end
   end
@@ -167,25 +192,53 @@ module video_in
   logic [9:0] remainder_twice;
   logic [8:0] remainder_less;
   logic       quotient_bit;
+  logic       divide_load;
+  logic       recip_x_load;
+  logic       recip_y_load;
+  logic       divide_clk;
+  logic       recip_x_clk;
+  logic       recip_y_clk;
 
   assign divisor = divide_step[4] ? {1'b0, set_zone_h} : {set_zone_w, 1'b0};
   assign remainder_twice = {remainder, 1'b0};
   assign remainder_less = 9'(remainder_twice - {1'b0, divisor});
   assign quotient_bit = remainder_twice >= {1'b0, divisor};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign divide_load = s1_frame_start | divide_busy;
+  assign recip_x_load = divide_busy & ~s1_frame_start & ~divide_step[4];
+  assign recip_y_load = divide_busy & ~s1_frame_start & divide_step[4];
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  clock_gate u_recip_x_gate (
+    .clk         (clk),
+    .enable      (recip_x_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (recip_x_clk)
+  );
+
+  clock_gate u_recip_y_gate (
+    .clk         (clk),
+    .enable      (recip_y_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (recip_y_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_busy <= 1'b0;
       divide_step <= '0;
       remainder <= 9'd1;
-      // reciprocals of the reset zone pitch, 60 x 120
-      recip_x <= 16'd546;
-      recip_y <= 16'd546;
     end else if (s1_frame_start) begin
       divide_busy <= 1'b1;
       divide_step <= '0;
       remainder <= 9'd1;
-    end else if (divide_busy) begin
+    end else begin
       divide_busy <= divide_step != 5'd31;
       divide_step <= divide_step + 5'd1;
       if (divide_step[3:0] == 4'd15) begin
@@ -195,11 +248,23 @@ module video_in
       end else begin
         remainder <= remainder_twice[8:0];
       end
-      if (divide_step[4]) begin
-        recip_y <= {recip_y[14:0], quotient_bit};
-      end else begin
-        recip_x <= {recip_x[14:0], quotient_bit};
-      end
+    end
+  end
+
+  // reciprocals, reset to those of the reset zone pitch (60 x 120)
+  always_ff @(posedge recip_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_x <= 16'd546;
+    end else begin
+      recip_x <= {recip_x[14:0], quotient_bit};
+    end
+  end
+
+  always_ff @(posedge recip_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_y <= 16'd546;
+    end else begin
+      recip_y <= {recip_y[14:0], quotient_bit};
     end
   end
 
