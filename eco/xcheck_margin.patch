@@ -1,17 +1,17 @@
 --- a/tests/xcheck/xcheck_tb.sv
 +++ b/tests/xcheck/xcheck_tb.sv
-@@ -132,6 +132,9 @@
-     @(posedge ring_rst_n);
-     repeat (3) @(posedge ring_clk);
-     send('{8'h10, 8'h00, 8'h00, 8'h00, 8'h00});
+@@ -177,6 +177,9 @@
+     send('{8'h18, 8'h00, 8'h0C, 8'h00, 8'h01, 8'h02, 8'h00});
+     send('{8'h18, 8'h00, 8'h10, 8'h00, 8'h01, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+     send('{8'h18, 8'h00, 8'h20, 8'h00, 8'h04, 8'h10, 8'h00});
 +    // a legal raster and the guard without GUARD_MARGIN, as a host written for the base does
 +    send('{8'h18, 8'h00, 8'h04, 8'hC0, 8'h03, 8'h38, 8'h04, 8'h3C, 8'h78, 8'h00});
 +    send('{8'h18, 8'h00, 8'h20, 8'h01, 8'h04, 8'h10, 8'h00});
      send('{8'h18, 8'h00, 8'h01, 8'h01, 8'h00});
      send('{8'h18, 8'h00, 8'h02, 8'h00, 8'h00});
-     while (!video_done) begin
-@@ -173,6 +176,24 @@
-     if (ring_clocks >= SETTLE_CLOCKS) sample(3, ring_out_valid, ring_clocks);
+     while (!host_restart) begin
+@@ -246,6 +249,24 @@
+     end
    end
  
 +  // margin applied by that commit
@@ -32,13 +32,13 @@
 +    if (dut.u_guard.settings_load === 1'b1) margin_loaded = 1'b1;
 +  end
 +
-   // verdict
-   initial begin
-     int passed;
-@@ -190,6 +211,13 @@
-         failed++;
-       end
-     end
+ `ifdef CLOCK_PROBES
+   // Clock gate outputs and SRAM clock pins, listed by the probe script. Each is sampled a quarter
+   // period after both edges of its own clock, because an unknown enable shows only while the
+@@ -329,6 +350,13 @@
+ `else
+     $display("clock probes: none included");
+ `endif
 +    if (margin_checked > 0 && margin_wrong == 0) begin
 +      $display("margin_setting 0 in every clock after the commit (%0d)", margin_checked);
 +      passed++;
@@ -46,6 +46,6 @@
 +      $error("margin_setting not 0 in %0d of %0d clocks after the commit", margin_wrong, margin_checked);
 +      failed++;
 +    end
-     $display("checked %0d pixel and %0d ring clocks", pix_clocks - SETTLE_CLOCKS, ring_clocks - SETTLE_CLOCKS);
+     $display("checked %0d pixel and %0d ring clocks", pix_checked, ring_checked);
      $display("%0d passed, %0d failed", passed, failed);
      $finish;

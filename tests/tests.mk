@@ -19,7 +19,7 @@ SYNTH_STAGES = $(dir $(SYNTH_NETLIST))stages
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
-.PHONY: equivalence scan-sim xcheck targets
+.PHONY: equivalence scan-sim xcheck xcheck-selftest targets
 
 # written beside their databases
 build/flow/5_place/morlaix.v build/flow/5_place/morlaix.def build/flow/5_place/place.log: build/flow/5_place/morlaix.odb ;
@@ -35,13 +35,49 @@ scan-sim: $(NETLIST) $(SCAN_REPORT) tests/scan/scan_shift_tb.sv
 	sed -nE 's/^scan: chain ([0-9]+), ([0-9]+) flops$$/+length\1=\2/p' $(SCAN_REPORT) > build/scan/lengths.f
 	$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(NETLIST) $(SRAM_MODELS),-f build/scan/lengths.f,build/scan/scan_shift.log)
 
-# four-state reset, on the RTL and on the synthesized netlist
-xcheck: $(CHECK_RTL) $(SYNTH_NETLIST) tests/xcheck/xcheck_tb.sv
-	mkdir -p build/xcheck
+# Four-state reset, on the RTL and on the synthesized netlist. The probe script lists every clock
+# gate and SRAM clock pin of each view for the bench. It fails when the design does not have
+# XCHECK_SRAMS macros, each with a gate of its own on both clock pins, or when the netlist's list
+# differs from the RTL's.
+XCHECK_BUILD ?= build/xcheck
+XCHECK_SRAMS := 9
+XCHECK_FAULT := tests/xcheck/port_gate_unreset.patch
+XCHECK_PROBES = python3 tests/xcheck/clock_probes.py --top morlaix --clock pix_clk --clock ring_clk \
+    --srams $(XCHECK_SRAMS)
+
+# $(call xcheck_run,FILES,PROBE_FOLDER,LOG)
+xcheck_run = $(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(1) $(SRAM_MODELS),-DCLOCK_PROBES +incdir+$(2),$(3))
+
+xcheck: $(CHECK_RTL) $(SYNTH_NETLIST) tests/xcheck/xcheck_tb.sv tests/xcheck/clock_probes.py
+	mkdir -p $(XCHECK_BUILD)
 	@echo "xcheck: RTL"
-	$(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(CHECK_RTL) $(SRAM_MODELS),,build/xcheck/rtl.log)
+	$(XCHECK_PROBES) --rtl $(CHECK_RTL) --out $(XCHECK_BUILD)/rtl/clock_probes.svh
+	$(call xcheck_run,$(CHECK_RTL),$(XCHECK_BUILD)/rtl,$(XCHECK_BUILD)/rtl.log)
 	@echo "xcheck: $(SYNTH_NETLIST)"
-	$(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(SYNTH_NETLIST) $(SRAM_MODELS),,build/xcheck/netlist.log)
+	$(XCHECK_PROBES) --rtl $(CHECK_RTL) --netlist $(SYNTH_NETLIST) --out $(XCHECK_BUILD)/netlist/clock_probes.svh
+	$(call xcheck_run,$(SYNTH_NETLIST),$(XCHECK_BUILD)/netlist,$(XCHECK_BUILD)/netlist.log)
+
+# The check on a copy of the RTL with one SRAM port's delayed enable unreset: it must fail on that
+# gate and its macro pin alone.
+XCHECK_SELFTEST = $(XCHECK_BUILD)/selftest
+XCHECK_SELFTEST_RTL = $(patsubst rtl/%,$(XCHECK_SELFTEST)/rtl/%,$(CHECK_RTL))
+XCHECK_SELFTEST_GATE := u_scaler.u_code_mem.u_gate1.u_gate.u_cell.GCLK
+XCHECK_SELFTEST_PIN := u_scaler.u_code_mem.u_macro.clk1
+
+xcheck-selftest: $(CHECK_RTL) tests/xcheck/xcheck_tb.sv tests/xcheck/clock_probes.py $(XCHECK_FAULT)
+	rm -rf $(XCHECK_SELFTEST)
+	mkdir -p $(XCHECK_SELFTEST)/rtl
+	cp rtl/*.sv $(XCHECK_SELFTEST)/rtl/
+	patch -p1 -d $(XCHECK_SELFTEST) --no-backup-if-mismatch < $(XCHECK_FAULT)
+	$(XCHECK_PROBES) --rtl $(XCHECK_SELFTEST_RTL) --out $(XCHECK_SELFTEST)/probes/clock_probes.svh
+	@if ( $(call xcheck_run,$(XCHECK_SELFTEST_RTL),$(XCHECK_SELFTEST)/probes,$(XCHECK_SELFTEST)/fault.log) ); then \
+	    echo "xcheck-selftest: the check passed on the fault"; exit 1; \
+	fi; \
+	log=$(XCHECK_SELFTEST)/fault.log; \
+	grep -q "ERROR: .* $(XCHECK_SELFTEST_GATE) unknown in [1-9][0-9]* clocks after power-up" $$log && \
+	grep -q "ERROR: .* $(XCHECK_SELFTEST_PIN) unknown in [1-9][0-9]* clocks after power-up" $$log && \
+	grep -q "^[0-9]* passed, 2 failed$$" $$log || { echo "xcheck-selftest: not the expected failure"; exit 1; }; \
+	echo "xcheck-selftest: the check fails on $(XCHECK_SELFTEST_GATE) and $(XCHECK_SELFTEST_PIN) alone, as expected"
 
 # targets that sign-off does not judge; a missing report fails
 targets: $(FLOORPLAN_DEF) $(LAYOUT_DEF) tests/targets/check_targets.py | $(SRAM_VIEWS)/done

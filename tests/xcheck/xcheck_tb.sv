@@ -1,4 +1,4 @@
-// Four-state reset check: no control output is unknown once the resets have acted
+// Four-state reset check: no control output, clock gate output or SRAM clock is unknown after a reset
 `timescale 1ns/1ps
 module xcheck_tb;
 
@@ -9,6 +9,7 @@ module xcheck_tb;
   localparam int SETTLE_CLOCKS = 2;
   localparam int FRAMES = 2;
   localparam int MAX_PRINTED = 10;
+  localparam int RESETS = 3;
 
   // small raster: 16 pairs by 8 rows
   localparam int LINE_PAIRS = 16;
@@ -67,7 +68,22 @@ module xcheck_tb;
     forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
-  // both resets from time 0 for their minimum length, inputs known throughout
+  // Both resets from time 0, then a pixel reset alone and a ring reset alone, each in the middle
+  // of a frame with the ring busy, all at the minimum length. Inputs stay known throughout.
+  int reset_index = 0;
+  bit run_done = 1'b0;
+  string reset_names [RESETS] = '{"power-up", "the pixel reset", "the ring reset"};
+
+  event frame_done;
+  event row_start;
+  int row = 0;
+
+  task automatic mid_frame();
+    do @(row_start); while (row != ROWS / 2);
+    pix_wait(LINE_PAIRS / 2);
+    #(PIX_PERIOD / 3.0);
+  endtask
+
   initial begin
     pix_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -80,11 +96,27 @@ module xcheck_tb;
     #(RESET_LENGTH);
     pix_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    repeat (FRAMES) @(frame_done);
+
+    mid_frame();
+    reset_index = 1;
+    pix_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    pix_rst_n = 1'b1;
+    @(frame_done);
+    repeat (FRAMES) @(frame_done);
+
+    mid_frame();
+    reset_index = 2;
+    ring_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    ring_rst_n = 1'b1;
+    @(frame_done);
+    repeat (FRAMES) @(frame_done);
+    run_done = 1'b1;
   end
 
-  // video
-  bit video_done = 1'b0;
-
+  // video, frames without end from the first release; the source ignores later resets
   task automatic pix_wait(int clocks);
     repeat (clocks) @(posedge pix_clk);
   endtask
@@ -92,12 +124,13 @@ module xcheck_tb;
   initial begin
     @(posedge pix_rst_n);
     pix_wait(8);
-    for (int frame = 0; frame < FRAMES; frame++) begin
+    forever begin
       vin_vs <= 1'b1;
       pix_wait(VS_CLOCKS);
       vin_vs <= 1'b0;
       pix_wait(TOP_BLANK);
-      for (int row = 0; row < ROWS; row++) begin
+      for (row = 0; row < ROWS; row++) begin
+        -> row_start;
         for (int pair = 0; pair < LINE_PAIRS; pair++) begin
           vin_de <= 1'b1;
           vin_data <= {$urandom(), $urandom(), 16'($urandom())};
@@ -111,11 +144,11 @@ module xcheck_tb;
         pix_wait(LINE_BLANK - 8);
       end
       pix_wait(BOTTOM_BLANK);
+      -> frame_done;
     end
-    video_done = 1'b1;
   end
 
-  // ring packets: ID read, RUN and COMMIT writes, then table and status reads and writes to node 3
+  // ring packets: ID read, settings, RUN and COMMIT, then table and status reads and writes to node 3
   task automatic send(input logic [7:0] bytes[]);
     foreach (bytes[i]) begin
       @(posedge ring_clk);
@@ -128,41 +161,78 @@ module xcheck_tb;
     repeat (2 + $urandom_range(0, 6)) @(posedge ring_clk);
   endtask
 
-  initial begin
-    @(posedge ring_rst_n);
+  // A ring reset cuts the packet on the wire. After a pixel reset the host ends its packets and
+  // commits again, because the active settings are back at their reset values.
+  bit host_restart = 1'b0;
+
+  always @(negedge pix_rst_n) host_restart = 1'b1;
+
+  // Every staging register is written before the commit, the settings with their reset values.
+  // Staging has no reset, and a commit of unknown staging leaves the netlist's active settings and
+  // the clock enables behind them unknown, where the RTL's if statements hide it.
+  task automatic ring_traffic();
     repeat (3) @(posedge ring_clk);
     send('{8'h10, 8'h00, 8'h00, 8'h00, 8'h00});
+    send('{8'h18, 8'h00, 8'h04, 8'hC0, 8'h03, 8'h38, 8'h04, 8'h3C, 8'h78, 8'h00});
+    send('{8'h18, 8'h00, 8'h0C, 8'h00, 8'h01, 8'h02, 8'h00});
+    send('{8'h18, 8'h00, 8'h10, 8'h00, 8'h01, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    send('{8'h18, 8'h00, 8'h20, 8'h00, 8'h04, 8'h10, 8'h00});
     send('{8'h18, 8'h00, 8'h01, 8'h01, 8'h00});
     send('{8'h18, 8'h00, 8'h02, 8'h00, 8'h00});
-    while (!video_done) begin
+    while (!host_restart) begin
       send('{8'h10, 8'h40, 8'h00, 8'h00, 8'h00, 8'h00});
       send('{8'h10, 8'h00, 8'h40, 8'h00, 8'h00, 8'h00});
       send('{8'h38, 8'h12, 8'h34, 8'h56, 8'h00});
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (pix_rst_n && ring_rst_n);
+      host_restart = 1'b0;
+      fork
+        ring_traffic();
+        @(negedge ring_rst_n);
+      join_any
+      disable fork;
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
     end
   end
 
   // checks at the falling edge, from two clocks after each reset's release
   int pix_clocks = 0;
   int ring_clocks = 0;
+  int pix_checked = 0;
+  int ring_checked = 0;
+  int pix_cycles = 0;
+  int ring_cycles = 0;
   int unknown [4];
-  int high [4];
+  int high [4][RESETS];
   string names [4] = '{"vout_de", "vout_hs", "vout_vs", "ring_out_valid"};
 
-  always @(posedge pix_clk) if (pix_rst_n) pix_clocks++;
-  always @(posedge ring_clk) if (ring_rst_n) ring_clocks++;
+  always @(posedge pix_clk or negedge pix_rst_n) pix_clocks = pix_rst_n ? pix_clocks + 1 : 0;
+  always @(posedge ring_clk or negedge ring_rst_n) ring_clocks = ring_rst_n ? ring_clocks + 1 : 0;
+  always @(posedge pix_clk) pix_cycles++;
+  always @(posedge ring_clk) ring_cycles++;
+
+  wire pix_settled = pix_rst_n && pix_clocks >= SETTLE_CLOCKS;
+  wire ring_settled = ring_rst_n && ring_clocks >= SETTLE_CLOCKS;
 
   task automatic sample(int index, logic value, int clocks);
     if ($isunknown(value)) begin
       unknown[index]++;
       if (unknown[index] <= MAX_PRINTED) begin
-        $display("%0.1f ns: %s is %b, %0d clocks after reset", $realtime, names[index], value, clocks);
+        $display("%0.1f ns: %s is %b, %0d clocks after %s", $realtime, names[index], value, clocks,
+                 reset_names[reset_index]);
       end
     end
-    if (value === 1'b1) high[index]++;
+    if (value === 1'b1) high[index][reset_index]++;
   endtask
 
   always @(negedge pix_clk) begin
-    if (pix_clocks >= SETTLE_CLOCKS) begin
+    if (pix_settled) begin
+      pix_checked++;
       sample(0, vout_de, pix_clocks);
       sample(1, vout_hs, pix_clocks);
       sample(2, vout_vs, pix_clocks);
@@ -170,27 +240,96 @@ module xcheck_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (ring_clocks >= SETTLE_CLOCKS) sample(3, ring_out_valid, ring_clocks);
+    if (ring_settled) begin
+      ring_checked++;
+      sample(3, ring_out_valid, ring_clocks);
+    end
   end
+
+`ifdef CLOCK_PROBES
+  // Clock gate outputs and SRAM clock pins, listed by the probe script. Each is sampled a quarter
+  // period after both edges of its own clock, because an unknown enable shows only while the
+  // clock is high.
+  `include "clock_probes.svh"
+
+  int probe_unknown [PROBES][RESETS];
+  int probe_high [PROBES];
+  int probe_last [PROBES];
+  int probe_printed = 0;
+
+  initial foreach (probe_last[i]) probe_last[i] = -1;
+
+  task automatic sample_probes(bit ring, int clock);
+    foreach (probe_names[i]) begin
+      if (ON_RING_CLK[i] != ring) continue;
+      if ($isunknown(probe[i])) begin
+        if (probe_last[i] != clock) begin
+          probe_last[i] = clock;
+          probe_unknown[i][reset_index]++;
+          probe_printed++;
+          if (probe_printed <= MAX_PRINTED) begin
+            $display("%0.1f ns: %s is %b, %0d clocks after %s", $realtime, probe_names[i], probe[i],
+                     ring ? ring_clocks : pix_clocks, reset_names[reset_index]);
+          end
+        end
+      end else if (probe[i]) begin
+        probe_high[i]++;
+      end
+    end
+  endtask
+
+  always @(pix_clk) begin
+    #(PIX_PERIOD / 4.0);
+    if (pix_settled) sample_probes(1'b0, pix_cycles);
+  end
+
+  always @(ring_clk) begin
+    #(RING_PERIOD / 4.0);
+    if (ring_settled) sample_probes(1'b1, ring_cycles);
+  end
+`endif
 
   // verdict
   initial begin
     int passed;
     int failed;
-    wait (video_done);
+    wait (run_done);
     repeat (20) @(posedge ring_clk);
     passed = 0;
     failed = 0;
     foreach (names[i]) begin
-      if (unknown[i] == 0 && high[i] > 0) begin
-        $display("%s known in every clock, high in %0d", names[i], high[i]);
+      if (unknown[i] == 0 && high[i][0] > 0 && high[i][1] > 0 && high[i][2] > 0) begin
+        $display("%s known in every clock, high in %0d, %0d and %0d after each reset", names[i],
+                 high[i][0], high[i][1], high[i][2]);
         passed++;
       end else begin
-        $error("%s unknown in %0d clocks, high in %0d", names[i], unknown[i], high[i]);
+        $error("%s unknown in %0d clocks, high in %0d, %0d and %0d after each reset", names[i],
+               unknown[i], high[i][0], high[i][1], high[i][2]);
         failed++;
       end
     end
-    $display("checked %0d pixel and %0d ring clocks", pix_clocks - SETTLE_CLOCKS, ring_clocks - SETTLE_CLOCKS);
+`ifdef CLOCK_PROBES
+    begin
+      int known = 0;
+      int idle = 0;
+      foreach (probe_names[i]) begin
+        if (probe_unknown[i][0] + probe_unknown[i][1] + probe_unknown[i][2] == 0) begin
+          known++;
+          passed++;
+        end else begin
+          $error("%s unknown in %0d clocks after power-up, %0d after the pixel reset and %0d after the ring reset",
+                 probe_names[i], probe_unknown[i][0], probe_unknown[i][1], probe_unknown[i][2]);
+          failed++;
+        end
+        if (probe_high[i] == 0) idle++;
+      end
+      $display("clock probes: %0d gate outputs and %0d SRAM clock pins, %0d known in every clock, %0d never high",
+               GATE_PROBES, PIN_PROBES, known, idle);
+    end
+`else
+    $display("clock probes: none included");
+`endif
+    $display("checked %0d pixel and %0d ring clocks", pix_checked, ring_checked);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
