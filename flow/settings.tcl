@@ -103,7 +103,7 @@ set sram_driver_cell sky130_fd_sc_hd__clkinv_4
 set sram_pad_cell sky130_fd_sc_hd__clkbuf_4
 set sram_pad_rounds 6
 set sram_pad_gap 0.30
-set clock_gate_fanout 4
+set clock_gate_fanout 8
 set clock_gate_reach 120.0
 set clock_gate_slew 0.16
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_16
