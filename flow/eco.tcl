@@ -247,12 +247,22 @@ proc base_port_net {instance index} {
     error "eco: no net in the base database for $instance/$index"
 }
 
-# Synthesis buffers wires of the guard, so a wire is known by the net at the root of its buffers.
+# Synthesis buffers wires of the guard with buffers or pairs of inverters, so a wire is known by the
+# net at the root of its buffers. An inverter whose input comes from another inverter is a buffer of
+# that inverter's input.
 set buffer_input {}
+set inverter_input {}
 dict for {name cell} [dict get $patched_guard cells] {
     lassign $cell master connections
     if {[regexp {__(clk)?buf_\d+$} $master]} {
         dict set buffer_input [dict get $connections X] [dict get $connections A]
+    } elseif {[regexp {__(clk)?inv_\d+$} $master]} {
+        dict set inverter_input [dict get $connections Y] [dict get $connections A]
+    }
+}
+dict for {output input} $inverter_input {
+    if {[dict exists $inverter_input $input]} {
+        dict set buffer_input $output [dict get $inverter_input $input]
     }
 }
 proc wire_root {bit} {
