@@ -151,6 +151,27 @@ foreach mode $clock_check_modes {
         }
     }
 }
+# The SRAM views are characterised up to 0.04 ns of input slew, and the constraints hold their address
+# and mask pins to 0.5 ns, so every SRAM setup and hold figure at a slower pin is extrapolated. The
+# worst slew at those pins and at the macros' other inputs is reported for the integration notes.
+foreach group {{addr wmask} {csb web din}} {
+    set worst 0.0
+    set worst_pin ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+                ![regexp "^([join $group |])\\d" $name]} continue
+            set slew [worst_slew [get_pins [pin_name $iterm]]]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [pin_name $iterm]
+            }
+        }
+    }
+    puts $summary [format "%s SRAM %s pins: worst slew %.3f ns at %s" $corner [join $group /] $worst $worst_pin]
+}
 dict for {key sinks} $extremes {
     lassign $sinks latest_sink earliest_sink
     puts $summary "$corner $key: latest $latest_sink, earliest $earliest_sink"

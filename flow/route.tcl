@@ -19,7 +19,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Sign-off's antenna check can count the met4 at an SRAM input as cut off from its driver and its
 # diodes, and then allows only the ratio of a net without diffusion (signoff-full5: 425 against 400 at
 # a din pin that had a diode). Each SRAM input gets a buffer of its own just outside the halo beside
-# its pin, ahead of routing, so that the net on the pin is a short stub. Repair must leave them.
+# its pin, ahead of routing, so that the net on the pin is a short stub. Repair must leave them. A pin
+# on a short edge of the macro gets its buffer beside that edge: placed below or above the macro, its
+# buffer drove up to 200 um of stub, with a slew of 0.41 ns at ss at the pin (flow w8).
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $sram_input_buffer]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -32,11 +34,13 @@ foreach macro [$block getInsts] {
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         lassign [$iterm getAvgXY] found x y
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-            set y [expr {[$box yMin] - $halo - $row_height}]
-        } else {
-            set y [expr {[$box yMax] + $halo}]
-        }
+        set buffer_width [$buffer_master getWidth]
+        set edges [list \
+            [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $halo - $row_height}]] \
+            [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $halo}]] \
+            [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $halo - $buffer_width}] $y] \
+            [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $halo + $buffer_width}] $y]]
+        lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] x y
         set index [expr {[llength $sram_buffers] + 1}]
         set buffer [odb::dbInst_create $block $buffer_master sram_input_buffer_$index]
         set stub [odb::dbNet_create $block sram_input_$index]
