@@ -5,6 +5,7 @@
     "build/eco/rtl/sram_512x32.sv",
     "build/eco/rtl/sram_256x32.sv",
     "build/eco/rtl/clock_gate.sv",
+    "build/eco/rtl/sram_port_gate.sv",
     "build/eco/rtl/sync_2ff.sv",
     "build/eco/rtl/reset_sync.sv",
     "build/eco/rtl/video_in.sv",

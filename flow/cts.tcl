@@ -436,6 +436,25 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# The leaves that clock the guard's settings take the largest leaf cell. The B stepping hangs its new
+# registers on these leaves and may not touch the tree, and five more registers on a leaf of clkinv_8
+# took its clock pins to 160 ps of slew at tt, over the 150 ps limit (signoff-p2).
+set guard_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match "$guard_instance/u_settings/*" [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {[lsearch -exact $leaf_sizes [$driver getMaster]] >= 0} {
+        dict set guard_leaves $driver 1
+    }
+}
+foreach driver [dict keys $guard_leaves] {
+    $driver swapMaster [lindex $leaf_sizes end]
+}
+puts "cts: [dict size $guard_leaves] leaves of the guard's settings on [[lindex $leaf_sizes end] getName]"
+detailed_placement
+
 # constraints and timing with the built tree
 set ::clock_tree_built 1
 read_sdc constraints/morlaix.sdc
