@@ -56,6 +56,8 @@ signoff: gds eco eco-sources
 	cat $(SIGNOFF_OUT)/full.log; \
 	wait $$stepping || status=1; \
 	cat $(SIGNOFF_OUT)/full_b.log; \
+	$(MAKE) --no-print-directory power-split POWER_RUN=$(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory power-split POWER_RUN=$(SIGNOFF_OUT)/full_b || status=1; \
 	exit $$status
 
 # the README's picture, a smaller copy of the final layout's

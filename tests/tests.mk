@@ -19,7 +19,7 @@ SYNTH_STAGES = $(dir $(SYNTH_NETLIST))stages
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
-.PHONY: equivalence scan-sim xcheck xcheck-selftest targets
+.PHONY: equivalence scan-sim xcheck xcheck-selftest targets power-split
 
 # written beside their databases
 build/flow/5_place/morlaix.v build/flow/5_place/morlaix.def build/flow/5_place/place.log: build/flow/5_place/morlaix.odb ;
@@ -78,6 +78,12 @@ xcheck-selftest: $(CHECK_RTL) tests/xcheck/xcheck_tb.sv tests/xcheck/clock_probe
 	grep -q "ERROR: .* $(XCHECK_SELFTEST_PIN) unknown in [1-9][0-9]* clocks after power-up" $$log && \
 	grep -q "^[0-9]* passed, 2 failed$$" $$log || { echo "xcheck-selftest: not the expected failure"; exit 1; }; \
 	echo "xcheck-selftest: the check fails on $(XCHECK_SELFTEST_GATE) and $(XCHECK_SELFTEST_PIN) alone, as expected"
+
+# power of a whole sign-off run by part, and the estimate for the full raster
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+power-split: tests/power/power_split.py | $(SRAM_VIEWS)/done
+	python3 tests/power/power_split.py --run $(POWER_RUN) --limits signoff/morlaix.limits.toml --design design.json \
+	    --lib sky130_sram_2kbyte_1rw1r_32x512_8=$(SRAM_512_LIB) --lib sky130_sram_1kbyte_1rw1r_32x256_8=$(SRAM_256_LIB)
 
 # targets that sign-off does not judge; a missing report fails
 targets: $(FLOORPLAN_DEF) $(LAYOUT_DEF) tests/targets/check_targets.py | $(SRAM_VIEWS)/done
