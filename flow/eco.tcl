@@ -724,6 +724,32 @@ proc legalize_new_cells {} {
 }
 legalize_new_cells
 
+# Each new register takes its scan enable from the nearest register of the base. With one net for
+# all of them, the scan enable of the guard's settings reached 0.547 ns of slew at ss once routed
+# (signoff-p3), over the 0.5 ns limit.
+set base_flops [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[dict exists $snapshot [$inst getName]] && [is_flop [[$inst getMaster] getName]] &&
+        [$inst findITerm $scan_enable_pin] ne "NULL" && [[$inst findITerm $scan_enable_pin] getNet] ne "NULL" ? $inst : ""}
+}] ""]
+foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    set nearest ""
+    set nearest_distance 1e18
+    foreach other $base_flops {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $other
+            set nearest_distance $distance
+        }
+    }
+    set enable [$flop findITerm $scan_enable_pin]
+    touch [$enable getNet]
+    $enable disconnect
+    $enable connect [[$nearest findITerm $scan_enable_pin] getNet]
+    touch [$enable getNet]
+}
+
 # Each new register joins the scan chain of its clock leaf, behind the nearest register of the
 # guard on that leaf whose output feeds exactly one scan input. This comes ahead of the repairs,
 # because the link to the next register of the chain can be a long wire.
