@@ -115,3 +115,10 @@ reason = "the snapshot is held while the snapshot request is up; the ring side c
 [[fault]]
 patch = "tests/faults/sram_gate_without_delay.patch"
 fails = "bench"
+
+# Table reads that meet the scaler's gain-set fetches, for the mutant that takes the word before the
+# memory's read data are valid. It runs in coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "table_read_tb"
+files = ["model/morlaix_model.sv", "tb/ring_host.sv", "tests/bench/table_read_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]

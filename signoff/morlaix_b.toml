@@ -119,3 +119,9 @@ reason = "table read address and data are held while the handshake's request or 
 scheme = "qualified"
 from = ["u_ring.u_snapshot.snap_*"]
 reason = "the snapshot is held while the snapshot request is up; the ring side copies it on the synchronized request"
+
+# Table reads that meet the scaler's gain-set fetches, as in the base's configuration.
+[[extra_bench]]
+top = "table_read_tb"
+files = ["build/eco/model/morlaix_model.sv", "tb/ring_host.sv", "tests/bench/table_read_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
