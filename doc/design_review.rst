@@ -168,6 +168,41 @@ B stepping review
      - Plain loop with the 2^30 unit and the margin's ring reset; the margin is free at every commit. A fault task whose up step ignores the margin.
      - ``make formal-b`` by k-induction; ``make formal-b-fault-check`` sees the fault at step 6.
 
+Release 1.1 power review
+========================
+
+The power recovery of release 1.1 (specification, clock gating) was reviewed before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A gate enabled by the port enable alone stops ``u_zone_mem`` port 0 right after it writes zone 143 at frame end, so its stored request stays a write of word 143. The frame controller's read of that word on port 1 about 160 clocks later gets an undefined value, and the frame total, the frame gain and every pixel of the next frame go unknown. ``u_band_mem`` (band 134) and ``u_gain_mem`` fail the same way, and after a reset no port has sampled a deselect before its first access.
+     - serious
+     - The gate's enable is the port enable ORed with that enable registered one clock earlier, and the register resets to one, so every port samples a deselect after each access and after each reset (specification, clock gating).
+     - The bench on the gated RTL (it reads zone 143 and band 134 every frame) and sign-off's gate-level simulation of both netlists (signoff-p4). The fault ``sram_gate_without_delay``, which drops the delayed term of ``u_zone_mem`` port 0, fails six bench runs (sign-off's ``faults`` check). ``make xcheck``: all 56 gate outputs and 18 SRAM clock pins known in every clock after power-up, a pixel reset and a ring reset, on the RTL and the synthesized netlist; ``make xcheck-selftest`` sees it fail on a port whose delayed enable has no reset.
+   * - M1
+     - 110 mW is reachable on the bench's workload, but the SRAM part rests on typical-only views that charge a deselected edge like an access, and the workload selects the pixel-path memories in about 70% of clocks against 89.7% on the full raster.
+     - minor
+     - The README and the integration notes give the power as an estimate on the workload, split into the specification's SRAM supply figure, the SRAM views and logic by group, and give the full-raster estimate with its working.
+     - Sign-off's power check (signoff-p4) and the full-raster estimate in the integration notes, power.
+   * - M2
+     - The clock tree put an SRAM clock pin on the tap of its capture registers only when the pin hung directly on ``pix_clk``. Behind a gate the rule was skipped, the gate took the nearest tap and sat at the end of a leaf tree, and the macros were clocked up to 0.5 ns after the latest register (flow g1: 3.70 ns of insertion in the tree stage's estimate).
+     - minor
+     - The rule applies to the gate in front of the pin. The gates stay out of the leaf trees and take the clock from their tap's input through an inverter beside them, with delay cells to balance (specification, clock tree).
+     - The tree stage's log names each port's tap; ``make clocks`` on the final layout (signoff-p4).
+   * - M3
+     - Gating every bank of eight flops with a rare load would take in the guard's own banks (``staged_floor`` and the active copies loaded by ``settings_load``), which must stay as released for the B stepping, and several frame-controller registers (``operand``, ``scale``, ``product``, ``read_sum``) have no load enable.
+     - minor
+     - The guard is excluded by name, and registers without a load enable stay ungated.
+     - The B stepping's patches apply unchanged, its ``frozen`` check passes and the ECO adds 183 cells and moves none (signoff-p4, eco-checks).
+
 Findings from testing
 =====================
 
@@ -212,3 +247,23 @@ Cases that the bench and the mutants found after the reviews, with their covers.
      - minor
      - The specification now states the read rule (code curve). The extra reads are overwritten before use and the output is gated.
      - No bench check: the bench may not reach inside the block, and the netlists lack the wrapper's enable. Survives, listed in the README.
+   * - T7
+     - On the gated base, synthesis of the patched RTL drives the step submodule's margin bit 0 from the settings submodule through two inverters at the guard's top level. The ECO took the two ends for different wires, and ``make eco`` stopped with that bit undriven.
+     - serious
+     - The ECO reads a pair of inverters between the submodules as a buffer, as it already read buffers.
+     - ``make eco`` on the gated base: 183 cells added, none moved (eco-checks, signoff-p4).
+   * - T8
+     - Mutant: the table read takes its word while it waits, before the memory's read data are valid, and acknowledges early. It shows only when a ring read of the band memory waits longer than the acknowledge takes to cross into ``ring_clk``, and the bench never made one wait that long.
+     - minor
+     - None needed in the design; the bench lacked the case. The bench of release 1.1 is the released one, so the case is an extra bench.
+     - Extra bench ``table_read_tb``: frames cut short so that the scaler's two gain-set fetches hold port 1 of the band memory for 34 clocks, ring reads swept across them, every word and status checked against the model. Fails on the mutant with 9 and 11 wrong words and passes on both revisions. Caught in sign-off's mutants check; at a release only the design's bench counts, and it survives there.
+   * - T9
+     - The B stepping's five new ``ring_clk`` registers joined a leaf of ``clkinv_8`` that clocks the guard's staged settings, and its clock pins reached 160 ps of slew at tt (signoff-p2). The ECO may not touch the tree.
+     - serious
+     - The base gives the leaves of the guard's settings the largest leaf cell.
+     - The B stepping's ``clocks`` check (signoff-p4).
+   * - T10
+     - All nine new registers of the B stepping joined the scan enable net of one base register, one of them 200 um from its other loads, and that net reached 0.547 ns of slew at ss against 0.5 ns (signoff-p3).
+     - minor
+     - Each new register takes the scan enable of its nearest base register.
+     - The B stepping's ``electrical`` check (signoff-p4).

@@ -77,7 +77,23 @@ Power
 
 The block has one supply pair, ``VPWR`` and ``VGND``, which the chip connects to its ``vccd1`` and ``vssd1``. The SRAMs' own ``vccd1`` and ``vssd1`` are joined to them inside. The grid ends in 28 met5 straps for each net, 3.2 um wide and running east-west over the whole block. ``VPWR`` straps start at y = 16.12 um and ``VGND`` straps at y = 46.12 um, each every 60 um. Each strap has a pin 10 um long at the west edge and another at the east edge, and the rest of the strap is an obstruction in the abstract. The chip must join all 112 pins on met5, from both sides, because the block's drop was analysed with the grid fed there and nowhere else.
 
-In signoff-full6 the block drew 128.4 mW on the workload (about 71 mA at 1.8 V) and its worst static drop was 0.56% (10.1 mV) of the supply, on the worse rail, against the block's own budget of 3%. In the chip, the drop of the chip's grid up to the block's pins adds to this, so the chip's share must be taken from the chip budget.
+The block's power is an estimate on the bench's workload at tt (the run ``workload``), because the SRAMs have typical views only and charge a clocked but deselected port like an access. In signoff-p4 it drew 102.2 mW (about 57 mA at 1.8 V), against the specification's limit of 110 mW, in three parts:
+
+=====================================================  ========  ===============================================
+Part                                                   Power     Basis
+=====================================================  ========  ===============================================
+SRAM supply figure                                     48.0 mW   the specification's 6 mW per 512 x 32 and 4 mW
+                                                                 per 256 x 32, added to each macro
+SRAM views                                             15.2 mW   each port's energy per clock edge, on the
+                                                                 clocks that reach it through its gate
+Logic: clock network                                   10.8 mW   tree cells and clock gates
+Logic: registers                                       12.5 mW
+Logic: combinational                                   15.7 mW
+=====================================================  ========  ===============================================
+
+The workload carries a pair in about 71% of its clocks, and the full 1920 x 1080 raster at 72 Hz in 89.7%. For the full raster we clock the current tables and the code memory for every pair and once after each line, and scale the combinational power and the registers' switching by the fraction of clocks that carry a pair, while the clock network and the controller's memories stay as measured. That gives 111.0 mW, 4.4 mW more in the pixel memories and 4.4 mW more in logic (``make power-split`` on signoff-p4). The release 1.0 figure of 128.4 mW held the same 48.0 mW supply figure, 37.4 mW of SRAM views, with every port clocked on every cycle, and 43.0 mW of logic.
+
+The worst static drop was 0.40% (7.3 mV) of the supply, on the worse rail, against the block's own budget of 3%. In the chip, the drop of the chip's grid up to the block's pins adds to this, so the chip's share must be taken from the chip budget.
 
 Hand-off views
 ==============
@@ -111,20 +127,22 @@ The port timing of the base models, from the block's clock pin at a sharp edge, 
 ============ ========== ============ =========== ==========================
 Clock        Corner     Setup (ns)   Hold (ns)   Clock to output (ns)
 ============ ========== ============ =========== ==========================
-pix_clk      ss         2.886        2.474       3.838 to 5.495
-pix_clk      tt         1.226        1.451       2.136 to 2.984
-pix_clk      ff         0.653        1.014       1.446 to 1.983
-ring_clk     ss         -0.488       1.822       3.886 to 4.685
-ring_clk     tt         -0.345       1.041       2.090 to 2.518
-ring_clk     ff         -0.265       0.725       1.382 to 1.654
+pix_clk      ss         2.679        2.641       4.271 to 5.759
+pix_clk      tt         1.196        1.532       2.366 to 3.166
+pix_clk      ff         0.609        1.076       1.606 to 2.124
+ring_clk     ss         -0.969       1.884       3.923 to 4.771
+ring_clk     tt         -0.611       1.094       2.161 to 2.589
+ring_clk     ff         -0.454       0.763       1.445 to 1.715
 ============ ========== ============ =========== ==========================
 
-Setup and hold are the worst over each clock's inputs, scan inputs aside. These figures come from the closing layout (run signoff-release1), and ``make views`` prints them again for each revision.
+Setup and hold are the worst over each clock's inputs, scan inputs aside. These figures come from the closing layout (run signoff-p4), and ``make views`` prints them again for each revision.
 
 Estimates
 ---------
 
 The SRAMs have a typical view only (``TT_1p8V_25C``), so at ss and ff their arcs are the typical figures with the 10% derate of the block's constraints. No port path passes through an SRAM, so the port arcs above are not affected. The models' minimum period and all flat timing of paths through the SRAMs are estimates at every corner.
+
+The SRAM views are characterised for input slews up to 0.04 ns, and limit their address and mask pins to that. No cell meets it, so the flow removes that limit from its run-time copy of the views, and the constraints hold those pins to the block's 0.5 ns. Every SRAM setup and hold figure at a slower pin is therefore extrapolated from the views' tables. Each SRAM input has a buffer of its own just outside the macro beside its pin, which keeps those slews low: on the closing layout the worst slew at an address or mask pin is 0.114 ns at ss and 0.068 ns at tt, and 0.148 ns at ss at the other inputs (``make clocks``, signoff-p4).
 
 Read-back
 ---------

@@ -32,6 +32,15 @@ Clocks and timing
 
 In the scan modes (``test_mode`` high) both clocks run at 25 MHz from their own ports, and each scan chain holds flops of one clock domain only.
 
+Clock gating
+------------
+
+Every clock gate is an ``sdlclkp`` cell behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable, so that the scan modes clock every flop.
+
+Each SRAM port has its own gate (``sram_port_gate``). The macro registers its select, write enable and address on the rising edge and acts on them while the clock is low, so a port whose clock stopped right after an access would still hold that access: a write port would go on writing the same word, and a read of that word on the other port returns an undefined value. The gate's enable is therefore the port's enable ORed with the same enable registered one clock earlier, and that register resets to one. A port is clocked in every clock in which it is selected and in one more clock after each access, where it samples a deselect, and also while the pixel reset is asserted and in the clock after its release. Read data stay on ``dout`` between accesses, as before.
+
+Register banks of eight or more flops that load in few clocks have a gate too: the frame controller's working registers, the ring's staging and active settings, the table FIFO and table-read registers, the scaler's row gains, and the row, divider and frame counters of the raster. The gate's enable is the bank's load condition, and also opens while the bank's asynchronous reset is asserted, so that the reset value is taken on a clock edge in simulation as well. The guard's registers are not gated, and neither are the synchronizers, the pipeline registers and the banks that load at the pixel rate.
+
 Raster and positions
 ====================
 
@@ -341,16 +350,20 @@ The current tables sit by the input pins, the accumulators and the guard in the 
 Clock tree
 ==========
 
-Both clocks enter at the southwest corner. The ``pix_clk`` trunk runs from the pin to the middle of the spine, with repeaters about every 1.5 mm, and a balanced tree of equal branches runs from there east and west and then north and south to leaf taps, each branch with its own driver. The trunk and branches are ``clkinv_16`` inverters on a double-width, double-spacing rule: a ``clkbuf_16`` stage took 0.45 to 0.75 ns at the slow corner, and an inverter pair about half that. Sinks hang on their nearest tap, clock gates sit among their registers, and the tree builder makes the leaf trees from the taps. Each SRAM's clock pins hang on the same tap as the flops that capture its read data, because its falling-edge read gives that path half a period.
+Both clocks enter at the southwest corner. The ``pix_clk`` trunk runs from the pin to the middle of the spine, with repeaters about every 1.5 mm, and a balanced tree of equal branches runs from there east and west and then north and south to leaf taps, each branch with its own driver. The trunk and branches are ``clkinv_16`` inverters on a double-width, double-spacing rule: a ``clkbuf_16`` stage took 0.45 to 0.75 ns at the slow corner, and an inverter pair about half that. Sinks hang on their nearest tap, clock gates sit among their registers in copies of up to eight flops each, and the tree builder makes the leaf trees from the taps.
 
-Insertion is the latency from the clock pin to each flop and SRAM clock pin, gated registers included through their gate, and skew is the spread of those latencies; the slew limits hold at every pin of the tree. The targets at the slow corner are 3.0 ns of insertion and 0.4 ns of skew, against limits of 3.5 and 0.6 ns. Run cts-g14-f reached 3.26 ns and 0.385 ns.
+The gate of each SRAM port sits just outside its macro beside the clock pin. It hangs on the same tap as the flops that capture the port's read data, because the falling-edge read gives that path half a period, and the ports that face the edge channels take their nearest tap. The SRAM gates are not sinks of the leaf trees. An inverter beside each gate takes the clock from the input of its tap, which comes about a leaf tree's depth before the registers, and delay cells beside the gate bring the macro's pin to within about 0.3 ns of the tap's latest register.
+
+Insertion is the latency from the clock pin to each flop and SRAM clock pin, gated registers included through their gate, and skew is the spread of those latencies; the slew limits hold at every pin of the tree. The targets at the slow corner are 3.0 ns of insertion and 0.4 ns of skew, against limits of 3.5 and 0.6 ns. The closing layout of release 1.1 reaches 3.452 ns and 0.406 ns (``make clocks`` in run signoff-p4): the gated banks' registers come a gate delay after the others on their leaves.
 
 The read data of every SRAM port go to a capture flop within 100 um of the pin, or to a buffer at the pin. Spine-facing ports have their capture flops fenced beside their ``dout`` pins; the ports that face the edge channels get a buffer at each pin.
 
 Power
 =====
 
-Signals use met1 to met4; power uses met5. The grid has met1 rails, met4 straps and met5 straps, with macro grids that join the SRAMs' met4 supply pins to met5. The met5 straps run east-west and end at the west and east edges as the block's supply pins. With 6 mW per 512 x 32, 4 mW per 256 x 32 and about 40 mW of logic the supply carries about 50 mA, and the static drop must stay within 3% on each rail.
+Signals use met1 to met4; power uses met5. The grid has met1 rails, met4 straps and met5 straps, with macro grids that join the SRAMs' met4 supply pins to met5. The met5 straps run east-west and end at the west and east edges as the block's supply pins. Each SRAM draws up to 6 mW (512 x 32) or 4 mW (256 x 32) from the grid on top of what its view gives, and the static drop must stay within 3% on each rail.
+
+The block must draw at most 110 mW on the bench's workload at tt, those SRAM figures included. Clock gating (clocks and timing) is what brings it there: ungated, every SRAM port and register bank took a clock edge in every cycle, and the block drew 128.4 mW on the same workload.
 
 Budgets
 =======
