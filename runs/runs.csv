@@ -37,3 +37,20 @@ equivalence-e1,2026-12-25,5b3892c,equivalence,,,,,,,,"own equivalence of the pla
 equivalence-e4,2026-12-25,68428ae,equivalence,,,,,,,,"the same with golden_x dont_care: EQUIVALENT, certificate checked"
 ci-1,2026-12-25,68428ae,ci,,,,,,,,".ci/run in a fresh checkout with an empty HOME: passed in 16 min 9 s, beside the release run"
 signoff-release1,2026-12-25,68428ae,signoff,0.352,0.000,0.074,0,0,448131,45582,"make signoff SIGNOFF_FLAGS=--release in a clean checkout: SIGNOFF PASS for morlaix (30 checks) and morlaix_b (31), own checks and views pass, 37 min"
+flow-g1,2026-12-26,157e0db-dirty,route,-0.045,,,0,,,,SRAM port gates at their pins as sinks of the leaf trees; tree-stage clock estimate 3.698 ns and 0.570 ns at ss
+flow-g2,2026-12-26,157e0db-dirty,route,0.038,,,0,,,,"SRAM gates on their capture registers' tap net, out of the leaf trees: make clocks 3.391 ns and 0.944 ns at ss"
+flow-g3,2026-12-26,157e0db-dirty,route,0.401,,,0,,,,"g2 with delay cells, the first halfway from the tap: make clocks 3.793 ns and 0.954 ns"
+flow-g4,2026-12-26,157e0db-dirty,route,0.599,,,0,,,,g3 with delay cells only while 0.5 ns early: make clocks 3.426 ns and 0.613 ns
+flow-g5,2026-12-26,157e0db-dirty,route,0.303,,,0,,,,a driver beside each SRAM gate and a repeater where far: make clocks 3.786 ns and 0.937 ns
+flow-g6,2026-12-26,157e0db-dirty,route,-0.901,,,0,,,,SRAM gates back in the leaf trees with the capture rule: leaf trees up to 5.66 ns; stopped after global route
+flow-g7,2026-12-26,157e0db-dirty,route,0.297,,,0,,,,"an inverter beside each SRAM gate fed from its tap's input: make clocks 3.364 ns and 0.378 ns, pin slew 0.126 ns at tt"
+flow-m1,2026-12-26,70ee864,route,0.427,,,0,,,,"bank gates copied every four flops: make clocks 3.940 ns and 0.735 ns, slew misses at tap 4"
+flow-m2,2026-12-26,70ee864-dirty,route,0.056,,,0,,,,gate copies of twelve within 150 um: make clocks 3.504 ns and 0.600 ns
+flow-w8,2026-12-26,4f5f0f9,route,0.228,,,0,,,,gate copies of eight within 120 um: make clocks 3.458 ns and 0.384 ns; SRAM address pin slew 0.414 ns at ss
+power_w8,2026-12-26,4f5f0f9,signoff,,,,,,,,signoff --only power on flow-w8: 102.3 mW on the workload
+flow-w9,2026-12-26,4f5f0f9-dirty,route,0.195,,,0,,,,SRAM input buffers beside the nearest macro edge: address pin slew 0.110 ns at ss; make clocks 3.453 ns and 0.410 ns
+signoff-p2,2026-12-26,e989166,signoff,0.429,0.000,0.056,0,0,448922,44896,"make signoff with --record: SIGNOFF PASS for the base (30 checks), 102.3 mW; B failed mutants and rtl (design file), clocks (160 ps at tt)"
+flow-w10,2026-12-26,467c1ac,route,0.239,,,0,,,,leaves of the guard's settings on clkinv_16: B clocks check passes; ECO 183 cells added
+signoff-p3,2026-12-26,467c1ac,signoff,,,,,,,,"stopped: B electrical failed on the scan enable of the guard's settings, 0.547 ns at ss"
+flow-w12,2026-12-26,8dee7d6,eco,,,,,,,,each new register on its nearest base register's scan enable: B electrical and clocks pass; 183 cells added
+signoff-p4,2026-12-26,02b91a5,signoff,0.369,0.000,0.038,0,0,444839,44952,"make signoff with --record: SIGNOFF PASS for morlaix (30 checks) and morlaix_b (30), own checks and views pass, 49 min; 102.2 mW on the workload"
