@@ -54,3 +54,5 @@ flow-w10,2026-12-26,467c1ac,route,0.239,,,0,,,,leaves of the guard's settings on
 signoff-p3,2026-12-26,467c1ac,signoff,,,,,,,,"stopped: B electrical failed on the scan enable of the guard's settings, 0.547 ns at ss"
 flow-w12,2026-12-26,8dee7d6,eco,,,,,,,,each new register on its nearest base register's scan enable: B electrical and clocks pass; 183 cells added
 signoff-p4,2026-12-26,02b91a5,signoff,0.369,0.000,0.038,0,0,444839,44952,"make signoff with --record: SIGNOFF PASS for morlaix (30 checks) and morlaix_b (30), own checks and views pass, 49 min; 102.2 mW on the workload"
+ci-2,2026-12-26,79fb9af,ci,,,,,,,,".ci/run in a fresh checkout with an empty HOME: passed in 11 min 5 s, beside the release run"
+signoff-release2,2026-12-26,79fb9af,signoff,0.369,0.000,0.038,0,0,444839,44952,"make signoff SIGNOFF_FLAGS=--release in a clean checkout: SIGNOFF PASS for morlaix (31 checks) and morlaix_b (31), own checks and views pass, 69 min; same DEFs as signoff-p4"
