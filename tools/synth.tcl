@@ -34,7 +34,9 @@ set_design_rules -same_polarity
 set_keep_hierarchy -ports $guard_module guard_*
 
 read_rtl -top $top {*}$rtl_files
-set_dont_touch [get_nets $kept_nets]
+if {[llength $kept_nets]} {
+    set_dont_touch [get_nets $kept_nets]
+}
 
 # func mode constraints, with signoff's port helper
 set ::env(SIGNOFF_MODE) $mode
