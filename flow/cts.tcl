@@ -414,7 +414,7 @@ for {set round 0} {$round < $clock_gate_rounds} {incr round} {
         }
         if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $limit} continue
         set driver [[[[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet] getFirstOutput] getInst]
-        if {$driver in $tree_cells} continue
+        if {$driver in $tree_cells || [$driver findITerm A] eq "NULL"} continue
         set input [get_pins "[$driver getName]/A"]
         if {max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) > $clock_node_slew} {
             set upstream [[[$driver findITerm A] getNet] getFirstOutput]

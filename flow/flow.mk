@@ -2,9 +2,24 @@
 
 include tools/tools.mk
 
-FLOW_BUILD := build/flow
 FLOW_TOP := morlaix
+FLOW_VIEWS := build/flow/views
+
+# The base's flow by default. FLOW_LEVEL=s runs the same stages on the compact derivative S, with
+# S's settings over the base's and the C stepping's RTL, in a folder of its own.
+FLOW_LEVEL ?= base
+ifeq ($(FLOW_LEVEL),base)
+FLOW_BUILD := build/flow
+FLOW_RTL := rtl
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+else ifeq ($(FLOW_LEVEL),s)
+FLOW_BUILD := build/flow_s
+FLOW_RTL := build/eco_c/rtl
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/settings_s.tcl
+export FLOW_LEVEL_SETTINGS := flow/settings_s.tcl
+else
+$(error FLOW_LEVEL $(FLOW_LEVEL) is neither base nor s)
+endif
 FLOW_SDC := constraints/morlaix.sdc
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -32,18 +47,18 @@ gds: $(FLOW_BUILD)/8_final/$(FLOW_TOP).gds
 clocks: $(FLOW_BUILD)/8_final/clocks/done
 
 # run-time SRAM views
-$(FLOW_BUILD)/views.sha: FORCE
-	$(call flow_stamp,flow/views.tcl $(FLOW_SETTINGS),true)
+$(FLOW_VIEWS).sha: FORCE
+	$(call flow_stamp,flow/views.tcl flow/settings.tcl flow/load.tcl,true)
 
-$(FLOW_BUILD)/views/done: $(FLOW_BUILD)/views.sha
+$(FLOW_VIEWS)/done: $(FLOW_VIEWS).sha
 	$(TCL_SHELL) flow/views.tcl
 	touch $@
 
 # synthesis
-$(FLOW_BUILD)/1_synth.sha: $(FLOW_BUILD)/views.sha FORCE
-	$(call flow_stamp,$(sort $(wildcard rtl/*.sv)) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS),$(SYNTH_VERSION),$<)
+$(FLOW_BUILD)/1_synth.sha: $(FLOW_VIEWS).sha FORCE
+	$(call flow_stamp,$(sort $(wildcard $(FLOW_RTL)/*.sv)) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS),$(SYNTH_VERSION),$<)
 
-$(FLOW_BUILD)/1_synth/$(FLOW_TOP).v: $(FLOW_BUILD)/1_synth.sha | $(FLOW_BUILD)/views/done
+$(FLOW_BUILD)/1_synth/$(FLOW_TOP).v: $(FLOW_BUILD)/1_synth.sha | $(FLOW_VIEWS)/done
 	@mkdir -p $(@D)
 	$(call synth_run,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
@@ -99,7 +114,7 @@ $(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/6_cts.sha | $(FLOW_BUILD)/5_s
 
 # global and detailed routing, fill, final netlist
 $(FLOW_BUILD)/7_route.sha: $(FLOW_BUILD)/6_cts.sha FORCE
-	$(call flow_stamp,flow/route.tcl flow/wiring.tcl tools/pnr_hooks.tcl $(FLOW_SDC) tools/tools.mk $(FLOW_SETTINGS),$(PNR_VERSION),$<)
+	$(call flow_stamp,flow/route.tcl flow/route_eco.tcl flow/wiring.tcl tools/pnr_hooks.tcl $(FLOW_SDC) tools/tools.mk $(FLOW_SETTINGS),$(PNR_VERSION),$<)
 
 $(FLOW_BUILD)/7_route/$(FLOW_TOP).odb: $(FLOW_BUILD)/7_route.sha | $(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb
 	@mkdir -p $(@D)

@@ -99,7 +99,9 @@ foreach name $change_nets {
     [$block findNet $name] setDoNotTouch 0
 }
 source $pnr_hooks
-hold_routing_layers $change_nets $metal_change_layers
+if {[llength $change_nets]} {
+    hold_routing_layers $change_nets $metal_change_layers
+}
 puts "route: [llength $change_nets] nets held to $metal_change_layers"
 
 # global route, repair on its wires, antennas
@@ -196,3 +198,5 @@ foreach {corner rules} $route_extraction_rules {
     read_spef -corner $corner $reports/$top.$corner.spef
 }
 write_stage_reports $reports final_
+
+source flow/route_eco.tcl

@@ -169,3 +169,8 @@ set clock_typical_slew_limit 0.150
 
 # picture
 set picture_width 1600
+
+# another level's own settings, such as S's, over these
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}

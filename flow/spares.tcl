@@ -89,6 +89,53 @@ foreach {unit prefixes} $spare_units {
     lappend places {*}[shares $cells $spare_unit_groups]
 }
 
+# Register reach, where a level sets it (S): while a register lies beyond spare_register_reach of
+# every place, the one farthest out gets a group at the register nearest the middle of the uncovered
+# registers around it. A place on a register keeps the group out of the macros.
+if {[info exists spare_register_reach]} {
+    set reach [expr {$spare_register_reach * $dbu}]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {![regexp {__s?e?df|__dlx} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest Inf
+        foreach place $places {
+            set nearest [expr {min($nearest, hypot($x - [lindex $place 0], $y - [lindex $place 1]))}]
+        }
+        lappend registers [list $x $y $nearest [unit_of [$inst getName]]]
+    }
+    set added 0
+    while 1 {
+        set farthest [lindex [lsort -real -index 2 -decreasing $registers] 0]
+        lassign $farthest seed_x seed_y distance unit
+        if {$distance <= $reach} break
+        set around [lsearch -all -inline -not [lmap register $registers {
+            lassign $register x y nearest
+            expr {$nearest > $reach && hypot($x - $seed_x, $y - $seed_y) <= $reach ? $register : ""}
+        }] ""]
+        set middle_x [expr {[tcl::mathop::+ {*}[lmap register $around { lindex $register 0 }]] / double([llength $around])}]
+        set middle_y [expr {[tcl::mathop::+ {*}[lmap register $around { lindex $register 1 }]] / double([llength $around])}]
+        set place [lindex [lsort -real -index 2 [lmap register $around {
+            lassign $register x y
+            list $x $y [expr {hypot($x - $middle_x, $y - $middle_y)}]
+        }]] 0]
+        lassign $place x y
+        if {hypot($x - $seed_x, $y - $seed_y) > $reach} {
+            set x $seed_x
+            set y $seed_y
+        }
+        lappend places [list $x $y $unit]
+        set registers [lmap register $registers {
+            lassign $register register_x register_y nearest register_unit
+            list $register_x $register_y [expr {min($nearest, hypot($register_x - $x, $register_y - $y))}] $register_unit
+        }]
+        incr added
+    }
+    puts "spares: $added groups for registers beyond [format %.0f $spare_register_reach] um"
+}
+
 set core [$block getCoreArea]
 set square [expr {round($spare_grid * $dbu)}]
 set columns [expr {int(ceil(double([$core dx]) / $square))}]
@@ -101,7 +148,7 @@ foreach cell $logic {
     dict lappend bins $bin $cell
     set total [expr {$total + $area}]
 }
-set remaining [expr {$spare_groups - [llength $places]}]
+set remaining [expr {max(0, $spare_groups - [llength $places])}]
 set counts {}
 set remainders {}
 dict for {bin cells} $bins {

@@ -31,10 +31,11 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST) $(CHECK_RTL) tools/equivalence_job.yml 
 	$(call equivalence_check,build/equivalence,$(NETLIST),$(SYNTH_STAGES),morlaix,$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(CHECK_RTL))
 
 # scan shift through every chain, with the lengths that stitching reported
+SCAN_BUILD ?= build/scan
 scan-sim: $(NETLIST) $(SCAN_REPORT) tests/scan/scan_shift_tb.sv
-	mkdir -p build/scan
-	sed -nE 's/^scan: chain ([0-9]+), ([0-9]+) flops$$/+length\1=\2/p' $(SCAN_REPORT) > build/scan/lengths.f
-	$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(NETLIST) $(SRAM_MODELS),-f build/scan/lengths.f,build/scan/scan_shift.log)
+	mkdir -p $(SCAN_BUILD)
+	sed -nE 's/^scan: chain ([0-9]+), ([0-9]+) flops$$/+length\1=\2/p' $(SCAN_REPORT) > $(SCAN_BUILD)/lengths.f
+	$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(NETLIST) $(SRAM_MODELS),-f $(SCAN_BUILD)/lengths.f,$(SCAN_BUILD)/scan_shift.log)
 
 # Four-state reset, on the RTL and on the synthesized netlist. The probe script lists every clock
 # gate and SRAM clock pin of each view for the bench. It fails when the design does not have
@@ -82,17 +83,68 @@ xcheck-selftest: $(CHECK_RTL) tests/xcheck/xcheck_tb.sv tests/xcheck/clock_probe
 
 # power of a whole sign-off run by part, and the estimate for the full raster
 POWER_RUN ?= $(SIGNOFF_OUT)/full
+POWER_LIMITS ?= signoff/morlaix.limits.toml
 power-split: tests/power/power_split.py | $(SRAM_VIEWS)/done
-	python3 tests/power/power_split.py --run $(POWER_RUN) --limits signoff/morlaix.limits.toml --design design.json \
+	python3 tests/power/power_split.py --run $(POWER_RUN) --limits $(POWER_LIMITS) --design design.json \
 	    --lib sky130_sram_2kbyte_1rw1r_32x512_8=$(SRAM_512_LIB) --lib sky130_sram_1kbyte_1rw1r_32x256_8=$(SRAM_256_LIB)
 
-# targets that sign-off does not judge; a missing report fails
-targets: $(FLOORPLAN_DEF) $(LAYOUT_DEF) tests/targets/check_targets.py | $(SRAM_VIEWS)/done
-	mkdir -p build/targets
-	python3 tests/targets/check_targets.py --floorplan-def $(FLOORPLAN_DEF) --def $(LAYOUT_DEF) \
-	    --lef $(CELL_LEF) --lef $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-	    --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef > build/targets/targets.txt; \
-	status=$$?; cat build/targets/targets.txt; exit $$status
+# targets that sign-off does not judge; a missing report fails. The starting utilization and the
+# outline's aspect ratio (a number or W/H) are the base's by default; S's are 0.54 and 3361.56/1417.0.
+TARGETS_UTILIZATION ?= 0.46
+TARGETS_ASPECT ?= 2.0
+TARGETS_OUT ?= build/targets
+TARGETS_SCRIPT ?= tests/targets/check_targets.py
+TARGETS_LEFS = --lef $(CELL_LEF) --lef $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+    --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+targets: $(FLOORPLAN_DEF) $(LAYOUT_DEF) $(TARGETS_SCRIPT) | $(SRAM_VIEWS)/done
+	mkdir -p $(TARGETS_OUT)
+	python3 $(TARGETS_SCRIPT) --floorplan-def $(FLOORPLAN_DEF) --def $(LAYOUT_DEF) \
+	    --utilization $(TARGETS_UTILIZATION) --aspect-ratio $(TARGETS_ASPECT) \
+	    $(TARGETS_LEFS) > $(TARGETS_OUT)/targets.txt; \
+	status=$$?; cat $(TARGETS_OUT)/targets.txt; exit $$status
+
+# The check with one level's layouts and another level's figures must fail on the starting
+# utilization and the outline. The base's layouts pass with the base's figures and fail with S's on
+# those two items alone; S's layouts, once its flow has made them, fail with the base's. The layouts
+# are not prerequisites, so that the self-test never starts a flow; a missing one fails it.
+TARGETS_SELFTEST ?= build/targets_selftest
+TARGETS_BASE_FLOORPLAN ?= build/flow/2_floorplan/morlaix.def
+TARGETS_BASE_DEF ?= build/flow/8_final/morlaix.def
+TARGETS_S_BUILD ?= build/flow_s
+TARGETS_S_FLOORPLAN ?= $(TARGETS_S_BUILD)/2_floorplan/morlaix.def
+TARGETS_S_DEF ?= $(TARGETS_S_BUILD)/8_final/morlaix.def
+TARGETS_BASE_FIGURES := 0.46 2.0
+TARGETS_S_FIGURES := 0.54 3361.56/1417.0
+
+# $(call targets_expect,CASE,FLOORPLAN,LAYOUT,UTILIZATION ASPECT,pass or fail,FAILURES): a failure
+# counts only when the utilization and the outline both fail, and if FAILURES is given, only when that
+# many items failed in all
+define targets_expect
+missing=; for layout in $(2) $(3); do [ -f $$layout ] || missing="$$missing $$layout"; done; \
+	set -- $(4); \
+	if [ -n "$$missing" ]; then got="no layout$$missing"; \
+	elif python3 $(TARGETS_SCRIPT) --floorplan-def $(2) --def $(3) --utilization $$1 --aspect-ratio $$2 \
+	    $(TARGETS_LEFS) > $(TARGETS_SELFTEST)/$(1).txt 2>&1; then got=pass; \
+	elif grep -q "^FAIL utilization:" $(TARGETS_SELFTEST)/$(1).txt && grep -q "^FAIL outline:" $(TARGETS_SELFTEST)/$(1).txt \
+	    && grep -q "^[0-9]* passed, $(or $(6),[0-9]*) failed$$" $(TARGETS_SELFTEST)/$(1).txt; then got=fail; \
+	else got="fail, not on the utilization and outline$(if $(6), alone)"; fi; \
+	echo "targets-selftest: $(1) ($(4)): $$got, expected $(5)"; \
+	[ "$$got" = $(5) ] || { status=1; [ -f $(TARGETS_SELFTEST)/$(1).txt ] && cat $(TARGETS_SELFTEST)/$(1).txt; };
+endef
+
+.PHONY: targets-selftest
+targets-selftest: $(TARGETS_SCRIPT) | $(SRAM_VIEWS)/done
+	rm -rf $(TARGETS_SELFTEST)
+	mkdir -p $(TARGETS_SELFTEST)
+	@status=0; \
+	$(call targets_expect,base_figures_base,$(TARGETS_BASE_FLOORPLAN),$(TARGETS_BASE_DEF),$(TARGETS_BASE_FIGURES),pass,) \
+	$(call targets_expect,base_figures_s,$(TARGETS_BASE_FLOORPLAN),$(TARGETS_BASE_DEF),$(TARGETS_S_FIGURES),fail,2) \
+	if [ -d $(TARGETS_S_BUILD) ]; then \
+	    $(call targets_expect,s_figures_base,$(TARGETS_S_FLOORPLAN),$(TARGETS_S_DEF),$(TARGETS_BASE_FIGURES),fail,) \
+	    :; \
+	else echo "targets-selftest: s_figures_base: skipped, no $(TARGETS_S_BUILD) yet"; fi; \
+	exit $$status
 
 # B stepping: the ECO against the base's final layout (make eco-checks)
 ECO_CHECK_BASE_DEF ?= build/flow/8_final/morlaix.def

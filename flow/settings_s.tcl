@@ -1,0 +1,28 @@
+# Morlaix-PLC S: the base's settings with S's own, by stage
+
+# runs
+set build build/flow_s
+
+# synthesis
+# S is the C stepping's RTL as one netlist, so the dither nets need no keeping.
+set rtl_folder build/eco_c/rtl
+set rtl_files [concat $rtl_folder/morlaix_pkg.sv \
+    [lsort [lsearch -all -inline -not [glob -nocomplain $rtl_folder/*.sv] $rtl_folder/morlaix_pkg.sv]]]
+set kept_nets {}
+
+# floorplan
+# The base's width and a spine of 480.8 um. The north row's top edge then lies 38 macro row pitches
+# (262.2 um) below the base's, at 1,367.0 um, and the die ends one edge channel above it.
+set die_outline {3361.56 1417.0}
+set aspect_ratio [expr {3361.56 / 1417.0}]
+set utilization 0.55
+# The guard's region holds the C stepping's guard as it is, with no room kept for a later change.
+set guard_density 0.60
+
+# spare cells
+set spare_groups 40
+set spare_register_reach 270.0
+
+# routing
+set metal_change_nets {}
+set metal_change_registers {}
