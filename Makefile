@@ -13,6 +13,8 @@ include formal/formal.mk
 include formal/identity.mk
 include eco/eco.mk
 include eco/stepping_c.mk
+include flow/compact.mk
+include tests/release/release.mk
 include flow/handoff.mk
 
 .PHONY: all ci bench mutants coverage early signoff picture
@@ -33,24 +35,28 @@ coverage:
 early: spares
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_spares/$(FLOW_TOP).def --out $(SIGNOFF_OUT)/early
 
-# what runs on every landing
-ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check spares equivalence early
+# what runs on every landing, S through its spare cells with its own floorplan rules
+ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check spares equivalence early s-spares
 
 # Everything from a clean checkout: the base to GDS with its spare cells, the B stepping as an ECO on
-# it and the C stepping as a metal-only change on B, the whole sign-off of all three, our own checks
-# and the clock check on each final layout, and the hand-off views. The three sign-offs run side by
-# side on five cores each, since on all cores the three of them ran out of memory; the equivalence
-# proofs run after them, one after another. Every step runs even when one before it failed.
+# it, the C stepping as a metal-only change on B and S as a layout of its own, the whole sign-off of
+# all four, our own checks on each final layout, the hand-off views, and the base, B and C against
+# release 1.2. The four sign-offs run side by side on 15 cores in all, since three on all cores ran out
+# of memory; the equivalence proofs run after them, one after another. Every step runs even when one
+# before it failed.
 FINAL := $(FLOW_BUILD)/8_final
-SIGNOFF_CORES := 5
-signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP).v
+SIGNOFF_CORES := 4
+SIGNOFF_CORES_C := 3
+signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP).v s-gds
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/morlaix_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b > $(SIGNOFF_OUT)/full_b.log 2>&1 & stepping=$$!; \
-	$(SIGNOFF) run signoff/morlaix_c.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_c > $(SIGNOFF_OUT)/full_c.log 2>&1 & metal=$$!; \
-	for check in clocks clocks-b clocks-c xcheck formal-b xcheck-b xcheck-c eco-checks eco-c-checks views \
-	    spare-checks-selftest mask-xor-selftest; do \
+	$(SIGNOFF) run signoff/morlaix_c.toml -j $(SIGNOFF_CORES_C) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_c > $(SIGNOFF_OUT)/full_c.log 2>&1 & metal=$$!; \
+	$(SIGNOFF) run signoff/morlaix_s.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_s > $(SIGNOFF_OUT)/full_s.log 2>&1 & compact=$$!; \
+	for check in clocks clocks-b clocks-c xcheck formal-b xcheck-b xcheck-c eco-checks eco-c-checks s-checks views \
+	    spare-checks-selftest mask-xor-selftest spare-reach spare-reach-selftest targets-selftest floorplan-selftest \
+	    release-build release-compare release-compare-selftest; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL)/$(FLOW_TOP).v || status=1; \
@@ -61,12 +67,15 @@ signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP
 	cat $(SIGNOFF_OUT)/full_b.log; \
 	wait $$metal || status=1; \
 	cat $(SIGNOFF_OUT)/full_c.log; \
-	for check in eco-equivalence eco-c-equivalence; do \
+	wait $$compact || status=1; \
+	cat $(SIGNOFF_OUT)/full_s.log; \
+	for check in eco-equivalence eco-c-equivalence s-equivalence; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for run in full full_b full_c; do \
 	    $(MAKE) --no-print-directory power-split POWER_RUN=$(SIGNOFF_OUT)/$$run || status=1; \
 	done; \
+	$(MAKE) --no-print-directory s-power-split || status=1; \
 	exit $$status
 
 # the README's picture, a smaller copy of the final layout's

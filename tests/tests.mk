@@ -89,7 +89,7 @@ power-split: tests/power/power_split.py | $(SRAM_VIEWS)/done
 	    --lib sky130_sram_2kbyte_1rw1r_32x512_8=$(SRAM_512_LIB) --lib sky130_sram_1kbyte_1rw1r_32x256_8=$(SRAM_256_LIB)
 
 # targets that sign-off does not judge; a missing report fails. The starting utilization and the
-# outline's aspect ratio (a number or W/H) are the base's by default; S's are 0.54 and 3361.56/1417.0.
+# outline's aspect ratio (a number or W/H) are the base's by default; S takes its own from its settings.
 TARGETS_UTILIZATION ?= 0.46
 TARGETS_ASPECT ?= 2.0
 TARGETS_OUT ?= build/targets
@@ -115,7 +115,7 @@ TARGETS_S_BUILD ?= build/flow_s
 TARGETS_S_FLOORPLAN ?= $(TARGETS_S_BUILD)/2_floorplan/morlaix.def
 TARGETS_S_DEF ?= $(TARGETS_S_BUILD)/8_final/morlaix.def
 TARGETS_BASE_FIGURES := 0.46 2.0
-TARGETS_S_FIGURES := 0.54 3361.56/1417.0
+TARGETS_S_FIGURES = $(S_UTILIZATION) $(S_ASPECT)
 
 # $(call targets_expect,CASE,FLOORPLAN,LAYOUT,UTILIZATION ASPECT,pass or fail,FAILURES): a failure
 # counts only when the utilization and the outline both fail, and if FAILURES is given, only when that

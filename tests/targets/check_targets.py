@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Floorplan targets of the specification that the sign-off command does not judge."""
+"""Floorplan targets of the specification that the sign-off command does not judge.
+
+The starting utilization and the outline's aspect ratio are the base's unless --utilization and
+--aspect-ratio give another level's.
+"""
 import argparse
 import re
 import sys
@@ -15,10 +19,36 @@ CORNER_REACH_UM = 50.0
 # physical-only cells, left out of the utilization
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL"}
 
+
+def figure(text):
+    """a positive number, or a quotient such as 3361.56/1417.0"""
+    try:
+        parts = [float(part) for part in text.split("/")]
+        value = parts[0] / parts[1] if len(parts) == 2 else parts[0] if len(parts) == 1 else None
+    except (ValueError, ZeroDivisionError):
+        value = None
+    if value is None or not value > 0:
+        raise argparse.ArgumentTypeError(f"{text!r} is not a positive number or quotient")
+    return value
+
+
+def fraction(text):
+    """a figure of at most 1, so that 54 for 54% is refused"""
+    value = figure(text)
+    if value > 1:
+        raise argparse.ArgumentTypeError(f"{text!r} is not a fraction of at most 1")
+    return value
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan-def", required=True)
 parser.add_argument("--def", dest="layout_def", required=True)
 parser.add_argument("--lef", action="append", default=[])
+# the level's figures, the base's by default
+parser.add_argument("--utilization", type=fraction, default=START_UTILIZATION,
+                    help=f"starting utilization as a fraction (default {START_UTILIZATION})")
+parser.add_argument("--aspect-ratio", type=figure, default=ASPECT_RATIO,
+                    help=f"width over height, a number or W/H (default {ASPECT_RATIO})")
 args = parser.parse_args()
 
 results = []
@@ -106,8 +136,8 @@ else:
                         if masters[master]["class"] not in PHYSICAL_CLASSES)
         x0, y0, x1, y1 = (value / floorplan["scale"] for value in floorplan["core"])
         utilization = cell_area / ((x1 - x0) * (y1 - y0))
-        judge("utilization", abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9,
-              f"{100 * utilization:.1f}% at the start, target {100 * START_UTILIZATION:.0f}% "
+        judge("utilization", abs(utilization - args.utilization) <= UTILIZATION_TOLERANCE + 1e-9,
+              f"{100 * utilization:.1f}% at the start, target {100 * args.utilization:.4g}% "
               f"within {100 * UTILIZATION_TOLERANCE:.0f} point")
 
 # outline, long east-west
@@ -116,8 +146,8 @@ die_x0, die_y0, die_x1, die_y1 = layout["die"]
 width = die_x1 - die_x0
 height = die_y1 - die_y0
 ratio = width / height
-judge("outline", abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
-      f"{width:.2f} x {height:.2f} um, {ratio:.4f}:1 east-west, target {ASPECT_RATIO:.0f}:1 "
+judge("outline", abs(ratio / args.aspect_ratio - 1) <= ASPECT_TOLERANCE,
+      f"{width:.2f} x {height:.2f} um, {ratio:.4f}:1 east-west, target {args.aspect_ratio:.5g}:1 "
       f"within {100 * ASPECT_TOLERANCE:.1f}%")
 
 
