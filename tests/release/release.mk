@@ -20,15 +20,18 @@ RELEASE_LAYOUTS := $(foreach level,$(RELEASE_LEVELS),$(RELEASE_$(level)).def $(R
 
 .PHONY: release-build release-compare release-compare-selftest
 
-# release source
+# release layouts
 release-build: $(RELEASE_LAYOUTS)
 
+# The tree is unpacked beside its place and moved in whole, so that a failed unpack is never taken
+# for the release.
 $(RELEASE_SOURCE)/Makefile:
-	rm -rf $(RELEASE_SOURCE) $(RELEASE_BUILD)/source.tar
-	mkdir -p $(RELEASE_SOURCE)/build
+	rm -rf $(RELEASE_SOURCE) $(RELEASE_SOURCE).new $(RELEASE_BUILD)/source.tar
+	mkdir -p $(RELEASE_SOURCE).new/build
 	git archive --format=tar --output=$(RELEASE_BUILD)/source.tar $(RELEASE_COMMIT)
-	tar -x -f $(RELEASE_BUILD)/source.tar -C $(RELEASE_SOURCE)
+	tar -x -f $(RELEASE_BUILD)/source.tar -C $(RELEASE_SOURCE).new
 	git rev-parse $(RELEASE_COMMIT) > $(RELEASE_BUILD)/commit
+	mv $(RELEASE_SOURCE).new $(RELEASE_SOURCE)
 
 # The release is built by a make of its own with a cleared environment, so that no variable given
 # to this make (FLOW_LEVEL, say) and nothing it exports reaches the old tree. The kit, the flow
