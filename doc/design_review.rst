@@ -278,6 +278,76 @@ The plan for spare cells and the C stepping (specification, spare cells) was rev
      - 36 groups of 18 cells, 648 cells.
      - The spare stage's log and the spare map.
 
+Release 1.2 review
+==================
+
+The released repository of release 1.2 was read and rebuilt from a clean checkout, and its findings are answered in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Spare coverage. The base's groups follow the logic area, so squares with registers but little logic get none: 375 of its 4,692 registers lie beyond 300 um of a group's centre, 215 beyond 500 um and the farthest 901 um (the current tables' read registers by the west macros and in the edge channels, the input registers, and the code and gain memories' read registers). The README said only "150 um or more". A drive-1 register can't reach a spare 500 to 900 um away.
+     - serious
+     - The base is released and keeps its spares, and the README gives its measured figures. S places a group for every register left beyond 270 um, and must have every register within 300 um. ``make spare-reach`` measures every level.
+     - ``make spare-reach`` on all four final layouts and ``make spare-reach-selftest`` (the base held to 300 um fails), in the release run.
+   * - L2
+     - The base was prepared for the C change: kept dither nets, dither registers at the strongest drive under ``dont_touch``, and a route hook holding their nets on met1 to met3. A metal-only change after tapeout can't count on that, so the C stepping shows less of the spares' reach than it seems.
+     - minor
+     - The README and the integration notes say so. S has none of these preparations.
+     - README (C stepping) and integration notes (spare cells).
+   * - L3
+     - The README's C stepping section described the first patch (five cells of two groups, ten nets), not the released one.
+     - minor
+     - The README gives the released patch: seven cells of group g36, eleven nets.
+     - README (C stepping).
+   * - L4
+     - The integration notes said that one more flop on a clock leaf stays within the 150 ps clock-pin slew limit at tt, with no run behind it.
+     - minor
+     - The notes give the measured worst clock-pin slew at tt and say that the clock check must be run again after a spare flop joins a leaf.
+     - Integration notes (spare cells).
+   * - L5
+     - The clock tree rules were found on one placement, and insertion moved by up to 0.5 ns between nearby runs. S shows whether they hold on a second floorplan.
+     - minor
+     - S uses the base's tree script and rules unchanged. The S run record says how they came out.
+     - ``make s-clocks`` at every corner and mode (runs record compact-f1).
+
+Release 1.3 plan review
+=======================
+
+The plan of S, first drawn with a 350 um spine at 60% starting utilization (4.34 mm2), was read against the requirements, the locked limits, the scripts and the run records before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - A 350 um spine can't carry the horizontal traffic. It is met1 and met3 alone, and about as many wires cross any busy line of the spine whatever its height: about 45% of the base's tracks there, so about 95% at 350 um.
+     - serious
+     - A spine of about 480 um (480.5 um), a die of 3,361.56 x 1,417.0 um (4.763 mm2), a limit of 4.85 mm2, and the height fixed only after a trial placement and global route showed no overflow.
+     - Runs record compact-t1 (trial, cut, density, congestion map), then S's sign-off.
+   * - D2
+     - The GDS files can't be byte-identical to release 1.2's, because the GDS writer stamps the time.
+     - serious
+     - The base's, B's and C's DEFs must be release 1.2's byte for byte, and their GDS files must XOR clean on every layer against a rebuild of release 1.2.
+     - ``make release-compare`` and its self-test in the release run.
+   * - D3
+     - S's outline was read as a relaxation of the statement of work's 2:1 at 46%, which the own checks hold every layout to.
+     - serious as raised
+     - The statement's outline stays the base's, B's and C's. S is a separate part whose outline its specification gives, and the own outline and utilization checks take each level's figures.
+     - ``make targets`` on the base and ``make s-targets`` on S, ``make targets-selftest`` (each level's figures fail on the other's layout), and the floorplan rules of the spare stage on each level.
+
 Findings from testing
 =====================
 

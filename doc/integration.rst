@@ -102,11 +102,13 @@ The base carries 36 groups of 18 spare cells (specification, spare cells), place
 
 A spare flop (``sdfxtp_1``) can join the design by metal alone:
 
-- Its ``CLK`` is cut from the tie and joined to the output net of the nearest leaf cell of the right clock (a ``clkbuf_leaf_*`` inverter, or a clock gate's output for a gated bank). Leaves drive at most 16 sinks and a gate copy at most eight, so one more pin stays within the 0.15 ns clock-pin slew limit at tt, but the leaf's slew and the clock check must be run again on the changed layout.
+- Its ``CLK`` is cut from the tie and joined to the output net of the nearest leaf cell of the right clock (a ``clkbuf_leaf_*`` inverter, or a clock gate's output for a gated bank). Leaves drive at most 16 sinks and a gate copy at most eight. The worst clock pin of the base reads 144 ps of slew at tt against the 150 ps limit (``make clocks``, signoff-s2), and we have not measured a leaf with one more flop, so the clock check must be run again on the changed layout before such a change is taken.
 - Its ``SCE`` joins the scan enable net of the nearest base register, and its ``D`` the new logic.
 - To join a scan chain, the net from a base register's ``Q`` to the next register's ``SCD`` is cut: that ``SCD`` moves to the spare's ``Q``, and the spare's ``SCD`` takes the cut net. The chain grows by one, so the chain lengths given to the tester grow by one too. A chain of the spare's own clock domain must be chosen, and the spare must not end a chain behind a synchronizer's first stage.
 
 The C stepping needed no flop.
+
+The base was prepared for the C stepping before it was taped out, and a later change will not find that help. Synthesis keeps the per-pixel dither nets, the dither enable and column registers have the strongest drive of their kind under ``dont_touch``, and the route stage holds the nets that the change rewires on met1 to met3. Without the kept nets the change would have had no net to tap for each dither value, and at drive 1 the column registers (``sdfxtp_1``) drove 364 um of wire to two groups at 1.372 ns of slew at ss, against 0.5 ns (design review, T14). A metal-only change of other logic must take its nets as synthesis left them, and a drive-1 register that has to reach a group a few hundred um away needs a spare buffer on the way. In the base 375 of the 4,692 registers lie beyond 300 um of a group's centre, and the farthest 901 um (``make spare-reach``). S has none of these preparations, and every register of S lies within 300 um of a group.
 
 C stepping
 ----------
@@ -139,10 +141,27 @@ Guard                 6                                                         
 
 Every other group is whole, so each region keeps at least two of every kind. That leaves 641 of the 648 cells, and all 36 flops.
 
+Morlaix-PLC S
+=============
+
+S is the compact derivative of the block, with the C stepping's ports, registers and function (interface specification). It is a separate hard block of 3361.56 by 1417.0 um, long east-west, and is placed, clocked, reset and fed like the base. Its pins keep the base's edges, layers and order. Only the pixel pins move with the spine's middle:
+
+======================================================= ============= ======= ===================================================
+Pins of S                                               Edge          Layer   Position
+======================================================= ============= ======= ===================================================
+``vin_*``                                               west          met3    y = 654.5 to 766.0 um
+``vout_*``                                              east          met3    y = 654.5 to 766.0 um
+``ring_*``, ``test_mode``, ``scan_en``, ``scan_*``      south         met2    x = 2226.2 to 2274.0 um, as in the base
+``pix_clk``, ``ring_clk``, ``pix_rst_n``                south         met2    x = 24.1 to 26.0 um, as in the base
+supplies ``VPWR``, ``VGND``                             west, east    met5    both ends of each met5 strap
+======================================================= ============= ======= ===================================================
+
+Its views are written and read back as the base's, into ``build/views/s``. S's own figures (clock latencies, power, drop) are in the README, from the run that signed it off.
+
 Hand-off views
 ==============
 
-``make views`` writes the views of all three revisions from their final layouts, the base into ``build/views/base``, the B stepping into ``build/views/b`` and the C stepping into ``build/views/c``. The base is taken from the flow's routed database and GDS (``build/flow``), the B stepping from the ECO's (``build/eco``) and the C stepping from the metal change's (``build/eco_c``). ``VIEWS_BASE_FLOW``, ``VIEWS_ECO_BUILD`` and ``VIEWS_ECO_C_BUILD`` name other layout folders, to make views of an earlier layout. The SRAM views are those of the base's flow run.
+``make views`` writes the views of all four levels from their final layouts, the base into ``build/views/base``, the B stepping into ``build/views/b``, the C stepping into ``build/views/c`` and S into ``build/views/s``. The base is taken from the flow's routed database and GDS (``build/flow``), the B stepping from the ECO's (``build/eco``), the C stepping from the metal change's (``build/eco_c``) and S from its own flow's (``build/flow_s``). ``VIEWS_BASE_FLOW``, ``VIEWS_ECO_BUILD``, ``VIEWS_ECO_C_BUILD`` and ``VIEWS_S_FLOW`` name other layout folders, to make views of an earlier layout. The SRAM views are those of the base's flow run.
 
 ======================== =============================================================== ==========================
 File                     Content                                                         Read by

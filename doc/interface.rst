@@ -4,6 +4,8 @@ Morlaix-PLC interface specification
 
 This is what is seen at the ports and registers of Morlaix-PLC, in enough detail to verify the block from. The function behind the registers (pipeline, arithmetic, gains, resets) is in the Morlaix-PLC specification.
 
+The compact derivative S (``morlaix_s``) has exactly the C stepping's ports, registers and behaviour: the B stepping's ``GUARD_MARGIN`` and the C stepping's transposed dither. Where this document names the C stepping, it covers S too.
+
 Ports
 =====
 

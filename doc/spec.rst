@@ -403,3 +403,29 @@ Guard loop                               select, 54-bit add and sign test in one
 Last register to pixel output            12.019 - 6.0 - 0.36 = 5.66 ns, less derate
 Clock insertion and skew                 3.0 and 0.4 ns planned, 3.5 and 0.6 ns limits
 ======================================== ===================================================================
+
+Compact derivative S
+====================
+
+Morlaix-PLC S (level ``morlaix_s``) is a second tapeout of the C stepping's function in a smaller outline. Its RTL is the release 1.2 RTL with the B and C patches applied, the same copies that the C stepping's sign-off reads, synthesized as one netlist with scan as in the base. Ports, registers, ring fields, pipeline, latency, clocks, modes, constraints and bench are those of the C stepping, and the limits are the base's with the die area at most 4.85 mm2. S has its own floorplan, clock tree, spare cells and layout. The base, B and C keep the outline of the statement of work, and the project's own outline and utilization checks take each level's figures.
+
+Outline
+-------
+
+The width stays the base's 3,361.56 um, which the south row of five macros with its gaps and edge channels sets. S saves area in the spine alone. The south row's top edge is at 470.0 um (a 50 um channel and a 416.5 um macro, rounded up to 0.8 um above a multiple of 6.9 um), and the north row's top edge must be 0.8 um above a multiple of 6.9 um with a 50 um channel above it. The spine's height is chosen by its horizontal routing, which is met1 and met3 alone, since met2 and met4 run north-south and no signal crosses a macro. In the base, 908 routed met1 and met3 wires cross the spine at its busiest line, 42% of the tracks the route stage leaves there (``make spine-cut``). The number of crossing wires hardly depends on the spine's height, so a spine of about 480 um keeps the worst cut near 60% of its tracks, and one of 350 um would take it near 95%.
+
+With the north row's top edge 38 row pitches (262.2 um) below the base's, at 1,367.0 um, the spine is 480.5 um high and the die 3,361.56 x 1,417.0 um: 4.763 mm2, 16% less than the base, 2.37:1, at a starting utilization of 55%. A trial placement and global route on that outline gave no overflow before the height was fixed (runs record compact-t1). The height is a setting of S (``flow/settings_s.tcl``) and does not change.
+
+The macro rows, their order, orientations, gaps and channels, and the pin edges are the base's. The guard's placement region is sized for its cells at 60% density, since S already holds the B stepping's hysteresis and needs no room for a later change.
+
+Spare cells in S
+----------------
+
+S carries 40 groups of the base's composition, 720 cells or about 2.3% of its cells, named as in the base. Two groups go to each unit's region first. Then, while any register lies more than 270 um from every group, the register farthest out gets a group at the register nearest the middle of the uncovered registers around it. The rest follow the logic area as in the base. Every register of S must lie within 300 um of a group's centre in the final layout, which ``make spare-reach`` checks, so that a drive-1 register can reach a spare cell in metal. The 30 um between 270 and 300 um leaves room for legalization and the tree stage. The groups may stand in the edge channels beside the SRAM read registers.
+
+S has none of the base's preparations for the C change: the dither nets are not kept, the dither registers keep the drive that synthesis and repair give them, and no net is held to met1 to met3.
+
+Power grid and clock tree
+-------------------------
+
+The grid and the clock tree are built by the base's scripts with the base's rules. The trunk is shorter (two repeater segments instead of three), and the tap regions follow the shorter spine. The limits and targets of the clock tree are the base's.
