@@ -18,7 +18,7 @@ $(ECO_RTL)/done: $(wildcard rtl/*.sv) $(ECO_PATCH)
 	touch $@
 
 # synthesis of the patched RTL by the base's script
-$(ECO_BUILD)/synth/$(FLOW_TOP).v: $(ECO_RTL)/done $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS) | $(FLOW_VIEWS)/done
+$(ECO_BUILD)/synth/$(FLOW_TOP).v: $(ECO_RTL)/done $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS) | $(FLOW_BUILD)/views/done
 	@mkdir -p $(@D)
 	$(call synth_run,$(@D),$(ECO_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 

@@ -33,7 +33,7 @@ $(ECO_C_TB)/done: $(ECO_TB)/done
 	$(call eco_c_copy,$(ECO_C_TB),$(ECO_TB)/morlaix_tb.sv)
 
 # synthesis of the C RTL by the base's script
-$(ECO_C_BUILD)/synth/$(FLOW_TOP).v: $(ECO_C_RTL)/done $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS) | $(FLOW_VIEWS)/done
+$(ECO_C_BUILD)/synth/$(FLOW_TOP).v: $(ECO_C_RTL)/done $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS) | $(FLOW_BUILD)/views/done
 	@mkdir -p $(@D)
 	$(call synth_run,$(@D),$(ECO_C_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 

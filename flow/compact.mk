@@ -50,9 +50,12 @@ s-xcheck: $(ECO_C_RTL)/done
 	$(MAKE) --no-print-directory xcheck CHECK_RTL="$(ECO_C_RTL_FILES)" SYNTH_NETLIST=$(S_BUILD)/1_synth/$(FLOW_TOP).v \
 	    XCHECK_BUILD=build/xcheck_s
 
-# S's layout netlist against the C stepping's RTL, with S's synthesis stages as hints
+# In two steps, as for the steppings: S's synthesis against the C stepping's RTL, then S's layout
+# netlist against its synthesis. The layout netlist straight against the RTL, with the synthesis
+# stages as hints, had no verdict after four minutes (signoff-q1).
 s-equivalence: $(ECO_C_RTL)/done tools/equivalence_job.yml | $(SRAM_VIEWS)/done
-	$(call equivalence_check,build/equivalence_s,$(S_FINAL)/$(FLOW_TOP).v,$(S_BUILD)/1_synth/stages,$(FLOW_TOP),$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(ECO_C_RTL_FILES))
+	$(call equivalence_check,build/equivalence_s_synth,$(S_BUILD)/1_synth/$(FLOW_TOP).v,$(S_BUILD)/1_synth/stages,$(FLOW_TOP),$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(ECO_C_RTL_FILES))
+	$(call equivalence_check,build/equivalence_s,$(S_FINAL)/$(FLOW_TOP).v,$(S_BUILD)/1_synth/stages,$(FLOW_TOP),$(CELL_LIB),$(SRAM_512_LIB),$(SRAM_256_LIB),$(S_BUILD)/1_synth/$(FLOW_TOP).v)
 
 s-power-split:
 	$(MAKE) --no-print-directory power-split POWER_RUN=$(SIGNOFF_OUT)/full_s POWER_LIMITS=signoff/morlaix_s.limits.toml
