@@ -64,3 +64,7 @@ eco-c2,2026-12-26,9c2e237,eco,,,,,0,,,"C stepping on seven cells of one group, d
 signoff-s2,2026-12-26,9c2e237,signoff,0.422,0.000,0.095,0,0,454099,45959,"make signoff with --record: SIGNOFF PASS for morlaix (30 checks), morlaix_b (30) and morlaix_c (31), own checks and views pass, 39 min; 102.5 mW on the workload"
 ci-3,2026-12-26,ed506c9,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 9 min 26 s, beside the start of the release run"
 signoff-release3,2026-12-26,0579508,signoff,0.422,0.000,0.095,0,0,454099,45959,"make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS for morlaix (31 checks), morlaix_b (31) and morlaix_c (32), own checks and views pass, 39 min; same DEFs as signoff-s2"
+compact-t1,2026-12-26,7b098d3-dirty,route,0.416,,0.101,0,,,31223,"S trial global route on the tree stage (make s-trial): no overflow, 79 edges over the adjusted capacity with free tracks; worst cut 1064 met1 and met3 guide wires, 75.3% of 1413 tracks; spine density 25.6% average, 55.9% densest; height fixed at 1417.0 um"
+s-full1,2026-12-26,7b098d3-dirty,signoff,0.574,,0.090,0,0,450377,31214,"first sign-off of S, 30 minutes on six cores: electrical failed on 2 pins at 0.522 ns slew at ss (a remapped xnor2_1), record needed --record; every other check passed"
+compact-f1,2026-12-26,4e6e0cc,route,0.355,,0.061,0,0,,31223,"S to GDS with the route stage's fix of extracted slew misses (one driver resized, 3 nets rerouted); pix_clk 3.487 ns insertion and 0.313 ns skew at ss; every register within 257.5 um of a spare group"
+signoff-q1,2026-12-26,657a896,signoff,0.574,0.000,0.090,0,0,450377,31214,"make signoff with --record: SIGNOFF PASS for morlaix (30 checks), morlaix_b (30), morlaix_c (31) and morlaix_s (30), own checks and views pass, base/B/C against release 1.2 same; S's one-step proof stopped after 4 min, two steps then EQUIVALENT in 14 s; 66 min"

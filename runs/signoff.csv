@@ -47,3 +47,19 @@ morlaix_c,setup_slack_ns,0.34206
 morlaix_c,synth_cells,31338
 morlaix_c,timed_endpoints,34260
 morlaix_c,wire_length_um,2.389e+06
+morlaix_s,bench_latency_clocks,11
+morlaix_s,bench_pixels_per_clock,2
+morlaix_s,cell_area_um2,450377
+morlaix_s,core_area_um2,4.72934e+06
+morlaix_s,die_area_um2,4.76333e+06
+morlaix_s,excepted_endpoints,6728
+morlaix_s,exceptions,12
+morlaix_s,hold_slack_ns,0.090068
+morlaix_s,latency_spread_clocks,0
+morlaix_s,max_delays_ns,12
+morlaix_s,period_ns,12.019
+morlaix_s,power_mw,102.11
+morlaix_s,setup_slack_ns,0.574171
+morlaix_s,synth_cells,31214
+morlaix_s,timed_endpoints,34254
+morlaix_s,wire_length_um,2.26803e+06
