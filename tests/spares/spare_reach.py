@@ -1,25 +1,10 @@
 #!/usr/bin/env python3
-"""Spare reach: how far each register of a layout lies from the nearest spare cell group.
+"""Distance from every register of a layout to the nearest spare group's centre."""
 
-Registers are the design's flops and latches: sky130_fd_sc_hd masters with an ff or latch group in
-the kit's Liberty (df*, sdf*, edf*, sedf*, dlx*, dlr*, lpflow_inputisolatch), not the clock gates
-(dlclkp, sdlclkp) and not the cells named spare_* (the groups' own flops). Spare groups are the cells
-named spare_gNN_* (flow/spares.tcl), the group's tie spare_gNN_tie included.
-
-Centres, in um, from the DEF's placement and the LEF's SIZE:
-- A cell's centre is the centre of its placed outline. DEF places the lower left corner of the
-  outline as oriented, so the centre is (x + w/2, y + h/2), with w and h swapped for the quarter
-  turns (E, W, FE, FW). Rows give N and FS only, where that changes nothing.
-- A group's centre is the midpoint of the smallest and largest cell centre in x and in y over all
-  its cells. That is runs/spare_map.tsv's definition (min and max cell origins) taken on centres,
-  so that both ends of a distance are measured alike. It lies 1.36 um (half a row) north of the
-  map's point and at most 4.83 um (half the widest spare, sdfxtp_1) east of it.
-The distance is the straight (Euclidean) one between the centres; the nearest group is the group
-whose centre is nearest.
-
-Exit status: 0 measured (and within --limit if given), 1 a register beyond --limit, 2 the layout
-or a LEF could not be read, or it has no register or no spare group.
-"""
+# A register is a flop or latch (not a clock gate, not a spare). Centres are those of the placed
+# outlines, and a group's centre is the midpoint of its cells' extreme centres in x and y, as in the
+# spare map. Exit status 1 means a register beyond --limit, 2 an unreadable layout or LEF, or one
+# with no register or no spare group.
 import argparse
 import math
 import re
