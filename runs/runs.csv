@@ -68,3 +68,5 @@ compact-t1,2026-12-26,7b098d3-dirty,route,0.416,,0.101,0,,,31223,"S trial global
 s-full1,2026-12-26,7b098d3-dirty,signoff,0.574,,0.090,0,0,450377,31214,"first sign-off of S, 30 minutes on six cores: electrical failed on 2 pins at 0.522 ns slew at ss (a remapped xnor2_1), record needed --record; every other check passed"
 compact-f1,2026-12-26,4e6e0cc,route,0.355,,0.061,0,0,,31223,"S to GDS with the route stage's fix of extracted slew misses (one driver resized, 3 nets rerouted); pix_clk 3.487 ns insertion and 0.313 ns skew at ss; every register within 257.5 um of a spare group"
 signoff-q1,2026-12-26,657a896,signoff,0.574,0.000,0.090,0,0,450377,31214,"make signoff with --record: SIGNOFF PASS for morlaix (30 checks), morlaix_b (30), morlaix_c (31) and morlaix_s (30), own checks and views pass, base/B/C against release 1.2 same; S's one-step proof stopped after 4 min, two steps then EQUIVALENT in 14 s; 66 min"
+ci-4,2026-12-26,0900c67,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 11 min 16 s, S through its spare stage with its floorplan rules included"
+signoff-release4,2026-12-26,3d3dd60,signoff,0.574,0.000,0.090,0,0,450377,31214,"make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS for morlaix (31 checks), morlaix_b (31), morlaix_c (32) and morlaix_s (31), record 18/18 each, own checks, proofs and views pass, base/B/C DEF and GDS same as release 1.2, S DEF same as signoff-q1; 82 min"
