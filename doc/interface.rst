@@ -4,7 +4,7 @@ Morlaix-PLC interface specification
 
 This is what is seen at the ports and registers of Morlaix-PLC, in enough detail to verify the block from. The function behind the registers (pipeline, arithmetic, gains, resets) is in the Morlaix-PLC specification.
 
-The compact derivative S (``morlaix_s``) has exactly the C stepping's ports, registers and behaviour: the B stepping's ``GUARD_MARGIN`` and the C stepping's transposed dither. Where this document names the C stepping, it covers S too.
+The compact derivative S (``morlaix_s``) has exactly the C stepping's ports, registers and behaviour: the B stepping's ``GUARD_MARGIN`` and the C stepping's transposed dither. Where this document names the C stepping, it covers S too. The S-A1 stepping of S (``morlaix_sa1``) adds one bit, ``VS_LOW`` in ``CONTROL``, which selects the edge of ``vin_vs`` that starts a frame. In everything else S-A1 is S.
 
 Ports
 =====
@@ -18,7 +18,7 @@ Port                    Dir  Clock       Function
 ``ring_rst_n``          in   async       ring domain reset, active low
 ``vin_de``              in   pix_clk     data enable, high for each active pair
 ``vin_hs``              in   pix_clk     horizontal sync, active high, passed through
-``vin_vs``              in   pix_clk     vertical sync, active high; its rising edge is frame start
+``vin_vs``              in   pix_clk     vertical sync, active high, or active low with ``VS_LOW`` set (S-A1); its leading edge is frame start
 ``vin_data[79:0]``      in   pix_clk     pixel A in 39:0, pixel B in 79:40; each W, R, G, B from the low bits, 10 bits each
 ``vout_de``             out  pix_clk     ``vin_de`` delayed 11 clocks
 ``vout_hs``             out  pix_clk     ``vin_hs`` delayed 11 clocks
@@ -40,6 +40,8 @@ Video
 =====
 
 Every clock carries one pair; there is no back pressure. The block counts rows and pairs from ``vin_de`` and frame start from the rising edge of ``vin_vs`` (specification, raster and positions). ``vout_data`` of a pair is the scaled input; it is zero while ``RUN`` is low, for a pair outside the raster, and for every clock with ``vin_de`` low.
+
+In S-A1 a frame starts on the falling edge of ``vin_vs`` while the active ``VS_LOW`` is 1, and on the rising edge while it is 0, as it is after a pixel reset. The sync is passed on unchanged, and ``vout_vs`` is ``vin_vs`` delayed 11 clocks at either setting. A commit that changes ``VS_LOW`` while video runs cuts one frame short (specification, S-A1 stepping), so a host changes it with ``RUN`` low.
 
 With ``DITHER`` set, each subpixel gets an ordered dither before its output code is truncated, from a 4 x 4 matrix indexed by the pixel's row and column and moved on by the frame count (specification, pixel scaler). The base and the B stepping read the matrix by row and then column. The C stepping reads it transposed, so on the same input and settings its output can differ from B's by one code in some subpixels. With ``DITHER`` clear every stepping adds half a code, and the C stepping's output is B's bit for bit.
 
@@ -108,7 +110,7 @@ Multi-byte registers are little endian. "Reset" is the value of the active copy 
 Address Name             Type Reset        Function
 ======= ================ ==== ============ ====================================================================
 0x00    ``ID``           RO   0x4D         block identity
-0x01    ``CONTROL``      RW   0x00         bit 0 ``RUN``: scale and run the controller (0 after reset: black output, table window open); bit 1 ``DITHER``: ordered dither of the output, its matrix read transposed in the C stepping
+0x01    ``CONTROL``      RW   0x00         bit 0 ``RUN``: scale and run the controller (0 after reset: black output, table window open); bit 1 ``DITHER``: ordered dither of the output, its matrix read transposed in the C stepping; bit 2 ``VS_LOW`` (S-A1): frame start on the falling edge of ``vin_vs``, reads 0 and ignores writes in the other levels; bits 7:3 read 0 and ignore writes
 0x02    ``COMMIT``       RW   --           write: commit the staging registers; read: bit 0 commit pending, bit 1 last commit refused, bit 2 pixel domain in reset
 0x04-05 ``H_ACTIVE``     RW   960          pairs per line, bits 9:0
 0x06-07 ``V_ACTIVE``     RW   1080         rows per frame, bits 10:0
@@ -180,7 +182,7 @@ Host write to the set in use                         Applied from the next line 
 Resets and handshakes
 =====================
 
-Both resets are asserted asynchronously and released through a synchronizer in their own domain. The minimum length of each is 200 ns (four cycles of both clocks). Registers that hold data behind a crossing (staging, read data, snapshot) have no reset, except the B stepping's staged ``GUARD_MARGIN``, which clears at the first ``ring_clk`` edge after the ring domain's reset is released.
+Both resets are asserted asynchronously and released through a synchronizer in their own domain. The minimum length of each is 200 ns (four cycles of both clocks). Registers that hold data behind a crossing (staging, read data, snapshot) have no reset, except the B stepping's staged ``GUARD_MARGIN``, which clears at the first ``ring_clk`` edge after the ring domain's reset is released. In S-A1 the active ``VS_LOW`` clears at the first rising edge of ``pix_clk`` while the pixel reset is asserted, which the minimum length covers.
 
 ================ ================================ ================================================================================
 Handshake        Reset, phase                     Outcome

@@ -50,7 +50,7 @@ The raster size is set by ``H_ACTIVE`` (pairs per line, 1 to 960) and ``V_ACTIVE
 
 The input register (stage 1) counts positions:
 
-- A frame starts on the rising edge of ``vin_vs`` (frame start). Row, band and zone row counters clear there. After a pixel reset ``vin_vs`` counts as low, so a ``vin_vs`` already high when the reset ends gives a frame start.
+- A frame starts on the rising edge of ``vin_vs`` (frame start), or in S-A1 on the falling edge if the host selects it (S-A1 stepping). Row, band and zone row counters clear there. After a pixel reset ``vin_vs`` counts as low, so a ``vin_vs`` already high when the reset ends gives a frame start.
 - A pair with ``vin_de`` high is counted. Its pair index within the line counts from 0 at the rising edge of ``vin_de``. The row index counts the lines with ``vin_de`` high since frame start.
 - A pair is *in the raster* when its pair index is below ``H_ACTIVE`` and its row index below ``V_ACTIVE``. Only pairs in the raster are summed, run through the guard and scaled. A pair with ``vin_de`` high outside the raster leaves with data zero.
 - The last pair of a line is the pair with index ``H_ACTIVE - 1``, or the last pair before ``vin_de`` falls in a line shorter than that. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``, and it marks frame end.
@@ -429,3 +429,37 @@ Power grid and clock tree
 -------------------------
 
 The grid and the clock tree are built by the base's scripts with the base's rules. The trunk is shorter (two repeater segments instead of three), and the tap regions follow the shorter spine. The limits and targets of the clock tree are the base's.
+
+S-A1 stepping
+=============
+
+Morlaix-PLC S-A1 (level ``morlaix_sa1``) is the first late change of S, made as a metal-only change of S's routed layout with S's spare cells. A second source of the WRGB converter drives the vertical sync active low, so S-A1 lets the host choose which edge of ``vin_vs`` starts a frame. Its RTL is S's with that change, and everything else is as in S. It takes 13 of S's spare cells, two of them flops that join existing clock leaves and scan chains, and changes only the wiring on met1 to met3 and its vias. The cells used, the leaves and chains they join and the masks that change are listed in the integration notes (S-A1 stepping).
+
+Sync polarity
+-------------
+
+The choice is bit 2 of ``CONTROL``, ``VS_LOW`` (interface specification, registers). It is a staging bit like ``RUN`` and ``DITHER``. The write to ``CONTROL`` that sets those two sets it too, under the same "retry" rule while a commit is pending, a read of ``CONTROL`` returns it in bit 2, and a ring reset keeps it. Its active copy in the pixel domain takes the staged bit at the frame start that applies a commit, as every active setting does, and is 0 after a pixel reset. Bits 7 to 3 of ``CONTROL`` still read 0 and ignore writes.
+
+With the active bit at 0 a frame starts on the rising edge of ``vin_vs``, as in S. At 1 it starts on the falling edge. The frame-start register of stage 1 is::
+
+    s1_frame_start <= set_vs_low ? (~vin_vs & s1_vs) : (vin_vs & ~s1_vs)
+
+where ``s1_vs`` is ``vin_vs`` registered, which is 0 after a pixel reset. Since the active bit is 0 then too, ``vin_vs`` counts as inactive after a pixel reset, as in S. A falling edge gives its frame start at the same clock after the edge as a rising edge does in S, so the raster, the blanking rules and every count from frame start are unchanged. The sync itself is passed on unchanged. ``vout_vs`` is ``vin_vs`` delayed eleven clocks at either setting, and no other output changes.
+
+For example, a source with an active-low sync holds ``vin_vs`` high through the frame and pulls it low for the sync pulse. With ``VS_LOW`` at 1 each frame starts where the pulse begins. With ``VS_LOW`` at 0 the same source would start each frame where the pulse ends, a pulse width late.
+
+Changing VS_LOW while video runs
+--------------------------------
+
+The commit that changes ``VS_LOW`` is applied at a frame start, which is an edge of the old polarity. From the next clock the new polarity is in force. ``vin_vs`` is then still at the level that the old polarity calls active, so the next frame start is the very next edge of ``vin_vs``, at the end of the sync pulse that applied the commit. The frame that the applying frame start opened is therefore cut short after the width of the sync pulse, just as any frame start cuts the frame that is running. The raster counters, the frame controller, the guard, the statistics and the snapshot behave as for any frame start that arrives before the frame is complete, and the frame count advances once for each of the two frame starts.
+
+For example, take a source whose sync pulse is high for 4 clocks, read with ``VS_LOW`` at 0, and a commit that sets the bit. The rising edge at the start of a pulse applies the commit, and the falling edge 4 clocks later starts the next frame, so the frame between them lasts 4 clocks. From then on frames start at the falling edges, where the pulses end. A commit that clears the bit acts the same way with the levels swapped.
+
+To keep the short frame off the panel, a host changes ``VS_LOW`` with ``RUN`` low, where the output is black.
+
+Reset of the active bit
+-----------------------
+
+The active ``VS_LOW`` is a spare flop of S's layout, and the spare flops have no reset pin, so the bit has no asynchronous reset. Its data input is the staged bit gated by the synchronized pixel reset, and its clock is the active settings' gated clock, whose enable includes that reset. That clock runs while the reset is asserted, so the bit clears at the first rising edge of ``pix_clk`` in a pixel reset. The minimum length of a pixel reset (resets) covers that edge, and the frame-start register is held in reset throughout, so the later clear is never seen at the outputs.
+
+The four-state reset check (``make xcheck-sa1``) probes the active bit and the frame-start register beside every clock gate output and SRAM clock pin, after power-up, a pixel reset and a ring reset. It is seen to fail on the active bit when its reset gate is left out (``make xcheck-sa1-selftest``).

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock gate outputs and SRAM clock pins of the RTL or a netlist, as probes for xcheck_tb."""
+"""Clock gate outputs, SRAM clock pins and named registers of the RTL or a netlist, as probes for xcheck_tb."""
 
 import argparse
 import re
@@ -10,6 +10,10 @@ GATE_CELL = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 SRAM_MACRO = re.compile(r"sky130_sram_\w+$")
 SRAM_CLOCK_PINS = ("clk0", "clk1")
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
+FLOP_CELL = re.compile(r"sky130_fd_sc_hd__\w*df\w*_\d+$")
+
+# The clock tree builder copies a gate as NAME_copyN beside it.
+GATE_COPY = re.compile(r"_copy\d+(?=\.GCLK$)")
 
 # cells a clock passes through: type, output pin, input pin
 CLOCK_CELLS = (
@@ -453,6 +457,73 @@ def reference(path, pin):
     return "dut." + ".".join(part + " " if part.startswith("\\") else part for part in path) + "." + pin
 
 
+def rtl_registers(design, top, registers):
+    """Register probes of the RTL, each under an instance path that exists."""
+    found = []
+    for name, clock in registers:
+        module = design.modules[top]
+        for part in name.split(".")[:-1]:
+            kinds = [i.kind for i in module.instances if i.name == part]
+            if len(kinds) != 1 or kinds[0] not in design.modules:
+                raise ScanError(f"register {name}: {module.name} has no instance {part}")
+            module = design.modules[kinds[0]]
+        found.append(("register", name, "dut." + name, clock, None))
+    return found
+
+
+def netlist_registers(design, top, registers, mapped, register_map):
+    """Register probes of a flat netlist: the flop whose Q drives the net named after the register,
+    or for a mapped register the flop that the map names."""
+    module = design.modules[top]
+    found = []
+    for name, clock in registers + mapped:
+        if (name, clock) in mapped:
+            if name not in register_map:
+                raise ScanError(f"register {name} is not in the register map")
+            instance = register_map[name]
+            cells = [i for i in module.instances if i.name in (instance, "\\" + instance)]
+            if len(cells) != 1:
+                raise ScanError(f"register {name}: no instance {instance} in {top}")
+            cell, pin = cells[0], "Q"
+            if pin not in (cell.connections or {}):
+                raise ScanError(f"register {name}: {instance} has no Q connected")
+        else:
+            drivers = [(i, pin) for i, pin in module.net_pins.get("\\" + name, []) if design.is_output(i, pin)]
+            if len(drivers) != 1:
+                raise ScanError(f"register {name}: its net has {len(drivers)} drivers in {top}")
+            cell, pin = drivers[0]
+        if not FLOP_CELL.match(cell.kind) or pin != "Q":
+            raise ScanError(f"register {name}: {cell.kind} {cell.name} pin {pin} is not a flop output Q")
+        found.append(("register", name, reference([cell.name], pin), clock, None))
+    return found
+
+
+def read_register_map(path):
+    """RTL_REGISTER<TAB>INSTANCE lines, with # at the start of a comment line."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ScanError(f"register map: {error}")
+    entries = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or any(not field or re.search(r"\s", field) for field in fields):
+            raise ScanError(f"{path}:{number}: not RTL_REGISTER<TAB>INSTANCE: {line}")
+        if fields[0] in entries:
+            raise ScanError(f"{path}:{number}: {fields[0]} is mapped twice")
+        entries[fields[0]] = fields[1]
+    return entries
+
+
+def register_spec(text):
+    name, _, clock = text.partition("=")
+    if not name or not clock:
+        raise argparse.ArgumentTypeError(f"{text} is not NAME=CLOCK")
+    return name, clock
+
+
 def check(probes, srams, clocks):
     problems = []
     pins = [p for p in probes if p[0] == "pin"]
@@ -497,6 +568,9 @@ def summary(probes):
     port_gates = {p[4] for p in pins}
     text = (f"{len(gates)} clock gates ({len(port_gates)} on SRAM ports, {len(gates) - len(port_gates)} others), "
             f"{len(pins)} SRAM clock pins")
+    registers = sum(p[0] == "register" for p in probes)
+    if registers:
+        text += f", {registers} register{'s' if registers > 1 else ''}"
     clocks = sorted({p[3] for p in probes})
     counts = ", ".join(f"{clock} {sum(p[3] == clock for p in gates)} gates and "
                        f"{sum(p[3] == clock for p in pins)} pins" for clock in clocks)
@@ -511,19 +585,37 @@ def main():
     parser.add_argument("--clock", action="append", required=True, help="top clock port")
     parser.add_argument("--srams", type=int, required=True, help="SRAM macros the design has")
     parser.add_argument("--out", required=True, help="include file for the bench")
+    parser.add_argument("--register", action="append", default=[], type=register_spec, metavar="NAME=CLOCK",
+                        help="RTL register to probe; in the netlist, the flop whose Q drives its net")
+    parser.add_argument("--mapped-register", action="append", default=[], type=register_spec, metavar="NAME=CLOCK",
+                        help="RTL register to probe; in the netlist, the flop that --register-map names")
+    parser.add_argument("--register-map", help="RTL_REGISTER<TAB>INSTANCE lines for the mapped registers")
+    parser.add_argument("--gate-copies", action="store_true",
+                        help="a netlist gate NAME_copyN counts as the RTL gate NAME")
     args = parser.parse_args()
 
+    def original(name):
+        return GATE_COPY.sub("", name) if args.gate_copies and name else name
+
     try:
-        rtl = Scan(Design(args.rtl), args.top).probes()
+        design = Design(args.rtl)
+        rtl = Scan(design, args.top).probes() + rtl_registers(design, args.top, args.register + args.mapped_register)
+        rtl.sort(key=lambda probe: (probe[0], probe[1]))
         problems = [f"RTL: {problem}" for problem in check(rtl, args.srams, args.clock)]
         print(f"clock probes: RTL: {summary(rtl)}")
         probes = rtl
         source = "the RTL"
         if args.netlist:
-            netlist = Scan(Design([args.netlist]), args.top).probes()
+            if args.mapped_register and not args.register_map:
+                raise ScanError("mapped registers and no register map")
+            register_map = read_register_map(args.register_map) if args.mapped_register else {}
+            design = Design([args.netlist])
+            netlist = Scan(design, args.top).probes() + netlist_registers(
+                design, args.top, args.register, args.mapped_register, register_map)
+            netlist.sort(key=lambda probe: (probe[0], probe[1]))
             print(f"clock probes: {args.netlist}: {summary(netlist)}")
             problems += [f"netlist: {problem}" for problem in check(netlist, args.srams, args.clock)]
-            ours = {(p[0], p[1], p[3], p[4]) for p in netlist}
+            ours = {(p[0], original(p[1]), p[3], original(p[4])) for p in netlist}
             theirs = {(p[0], p[1], p[3], p[4]) for p in rtl}
             for kind, name, clock, gate in sorted(theirs - ours):
                 problems.append(f"netlist: no {kind} {name} ({clock}) as in the RTL")
