@@ -29,6 +29,9 @@ foreach inst [dict keys $drivers] {
 }
 
 if {[llength $resized]} {
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $fill_masters} {
             odb::dbInst_destroy $inst
@@ -70,9 +73,14 @@ if {[llength $resized]} {
     }
     global_route -end_incremental
     detailed_route {*}$route_args
-    if {[check_antennas -report_file $reports/antenna_eco.rpt]} {
-        puts "route: antenna violations after the resized cells were routed again"
+
+    # No antenna round follows this reroute, so a violation left here would reach sign-off. The stage
+    # stops instead, and the resize is looked at by hand.
+    set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
+    if {$antennas} {
+        error "route: $antennas antenna violations after the resized cells were routed again, see $reports/antenna_eco.rpt"
     }
+
     filler_placement $fill_cells
     global_connect
     puts "route: [llength $resized] drivers resized, [dict size $touched] nets routed again"
@@ -87,4 +95,15 @@ if {[llength $resized]} {
     }
     write_stage_reports $reports final_
     report_check_types -max_slew -max_capacitance -violators > $reports/final_misses.rpt
+
+    # setup and hold after the resize
+    report_worst_slack -max -digits 3 > $reports/resized_wns.rpt
+    report_tns -max -digits 3 > $reports/resized_tns.rpt
+    report_worst_slack -min -digits 3 > $reports/resized_hold.rpt
+    report_tns -min -digits 3 > $reports/resized_hold_tns.rpt
+    puts [format "route: after the resize, setup %.3f ns (%.3f ns before), total %.3f ns, hold %.3f ns (%.3f ns before), total %.3f ns" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] $setup_before \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_before \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
