@@ -153,6 +153,11 @@ ECO_CHECK_NETLIST ?= build/eco/morlaix.v
 ECO_CHECK_LOG ?= build/eco/eco.log
 ECO_CHECK_BUILD ?= build/eco_checks
 ECO_CELL_LIMIT := 250
+# An ECO that reuses its base's cells sets ECO_CHECK_REMOVED to fail, so that any removed cell fails
+# the count, and ECO_CHECK_MAP to its map (RTL_REGISTER<tab>LAYOUT_INSTANCE) of the registers that it
+# takes into use under their old names.
+ECO_CHECK_REMOVED ?=
+ECO_CHECK_MAP ?=
 ECO_CHECK_LEFS = --lef $(CELL_LEF) --lef $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
     --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
@@ -171,18 +176,18 @@ eco-checks:
 eco-count: tests/eco/count_changes.py tests/eco/layout_files.py
 	mkdir -p $(ECO_CHECK_BUILD)
 	python3 tests/eco/count_changes.py --base-def $(ECO_CHECK_BASE_DEF) --eco-def $(ECO_CHECK_DEF) \
-	    --limit $(ECO_CELL_LIMIT) --list $(ECO_CHECK_BUILD)/changes.txt
+	    --limit $(ECO_CELL_LIMIT) --list $(ECO_CHECK_BUILD)/changes.txt$(if $(ECO_CHECK_REMOVED), --removed $(ECO_CHECK_REMOVED))
 
 # new registers on the base's clock leaves, clock trees untouched
 eco-clock-leaves: tests/eco/clock_leaves.py tests/eco/layout_files.py | $(SRAM_VIEWS)/done
 	python3 tests/eco/clock_leaves.py --base-def $(ECO_CHECK_BASE_DEF) --eco-def $(ECO_CHECK_DEF) \
-	    $(ECO_CHECK_LEFS) --clock pix_clk --clock ring_clk
+	    $(ECO_CHECK_LEFS) --clock pix_clk --clock ring_clk$(if $(ECO_CHECK_MAP), --new-registers $(ECO_CHECK_MAP))
 
 # chains traced against the ECO's log, then shifted through at those lengths
 scan-sim-b: tests/eco/scan_chains.py tests/eco/layout_files.py tests/scan/scan_shift_tb.sv | $(SRAM_VIEWS)/done
 	mkdir -p $(ECO_CHECK_BUILD)/scan
 	python3 tests/eco/scan_chains.py --netlist $(ECO_CHECK_NETLIST) --log $(ECO_CHECK_LOG) \
-	    --base-def $(ECO_CHECK_BASE_DEF) $(ECO_CHECK_LEFS) --plusargs $(ECO_CHECK_BUILD)/scan/lengths.f
+	    --base-def $(ECO_CHECK_BASE_DEF) $(ECO_CHECK_LEFS) --plusargs $(ECO_CHECK_BUILD)/scan/lengths.f$(if $(ECO_CHECK_MAP), --new-registers $(ECO_CHECK_MAP))
 	$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(ECO_CHECK_NETLIST) $(SRAM_MODELS),-f $(ECO_CHECK_BUILD)/scan/lengths.f,$(ECO_CHECK_BUILD)/scan/scan_shift.log)
 
 # four-state reset on the ECO's netlist
@@ -200,6 +205,19 @@ SELFTEST_CLOCK = python3 tests/eco/clock_leaves.py --base-def $(ECO_SELFTEST)/cl
 SELFTEST_TRACE = python3 tests/eco/scan_chains.py --log $(ECO_SELFTEST)/scan/good.log \
     --base-def $(ECO_SELFTEST)/scan/base.def --lef $(CELL_LEF) --plusargs $(ECO_SELFTEST)/scan/traced.f \
     --netlist $(ECO_SELFTEST)/scan
+
+# The same checks with the options of an ECO that reuses cells. Every map case has a map, log, layout
+# or netlist of its own, and map_absent has no map.
+SELFTEST_COUNT_METAL = python3 tests/eco/count_changes.py --base-def $(ECO_SELFTEST)/count/base.def \
+    --limit 0 --removed fail --eco-def $(ECO_SELFTEST)/count
+SELFTEST_CLOCK_MAP = python3 tests/eco/clock_leaves.py --base-def $(ECO_SELFTEST)/clock/spare_base.def \
+    --lef $(CELL_LEF) --clock pix_clk
+SELFTEST_TRACE_MAP = python3 tests/eco/scan_chains.py --base-def $(ECO_SELFTEST)/scan/spare_base.def \
+    --lef $(CELL_LEF) --plusargs $(ECO_SELFTEST)/scan/traced.f
+CLOCK_MAP_CASES := map_good map_off_leaf map_new_net map_live map_not_register map_unlisted map_moved_register \
+    map_other_pin map_missing_instance map_absent map_unparsable map_empty map_twice
+SCAN_MAP_CASES := map_good map_off_chain map_logged_twice map_not_scan map_missing_instance map_absent \
+    map_unparsable map_empty map_twice
 
 # $(call eco_expect,pass or fail,CASE,COMMAND)
 define eco_expect
@@ -224,6 +242,20 @@ eco-checks-selftest: tests/eco/make_cases.py tests/eco/count_changes.py tests/ec
 	for case in good broken off_chain; do \
 	    expected=fail; [ $$case = good ] && expected=pass; \
 	    $(call eco_expect,$$expected,scan_trace_$$case,$(SELFTEST_TRACE)/$$case.v) \
+	done; \
+	for case in unchanged moved_1 removed_1 removed_filler; do \
+	    expected=fail; [ $$case = unchanged ] && expected=pass; \
+	    $(call eco_expect,$$expected,count_metal_$$case,$(SELFTEST_COUNT_METAL)/$$case.def) \
+	done; \
+	for case in $(CLOCK_MAP_CASES); do \
+	    expected=fail; [ $$case = map_good ] && expected=pass; \
+	    $(call eco_expect,$$expected,clock_$$case,$(SELFTEST_CLOCK_MAP) --eco-def $(ECO_SELFTEST)/clock/$$case.def \
+	        --new-registers $(ECO_SELFTEST)/clock/$$case.tsv) \
+	done; \
+	for case in $(SCAN_MAP_CASES); do \
+	    expected=fail; [ $$case = map_good ] && expected=pass; \
+	    $(call eco_expect,$$expected,scan_trace_$$case,$(SELFTEST_TRACE_MAP) --log $(ECO_SELFTEST)/scan/$$case.log \
+	        --netlist $(ECO_SELFTEST)/scan/$$case.v --new-registers $(ECO_SELFTEST)/scan/$$case.tsv) \
 	done; \
 	$(call eco_expect,pass,scan_sim_good,$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(ECO_SELFTEST)/scan/good.v,-f $(ECO_SELFTEST)/scan/good.f,$(ECO_SELFTEST)/scan/good_sim.log)) \
 	$(call eco_expect,fail,scan_sim_broken,$(call sim_run,scan_shift_tb,tests/scan/scan_shift_tb.sv $(ECO_SELFTEST)/scan/broken.v,-f $(ECO_SELFTEST)/scan/good.f,$(ECO_SELFTEST)/scan/broken_sim.log)) \

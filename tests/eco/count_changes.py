@@ -10,6 +10,8 @@ parser.add_argument("--base-def", required=True)
 parser.add_argument("--eco-def", required=True)
 parser.add_argument("--limit", type=int, default=250)
 parser.add_argument("--list", help="file for every changed cell, one a line")
+parser.add_argument("--removed", choices=("report", "fail"), default="report",
+                    help="fail: any removed cell, logic or physical, fails the check")
 args = parser.parse_args()
 
 try:
@@ -51,8 +53,16 @@ print(f"eco-count: base {args.base_def}, {len(base)} cells; ECO {args.eco_def}, 
 for group in ("logic", "physical"):
     print(f"eco-count: {group:8} " + ", ".join(f"{kind} {counts.get((group, kind), 0)}" for kind in kinds))
 total = sum(counts.get(("logic", kind), 0) for kind in ("added", "moved", "resized"))
-print("eco-count: rule: logic cells added, moved or resized count against the limit, as the statement of "
-      "work says; removed cells are counted and reported; fill, decap and tap cells are physical only")
-verdict = "PASS" if total <= args.limit else "FAIL"
-print(f"eco-count: {total} logic cells changed, limit {args.limit}: {verdict}")
+if args.removed == "report":
+    print("eco-count: rule: logic cells added, moved or resized count against the limit, as the statement of "
+          "work says; removed cells are counted and reported; fill, decap and tap cells are physical only")
+    verdict = "PASS" if total <= args.limit else "FAIL"
+    print(f"eco-count: {total} logic cells changed, limit {args.limit}: {verdict}")
+else:
+    removed = sum(counts.get((group, "removed"), 0) for group in ("logic", "physical"))
+    print("eco-count: rule: logic cells added, moved or resized count against the limit; a removed cell of "
+          "either group fails; fill, decap and tap cells are physical only")
+    verdict = "PASS" if total <= args.limit and not removed else "FAIL"
+    print(f"eco-count: {total} logic cells changed, limit {args.limit}, {removed} cells removed, "
+          f"none allowed: {verdict}")
 sys.exit(0 if verdict == "PASS" else 1)

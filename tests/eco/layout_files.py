@@ -143,3 +143,23 @@ def read_netlist(path, top):
         pins = {pin: plain_name(net) for pin, net in PIN.findall(match.group(3))}
         cells[plain_name(match.group(2))] = (match.group(1), pins)
     return cells, ports
+
+
+def read_map(path):
+    """RTL register -> layout instance, from lines 'REGISTER<tab>INSTANCE' and # comments"""
+    entries = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 2 or any(field.split() != [field] for field in fields):
+                raise FormatError(f"{path}:{number}: not REGISTER<tab>INSTANCE: {line[:120]}")
+            register, instance = fields
+            if register in entries or instance in entries.values():
+                raise FormatError(f"{path}:{number}: {register if register in entries else instance} mapped twice")
+            entries[register] = instance
+    if not entries:
+        raise FormatError(f"{path}: no register mapped")
+    return entries

@@ -53,6 +53,12 @@ resized = [(name, "nand2_2" if index < 251 else master, x, y, orientation)
            for index, (name, master, x, y, orientation) in enumerate(gates)]
 write_def(out / "count/resized_251.def", resized + fillers + taps)
 
+# metal only, every cell kept in place
+write_def(out / "count/unchanged.def", gates + fillers + taps)
+write_def(out / "count/moved_1.def", moved(gates, 1) + fillers + taps)
+write_def(out / "count/removed_1.def", gates[1:] + fillers + taps)
+write_def(out / "count/removed_filler.def", gates + fillers[1:] + taps)
+
 # Clock leaves: a tap inverter drives two leaf inverters, and the second of them a clock gate as
 # well as registers.
 tree = [("clock_tap_1", "clkinv_16", 50000, 100000, "N"), ("leaf_a", "clkinv_4", 20000, 50000, "N"),
@@ -89,6 +95,50 @@ moved_tree = [(name, master, x + 460 if name == "leaf_b" else x, y, orientation)
               for name, master, x, y, orientation in tree]
 clock_case("moved_tree", new_flops, {"leaf_a_net": [("n0", "CLK")], "gated_net": [("n1", "CLK")]}, moved_tree)
 
+# Mapped registers: the base has spare cells with every input on a tie cell, and the ECO joins one
+# or two of them to the tree by metal alone. Every case but map_absent has a map of its own.
+spares = [("spare_tie", "conb_1", 30000, 80000, "N"), ("spare_flop", "sdfxtp_1", 40000, 80000, "N"),
+          ("spare_flop_b", "sdfxtp_1", 50000, 80000, "N"), ("spare_and", "and2_1", 60000, 80000, "N")]
+spare_pins = [("spare_flop", "CLK"), ("spare_flop", "D"), ("spare_flop", "SCD"), ("spare_flop", "SCE"),
+              ("spare_flop_b", "CLK"), ("spare_flop_b", "D"), ("spare_flop_b", "SCD"), ("spare_flop_b", "SCE"),
+              ("spare_and", "A"), ("spare_and", "B")]
+
+
+def mapped_clock_case(name, joined, entries=(("u_core.flag", "spare_flop"),), renamed=None):
+    nets = {net: list(connections) for net, connections in base_nets.items()}
+    nets["spare_lo"] = [("spare_tie", "LO")] + [pin for pin in spare_pins if pin not in joined.values()]
+    for net, pin in joined.items():
+        for connections in nets.values():
+            if pin in connections:
+                connections.remove(pin)
+        nets[net].append(pin)
+    if renamed:
+        nets[renamed] = nets.pop("leaf_a_net")
+    write_def(out / f"clock/{name}.def", tree + registers + spares, nets, ["pix_clk"])
+    if entries is not None:
+        lines = [f"{register}\t{instance}\n" for register, instance in entries]
+        (out / f"clock/{name}.tsv").write_text("".join(["# RTL register and layout instance\n"] + lines))
+
+
+mapped_clock_case("spare_base", {}, None)
+mapped_clock_case("map_good", {"leaf_a_net": ("spare_flop", "CLK")})
+mapped_clock_case("map_off_leaf", {})
+mapped_clock_case("map_new_net", {"leaf_a_net": ("spare_flop", "CLK")}, renamed="leaf_a_eco")
+mapped_clock_case("map_live", {"leaf_a_net": ("spare_flop", "CLK")}, [("u_core.flag", "r0")])
+mapped_clock_case("map_not_register", {"leaf_a_net": ("spare_flop", "CLK")},
+                  [("u_core.flag", "spare_flop"), ("u_core.mode", "spare_and")])
+mapped_clock_case("map_unlisted", {"leaf_a_net": ("spare_flop", "CLK"), "leaf_b_net": ("spare_flop_b", "CLK")})
+mapped_clock_case("map_moved_register", {"leaf_a_net": ("spare_flop", "CLK"), "gated_net": ("r3", "CLK")})
+mapped_clock_case("map_other_pin", {"leaf_a_net": ("spare_flop", "CLK"), "leaf_b_net": ("spare_and", "A")})
+mapped_clock_case("map_missing_instance", {"leaf_a_net": ("spare_flop", "CLK")},
+                  [("u_core.flag", "spare_flop"), ("u_core.mode", "spare_gone")])
+mapped_clock_case("map_absent", {"leaf_a_net": ("spare_flop", "CLK")}, None)
+mapped_clock_case("map_unparsable", {"leaf_a_net": ("spare_flop", "CLK")}, None)
+(out / "clock/map_unparsable.tsv").write_text("u_core.flag spare_flop\n")
+mapped_clock_case("map_empty", {"leaf_a_net": ("spare_flop", "CLK")}, [])
+mapped_clock_case("map_twice", {"leaf_a_net": ("spare_flop", "CLK")},
+                  [("u_core.flag", "spare_flop"), ("u_core.mode", "spare_flop")])
+
 # Scan chains: 16 chains of three registers, chains 14 and 15 on ring_clk, with buffers and an
 # inverter pair on the way. Chain 7 has a fourth register that the base lacks.
 PORTS = """module morlaix (pix_clk, pix_rst_n, ring_clk, ring_rst_n, vin_de, vin_hs, vin_vs, vin_data,
@@ -122,14 +172,17 @@ def cell(master, name, **pins):
     return f" {CELL}{master} {name} ({connections});"
 
 
-def scan_netlist(broken=False, off_chain=False):
+def scan_netlist(broken=False, off_chain=False, inserted=None, spares=()):
+    inserted = inserted or {7: "\\u_guard/margin[0] "}
     lines = [PORTS, cell("conb_1", "tie", HI="one", LO="zero")]
+    for name in spares:
+        lines.append(cell("sdfxtp_1", name, CLK="zero", D="zero", SCD="zero", SCE="zero", Q=f"{name}_q"))
     for chain in range(16):
         clock = "ring_clk" if chain >= 14 else "pix_clk"
         lines.append(cell("buf_2", f"in_buffer_{chain}", A=f"scan_in[{chain}]", X=f"scan_{chain}_0"))
         names = [f"\\c{chain}.r[{index}] " for index in range(3)]
-        if chain == 7:
-            names.insert(2, "\\u_guard/margin[0] ")
+        if chain in inserted:
+            names.insert(2, inserted[chain])
         link = f"scan_{chain}_0"
         for index, name in enumerate(names):
             scan_input = link
@@ -165,6 +218,37 @@ lengths = [4 if chain == 7 else 3 for chain in range(16)]
 scan_base = [(f"c{chain}.r\\[{index}\\]", "sdfxtp_1", *row_place(chain * 3 + index), "N")
              for chain in range(16) for index in range(3)]
 write_def(out / "scan/base.def", scan_base)
+
+# Mapped flops. The base's layout has three spares, and the good ECO joins two of them to chains 7
+# and 14, against the base's log of three registers a chain.
+spare_flops = ["spare_g1_flop", "spare_g2_flop", "spare_g3_flop"]
+write_def(out / "scan/spare_base.def", scan_base + [(name, "sdfxtp_1", *row_place(60 + index), "N")
+                                                     for index, name in enumerate(spare_flops)])
+joined = {7: "spare_g1_flop", 14: "spare_g2_flop"}
+map_entries = "# RTL register and layout instance\nu_core.flag\tspare_g1_flop\nu_core.mode\tspare_g2_flop\n"
+base_log = "".join(f"scan: chain {chain}, 3 flops\n" for chain in range(16))
+scan_map_cases = {
+    "map_good": (scan_netlist(inserted=joined, spares=spare_flops[2:]), map_entries, base_log),
+    "map_off_chain": (scan_netlist(inserted={14: "spare_g2_flop"}, spares=["spare_g1_flop", "spare_g3_flop"]),
+                      map_entries, base_log),
+    "map_logged_twice": (scan_netlist(inserted=joined, spares=spare_flops[2:]), map_entries,
+                         "".join(f"scan: chain {chain}, {3 + (chain in joined)} flops\n" for chain in range(16))),
+    "map_not_scan": (scan_netlist(inserted=joined, spares=spare_flops[2:]),
+                     map_entries + "u_core.ready\tin_buffer_3\n", base_log),
+    "map_missing_instance": (scan_netlist(inserted=joined, spares=spare_flops[2:]),
+                             map_entries + "u_core.ready\tspare_g9_flop\n", base_log),
+    "map_absent": (scan_netlist(inserted=joined, spares=spare_flops[2:]), None, base_log),
+    "map_unparsable": (scan_netlist(inserted=joined, spares=spare_flops[2:]),
+                       map_entries + "u_core.ready spare_g3_flop\n", base_log),
+    "map_empty": (scan_netlist(inserted=joined, spares=spare_flops[2:]), "# no register\n", base_log),
+    "map_twice": (scan_netlist(inserted=joined, spares=spare_flops[2:]),
+                  map_entries + "u_core.flag\tspare_g3_flop\n", base_log),
+}
+for name, (netlist, entries, log) in scan_map_cases.items():
+    (out / f"scan/{name}.v").write_text(netlist)
+    (out / f"scan/{name}.log").write_text(log)
+    if entries is not None:
+        (out / f"scan/{name}.tsv").write_text(entries)
 
 
 # Four-state reset: each control output from a register on its input. In the bad netlist vout_de

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-from layout_files import (INVERTER_MASTER, REPEATER_MASTER, FormatError, plain_name, read_components,
+from layout_files import (INVERTER_MASTER, REPEATER_MASTER, FormatError, plain_name, read_components, read_map,
                           read_netlist, read_pin_directions)
 
 TIE_MASTER = "sky130_fd_sc_hd__conb_1"
@@ -16,7 +16,13 @@ parser.add_argument("--log", required=True, help="log with the lines 'scan: chai
 parser.add_argument("--base-def", required=True, help="base layout, whose registers are not new")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--plusargs", required=True, help="file for the simulator's +lengthN=L options")
+parser.add_argument("--new-registers", metavar="MAP",
+                    help="the ECO's map of RTL registers to layout instances, whose instances are new registers "
+                         "even where the base has their names; the log is then the base's, and each chain must be "
+                         "longer by the mapped flops on it")
 args = parser.parse_args()
+
+
 
 try:
     logged = {}
@@ -33,6 +39,12 @@ try:
     directions = read_pin_directions(args.lef)
     cells, ports = read_netlist(args.netlist, args.top)
     base_names = {plain_name(name) for name in read_components(args.base_def)}
+    mapped = {}
+    if args.new_registers:
+        for register, instance in read_map(args.new_registers).items():
+            if plain_name(instance) not in cells:
+                raise FormatError(f"{args.new_registers}: {instance} ({register}) is not in {args.netlist}")
+            mapped[plain_name(instance)] = register
 except (FormatError, OSError) as error:
     print(f"scan-chains: {error}")
     sys.exit(1)
@@ -135,7 +147,12 @@ scan_registers -= spares
 off_chain = sorted(scan_registers - set(chain_of))
 if off_chain:
     faults.append(f"{len(off_chain)} scan registers on no chain: {', '.join(off_chain[:5])}")
-new_registers = sorted(name for name in scan_registers if name not in base_names)
+for name, register in sorted(mapped.items()):
+    if "SCD" not in directions[cells[name][0]]:
+        faults.append(f"mapped {name} ({register}) is a {cells[name][0]}, no scan register")
+    elif name not in chain_of:
+        faults.append(f"mapped {name} ({register}) is on no chain")
+new_registers = sorted({name for name in scan_registers if name not in base_names} | (set(chain_of) & set(mapped)))
 for name in new_registers:
     if name in chain_of:
         chain = chain_of[name]
@@ -144,13 +161,21 @@ for name in new_registers:
 if not new_registers:
     faults.append("no new scan register, so the chains of the ECO are not exercised")
 
-# lengths traced against those logged
-print(f"scan-chains: {'chain':>5} {'traced':>6} {'logged':>6}")
+# Lengths traced against those logged. The base's log counts no mapped flop, so each chain must be
+# longer by the mapped flops on it.
+gained = {}
+for name in mapped:
+    if name in chain_of:
+        gained[chain_of[name]] = gained.get(chain_of[name], 0) + 1
+print(f"scan-chains: {'chain':>5} {'traced':>6} {'logged':>6}" + (f" {'mapped':>6}" if mapped else ""))
 for chain in range(chain_count):
     length = len(traced.get(chain, []))
-    print(f"scan-chains: {chain:5} {length:6} {logged.get(chain, '-'):>6}")
-    if logged.get(chain) != length:
-        faults.append(f"chain {chain}: {length} registers traced, {logged.get(chain)} logged")
+    print(f"scan-chains: {chain:5} {length:6} {logged.get(chain, '-'):>6}"
+          + (f" {gained.get(chain, 0):6}" if mapped else ""))
+    expected = logged[chain] + gained.get(chain, 0) if chain in logged else None
+    if expected != length:
+        faults.append(f"chain {chain}: {length} registers traced, {logged.get(chain)} logged"
+                      + (f" and {gained.get(chain, 0)} mapped" if mapped else ""))
 for chain in sorted(set(logged) - set(range(chain_count))):
     faults.append(f"chain {chain} logged, but the netlist has {chain_count} chains")
 
@@ -158,8 +183,9 @@ with open(args.plusargs, "w") as stream:
     for chain in range(chain_count):
         stream.write(f"+length{chain}={len(traced.get(chain, []))}\n")
 
-print(f"scan-chains: {len(chain_of)} registers on {chain_count} chains, {len(new_registers)} new, "
-      f"{len(spares)} spares left out")
+print(f"scan-chains: {len(chain_of)} registers on {chain_count} chains, {len(new_registers)} new"
+      + (f" ({len(set(mapped) & set(new_registers))} mapped)" if mapped else "")
+      + f", {len(spares)} spares left out")
 for fault in faults:
     print(f"scan-chains: {fault}")
 print(f"scan-chains: {len(faults)} faults: {'PASS' if not faults else 'FAIL'}")
