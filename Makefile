@@ -14,6 +14,8 @@ include formal/identity.mk
 include eco/eco.mk
 include eco/stepping_c.mk
 include flow/compact.mk
+include eco/stepping_sa1.mk
+include tests/eco/sa1_checks.mk
 include tests/release/release.mk
 include flow/handoff.mk
 
@@ -35,28 +37,32 @@ coverage:
 early: spares
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_spares/$(FLOW_TOP).def --out $(SIGNOFF_OUT)/early
 
-# what runs on every landing, S through its spare cells with its own floorplan rules
-ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check spares equivalence early s-spares
+# what runs on every landing, S through its spare cells with its own floorplan rules, and S-A1's bench
+# and faults
+ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check spares equivalence early s-spares bench-sa1 faults-sa1
 
 # Everything from a clean checkout: the base to GDS with its spare cells, the B stepping as an ECO on
-# it, the C stepping as a metal-only change on B and S as a layout of its own, the whole sign-off of
-# all four, our own checks on each final layout, the hand-off views, and the base, B and C against
-# release 1.2. The four sign-offs run side by side on 15 cores in all, since three on all cores ran out
-# of memory; the equivalence proofs run after them, one after another. Every step runs even when one
-# before it failed.
+# it, the C stepping as a metal-only change on B, S as a layout of its own and S-A1 as a metal-only
+# change on S; the whole sign-off of all five, our own checks on each final layout, the hand-off
+# views, and the base, B, C and S against release 1.3's recorded layouts. Four sign-offs run side by
+# side on 15 cores in all, and S-A1's starts as soon as one of them ends, since five at once would
+# not fit in memory (four left under 10 GB free); the equivalence proofs run after them, one after
+# another. Every step runs even when one before it failed.
 FINAL := $(FLOW_BUILD)/8_final
 SIGNOFF_CORES := 4
 SIGNOFF_CORES_C := 3
-signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP).v s-gds
+signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP).v s-gds eco-sa1 eco-sa1-sources $(SA1_SYNTH_NETLIST)
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/morlaix_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b > $(SIGNOFF_OUT)/full_b.log 2>&1 & stepping=$$!; \
 	$(SIGNOFF) run signoff/morlaix_c.toml -j $(SIGNOFF_CORES_C) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_c > $(SIGNOFF_OUT)/full_c.log 2>&1 & metal=$$!; \
 	$(SIGNOFF) run signoff/morlaix_s.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_s > $(SIGNOFF_OUT)/full_s.log 2>&1 & compact=$$!; \
-	for check in clocks clocks-b clocks-c xcheck formal-b xcheck-b xcheck-c eco-checks eco-c-checks s-checks views \
-	    spare-checks-selftest mask-xor-selftest spare-reach spare-reach-selftest targets-selftest floorplan-selftest \
-	    release-build release-compare release-compare-selftest; do \
+	{ while kill -0 $$base && kill -0 $$stepping && kill -0 $$metal && kill -0 $$compact; do sleep 20; done 2> /dev/null; \
+	  $(SIGNOFF) run signoff/morlaix_sa1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_sa1 > $(SIGNOFF_OUT)/full_sa1.log 2>&1; } & late=$$!; \
+	for check in clocks clocks-b clocks-c xcheck formal-b xcheck-b xcheck-c eco-checks eco-c-checks s-checks sa1-own-checks \
+	    views spare-checks-selftest mask-xor-selftest spare-reach spare-reach-selftest targets-selftest floorplan-selftest \
+	    release-compare release-compare-selftest; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL)/$(FLOW_TOP).v || status=1; \
@@ -69,13 +75,16 @@ signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP
 	cat $(SIGNOFF_OUT)/full_c.log; \
 	wait $$compact || status=1; \
 	cat $(SIGNOFF_OUT)/full_s.log; \
-	for check in eco-equivalence eco-c-equivalence s-equivalence; do \
+	wait $$late || status=1; \
+	cat $(SIGNOFF_OUT)/full_sa1.log; \
+	for check in eco-equivalence eco-c-equivalence s-equivalence sa1-equivalence; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for run in full full_b full_c; do \
 	    $(MAKE) --no-print-directory power-split POWER_RUN=$(SIGNOFF_OUT)/$$run || status=1; \
 	done; \
 	$(MAKE) --no-print-directory s-power-split || status=1; \
+	$(MAKE) --no-print-directory sa1-power-split || status=1; \
 	exit $$status
 
 # the README's picture, a smaller copy of the final layout's

@@ -6,6 +6,7 @@ VIEWS_BASE_FLOW ?= $(FLOW_BUILD)
 VIEWS_ECO_BUILD ?= $(ECO_BUILD)
 VIEWS_ECO_C_BUILD ?= $(ECO_C_BUILD)
 VIEWS_S_FLOW ?= $(S_BUILD)
+VIEWS_SA1_BUILD ?= $(SA1_BUILD)
 VIEWS_SRAM_VIEWS ?= $(VIEWS_BASE_FLOW)/views
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift capture
@@ -13,13 +14,14 @@ VIEWS_INPUTS := flow/handoff.tcl flow/handoff_check.tcl flow/handoff.mk flow/set
 
 .PHONY: views
 
-views: $(VIEWS_BUILD)/base/done $(VIEWS_BUILD)/b/done $(VIEWS_BUILD)/c/done $(VIEWS_BUILD)/s/done
+views: $(VIEWS_BUILD)/base/done $(VIEWS_BUILD)/b/done $(VIEWS_BUILD)/c/done $(VIEWS_BUILD)/s/done $(VIEWS_BUILD)/sa1/done
 
 # each revision from its final database and GDS
 $(VIEWS_BUILD)/base/done: $(VIEWS_BASE_FLOW)/7_route/$(FLOW_TOP).odb $(VIEWS_BASE_FLOW)/8_final/$(FLOW_TOP).gds
 $(VIEWS_BUILD)/b/done: $(VIEWS_ECO_BUILD)/$(FLOW_TOP).odb $(VIEWS_ECO_BUILD)/$(FLOW_TOP).gds
 $(VIEWS_BUILD)/c/done: $(VIEWS_ECO_C_BUILD)/$(FLOW_TOP).odb $(VIEWS_ECO_C_BUILD)/$(FLOW_TOP).gds
 $(VIEWS_BUILD)/s/done: $(VIEWS_S_FLOW)/7_route/$(FLOW_TOP).odb $(VIEWS_S_FLOW)/8_final/$(FLOW_TOP).gds
+$(VIEWS_BUILD)/sa1/done: $(VIEWS_SA1_BUILD)/$(FLOW_TOP).odb $(VIEWS_SA1_BUILD)/$(FLOW_TOP).gds
 
 views_env = HANDOFF_OUT=$(@D) HANDOFF_DB=$(filter %.odb,$^) HANDOFF_SRAM_VIEWS=$(VIEWS_SRAM_VIEWS)
 

@@ -1,5 +1,5 @@
-# Layers that a net's wiring uses above met3, for nets that a metal-only change may rewire
-proc upper_layers {net} {
+# Layers that a net's wiring uses, each via counted on both its layers
+proc net_layers {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return {}
@@ -14,15 +14,18 @@ proc upper_layers {net} {
             if {$via eq "NULL"} {
                 set via [$shape getVia]
             }
-            set layer [[$via getTopLayer] getName]
+            dict set found [[$via getBottomLayer] getName] 1
+            dict set found [[$via getTopLayer] getName] 1
         } else {
-            set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer in {met4 met5}} {
-            dict set found $layer 1
+            dict set found [[$shape getTechLayer] getName] 1
         }
     }
-    dict keys $found
+    lsort [dict keys $found]
+}
+
+# Layers above met3 that a net's wiring uses, for nets that a metal-only change may rewire
+proc upper_layers {net} {
+    lmap layer [net_layers $net] { expr {$layer in {met4 met5} ? $layer : [continue]} }
 }
 
 

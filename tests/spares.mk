@@ -80,13 +80,14 @@ spare-checks-selftest: flow/spare_rule.tcl flow/ci_gates.tcl flow/check_floorpla
 # Spare reach: make spare-reach, spare-reach-selftest
 # Each register's distance to the nearest spare group, centre to centre (tests/spares/spare_reach.py),
 # with a report and every distance in SPARE_REACH_OUT for each level. The base and the B and C
-# steppings are reported; S is held to SPARE_REACH_LIMIT. The layouts are not prerequisites, so that
+# steppings are reported; S and S-A1 are held to SPARE_REACH_LIMIT. The layouts are not prerequisites, so that
 # neither target starts a flow or an ECO; a missing one fails.
 SPARE_REACH_LIMIT := 300
 SPARE_REACH_BASE_DEF ?= build/flow/8_final/morlaix.def
 SPARE_REACH_B_DEF ?= build/eco/morlaix.def
 SPARE_REACH_C_DEF ?= build/eco_c/morlaix.def
 SPARE_REACH_S_DEF ?= build/flow_s/8_final/morlaix.def
+SPARE_REACH_SA1_DEF ?= build/eco_sa1/morlaix.def
 SPARE_REACH_OUT ?= build/spare_reach
 SPARE_REACH_SELFTEST ?= $(SPARE_REACH_OUT)/selftest
 SPARE_REACH = python3 tests/spares/spare_reach.py --lef $(CELL_LEF) \
@@ -111,6 +112,7 @@ spare-reach: tests/spares/spare_reach.py | $(SRAM_VIEWS)/done
 	$(call spare_reach_level,b,$(SPARE_REACH_B_DEF),) \
 	$(call spare_reach_level,c,$(SPARE_REACH_C_DEF),) \
 	$(call spare_reach_level,s,$(SPARE_REACH_S_DEF),$(SPARE_REACH_LIMIT)) \
+	$(call spare_reach_level,sa1,$(SPARE_REACH_SA1_DEF),$(SPARE_REACH_LIMIT)) \
 	echo "spare-reach:$$summary"; exit $$status
 
 # The base's layout held to SPARE_REACH_LIMIT must fail, and only as a layout with registers out of
