@@ -70,3 +70,9 @@ compact-f1,2026-12-26,4e6e0cc,route,0.355,,0.061,0,0,,31223,"S to GDS with the r
 signoff-q1,2026-12-26,657a896,signoff,0.574,0.000,0.090,0,0,450377,31214,"make signoff with --record: SIGNOFF PASS for morlaix (30 checks), morlaix_b (30), morlaix_c (31) and morlaix_s (30), own checks and views pass, base/B/C against release 1.2 same; S's one-step proof stopped after 4 min, two steps then EQUIVALENT in 14 s; 66 min"
 ci-4,2026-12-26,0900c67,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 11 min 16 s, S through its spare stage with its floorplan rules included"
 signoff-release4,2026-12-26,3d3dd60,signoff,0.574,0.000,0.090,0,0,450377,31214,"make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS for morlaix (31 checks), morlaix_b (31), morlaix_c (32) and morlaix_s (31), record 18/18 each, own checks, proofs and views pass, base/B/C DEF and GDS same as release 1.2, S DEF same as signoff-q1; 82 min"
+sa1-try1,2026-12-26,a530e6b-dirty,signoff,0.574,,0.090,,,,,"first S-A1 layout (pins as anchors, patch nets routed alone): signoff --only logic, timing and routing checks; clocks failed on 9 pins at 153.75 ps at tt (the active bit on S's slowest leaf), routing failed on 12 cut shorts, 3 cut spacings, 3 spacings and a short at the anchors"
+sa1-try2,2026-12-26,a530e6b-dirty,signoff,,,,,,,,"S-A1 with splice terminals on held wiring routed while it was out of the session: signoff --only routing failed on 3 opens of tie nets and 5 spacing or cut markers"
+sa1-try3,2026-12-26,a530e6b-dirty,signoff,0.574,,0.090,,0,,,"S-A1 with branches added by the router to the loaded wiring (DEF f69d151812e08deb): signoff --only logic, timing, routing, DRC and LVS checks, all 11 passed"
+eco-sa1,2026-12-26,1e561a2,eco,,,,,0,,,"make eco-sa1 rule on S's final DEF: 13 spare cells, 3 planning rounds (the router moved net17938 and stage_zone_scale[12], planned again without them), rule check 0 violations, DEF f69d151812e08deb twice; own checks, equivalence in two steps and mask XOR pass"
+sa1-record1,2026-12-26,b1cd9a8-dirty,signoff,0.574,0.000,0.090,0,0,450377,31282,"signoff run signoff/morlaix_sa1.toml --record -j 6: SIGNOFF PASS morlaix_sa1 (31 checks), 16 figures written to runs/signoff.csv; cells added, moved, removed, resized 0, nets rerouted 31; 40 min"
+ci-5,2026-12-26,1e561a2,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 13 min 47 s, S-A1's bench and faults included"

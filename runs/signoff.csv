@@ -63,3 +63,19 @@ morlaix_s,setup_slack_ns,0.574171
 morlaix_s,synth_cells,31214
 morlaix_s,timed_endpoints,34254
 morlaix_s,wire_length_um,2.26803e+06
+morlaix_sa1,bench_latency_clocks,11
+morlaix_sa1,bench_pixels_per_clock,2
+morlaix_sa1,cell_area_um2,450377
+morlaix_sa1,core_area_um2,4.72934e+06
+morlaix_sa1,die_area_um2,4.76333e+06
+morlaix_sa1,excepted_endpoints,6738
+morlaix_sa1,exceptions,12
+morlaix_sa1,hold_slack_ns,0.090085
+morlaix_sa1,latency_spread_clocks,0
+morlaix_sa1,max_delays_ns,12
+morlaix_sa1,period_ns,12.019
+morlaix_sa1,power_mw,102.113
+morlaix_sa1,setup_slack_ns,0.574068
+morlaix_sa1,synth_cells,31282
+morlaix_sa1,timed_endpoints,34266
+morlaix_sa1,wire_length_um,2.26992e+06

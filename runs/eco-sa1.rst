@@ -1,0 +1,160 @@
+S-A1: VS_LOW as a metal-only change of S (eco-sa1, sa1-try1 to sa1-try3, sa1-record1)
+========================================================================================
+
+S-A1 adds ``VS_LOW`` (``CONTROL`` bit 2) to S with S's spare cells alone, on S's routed layout
+(``build/flow_s/8_final/morlaix.def``, release 1.3). ``make eco-sa1`` runs the plan, trims the branches
+of the pins that nets lose, routes the new nets and the touched nets' new branches with every other
+wire held, splices the wiring back into S's DEF, checks it against the routing rules and writes the
+database, netlist and GDS. The layout it writes begins with SHA-256 ``f69d151812e08deb``, the same byte
+for byte when the make rule was run a second time into another folder.
+
+Patch plan
+----------
+
+The plan (``build/eco_sa1/reports/plan.txt``, written before any routing) takes 13 cells of four
+groups. The ring node's part sits in g32 beside the ``CONTROL`` staging registers, the active bit in
+g31 beside the active settings, and the frame-start term in g34, 95 um from the frame-start register.
+
+==================  ======  ========  ================================  ================
+Cell                Group   Master    Function                          Place (um)
+==================  ======  ========  ================================  ================
+spare_g32_flop      g32     sdfxtp_1  VS_LOW staging bit                1879.6, 522.2
+spare_g32_mux2      g32     mux2_2    staging hold mux                  1866.7, 514.1
+spare_g32_nand2_1   g32     nand2_2   read-back, select and bit         1830.8, 516.8
+spare_g32_nor2_1    g32     nor2_2    read-back, at 0x01                1838.2, 519.5
+spare_g32_or2       g32     or2_2     read-back into bit 2              1853.3, 514.1
+spare_g32_buf       g32     buf_2     relay of the staging bit to g31   1870.4, 519.5
+spare_g31_flop      g31     sdfxtp_1  VS_LOW active bit                 1867.1, 701.8
+spare_g31_and2      g31     and2_2    active bit's reset gate           1830.3, 701.8
+spare_g31_buf       g31     buf_2     relay 1 of the active bit         1865.8, 709.9
+spare_g11_buf       g11     buf_2     relay 2 of the active bit         1674.4, 712.6
+spare_g34_and2      g34     and2_2    rising edge of vin_vs             1562.2, 704.5
+spare_g34_nor2_1    g34     nor2_2    falling edge of vin_vs            1552.0, 704.5
+spare_g34_mux2      g34     mux2_2    frame start by polarity           1555.7, 693.6
+==================  ======  ========  ================================  ================
+
+The frame-start register's D becomes ``mux2(S = VS_LOW, A0 = vin_vs & ~s1_vs, A1 = ~(vin_vs | ~s1_vs))``,
+so ``vin_vs`` passes through two gates where it passed through one. S's ``nor2b_1`` that formed the
+rising term would have had to drive 100 um to g34, beyond its reach, so the rising term is a spare
+``and2`` and the ``nor2b`` is left driving nothing. The staging bit loads on the existing stage clock
+with a hold mux selected by the inverted 0x01 decode (``net6428``), and bit 2 of the stage 2 read data
+register takes ``read select & 0x01 & bit`` through an ``or2`` in front of its D.
+
+Each leg was counted against its driver's reach at ss (0.5 ns of output slew at 0.3 ns of input slew,
+from the Liberty tables; a wire at 1.25 times its length at the mean met1 to met3 capacitance). Three
+legs were beyond reach with a direct wire, and got spare buffers:
+
+::
+
+  signal                            driver                  load pF  reach pF  sinks (um)
+  u_ring.u_settings.stage_vs_low    spare_g32_flop/Q         0.0254    0.0331  mux2/A0 28, nand2_1/B 62, stage_zone_scale[2]/SCD 37, spare_g32_buf/A 21
+  eco_sa1_stage_vs_low_relay1       spare_g32_buf/X          0.0501    0.0644  spare_g31_and2/A 223
+  u_ring.u_active.set_vs_low        spare_g31_flop/Q         0.0147    0.0331  set_h_active[6]/SCD 33, spare_g31_buf/A 18
+  eco_sa1_set_vs_low_relay1         spare_g31_buf/X          0.0444    0.0644  spare_g11_buf/A 195
+  eco_sa1_set_vs_low_relay2         spare_g11_buf/X          0.0329    0.0644  spare_g34_mux2/S 136
+  net477 (vin_vs)                   rebuffer477/Y            0.1032    0.2135  spare_g34_and2/A 97, spare_g34_nor2_1/A 88
+  eco_sa1_frame_start_next          spare_g34_mux2/X         0.0259    0.0601  s1_frame_start/D 112
+  _09151_ (bit 2's next state)      _36347_/Y (o2bb2ai_1)    0.0110    0.0128  spare_g32_or2/A 45
+
+The first plan took the select of the staging mux straight from the ``inv_1`` that makes it, and the
+write data bit from a copy that runs on met4; the first was beyond reach, and the router could not
+add a branch to the second without routing it anew. The plan now takes the inverted copy of the
+select and the nearest copy of the write data with no met4 wiring (``_03031_``).
+
+Touched nets in S, with the layers their wiring uses (``li1`` being the bottom of the vias onto the
+pins): 17 nets, of which only ``net477`` (``vin_vs``) has met4 wiring. The four tie nets lose 29 pins
+between them.
+
+Wiring
+------
+
+Every touched net keeps its wiring. A lost pin loses its branch back to the first junction or kept pin
+(``flow/def_branch.py trim``); where the net's remaining met1 still covered a lost pin (the tie nets run
+in chains over their spares' inputs), those pieces go too, and the parts left are joined again by the
+router. The router loads each touched net's wiring as it is and routes only what connects the gained
+pins or the parts, with every other net held as special wiring. The step checks that each touched
+net keeps every one of its shapes (a wire cut where a branch joins it counts as kept when its pieces
+cover it) and that every new shape lies on met1 to met3. ``net477`` is routed in a second pass up to
+met4, since the router routes anew a net with wire above its top layer, with met4 closed everywhere
+but around its own met4 wiring.
+
+The router moved the wiring of two touched nets in the first rounds: the pixel reset copy
+``net17938`` and the scan link ``stage_zone_scale[12]``. The make rule runs the plan again without a
+net whose wiring moved, where another copy serves, up to four rounds; the third round kept every shape
+(reset copy ``net19839``, scan link ahead of ``stage_zone_scale[2]``). The spliced layout then had no
+violation in the router's rule check.
+
+Three earlier wiring schemes failed and were dropped. Anchoring a branch at a pin the net keeps put a
+second via on the pin beside the held one (cut short, cut spacing); taking the held wiring out of the
+session while a net was routed let other nets short to it; and a terminal placed on the held wiring
+left the router unaware of its own net's shapes (sign-off's routing check, sa1-try2: 3 opens of tie
+nets and 5 spacing or cut markers).
+
+Masks
+-----
+
+``make mask-xor-sa1`` (layer-by-layer XOR of S-A1's GDS against S's, 52 layers):
+
+::
+
+  mask_xor: mcon (67/44) differs, 68 shapes, 1.19 um2, may change
+  mask_xor: met1 (68/20) differs, 684 shapes, 58.75 um2, may change
+  mask_xor: via (68/44) differs, 108 shapes, 2.43 um2, may change
+  mask_xor: met2 (69/20) differs, 711 shapes, 173.15 um2, may change
+  mask_xor: via2 (69/44) differs, 65 shapes, 2.60 um2, may change
+  mask_xor: met3 (70/20) differs, 239 shapes, 153.97 um2, may change
+  mask_xor: 52 layers compared, 6 differ: mcon, met1, via, met2, via2, met3
+  mask_xor: pass
+
+Base layers up to ``li1``, via3, met4, via4 and met5 are S's. ``runs/patch_sa1.svg`` (and a PNG copy)
+shows the wiring added and removed on met1 to met3 around the spare cells used, written by
+``flow/patch_picture.py``.
+
+Clock leaves
+------------
+
+Each flop joins the nearest leaf of its own gate whose latest arrival at ss leaves 0.1 ns below the
+3.5 ns limit and whose clock-pin slew at tt, predicted from S's leaf report and the gate's Liberty
+table, stays 10 ps inside 150 ps. The first layout (sa1-try1) joined the active bit to the settings
+gate's leaf nearest g31, ``u_cell_copy17``, which was already S's slowest leaf at tt (142.7 ps), and
+sign-off's ``clocks`` check failed on 9 pins at 153.75 ps. ``make leaves-sa1`` on the final layout:
+
+::
+
+  leaf                                                  sinks    load tt pF        slew tt ns        latest ss ns
+  u_ring.u_settings.u_stage_gate.u_cell_copy12_clock    8 -> 9   0.0305 -> 0.0349  0.1071 -> 0.1194  2.4493 -> 2.4670
+  u_ring.u_active.u_settings_gate.u_cell_copy8_clock    4 -> 5   0.0157 -> 0.0415  0.0674 -> 0.1364  3.2707 -> 3.3762
+
+The active bit's leaf gained a 113 um branch, so its latest arrival rose by 105 ps; it stays 124 ps
+inside the limit, and the block's insertion is still S's latest pin. ``make clocks-sa1``: pix_clk
+insertion 3.487 ns and skew 0.313 ns at ss, ring_clk 2.475 / 0.124 ns, clock-pin slew at tt 144 ps
+(pix_clk), every corner and mode within limits.
+
+Own checks
+----------
+
+======================  ==============================================================================
+Check                   Result on the final layout
+======================  ==============================================================================
+sa1-checks              cells added, removed, moved, resized 0 (logic and physical); both mapped flops
+                        on existing leaves (``u_cell_copy8``, 4 base registers; ``u_cell_copy12``, 8);
+                        chain 8 and chain 14 one longer (295 and 296), shift simulation 16 of 16 chains
+xcheck-sa1              RTL and layout netlist pass, the active VS_LOW and the frame-start register
+                        probed with every clock gate output
+xcheck-sa1-selftest     the RTL without the reset gate fails on the active bit, as expected
+sa1-equivalence         synthesis against the RTL, and the layout netlist (spare flops renamed by the
+                        map) against the synthesis: EQUIVALENT both; with the map's two flops swapped,
+                        NOT-EQUIVALENT
+spare-reach             S-A1 within 300 um, as S
+sa1-targets             S's outline and utilization
+======================  ==============================================================================
+
+The map of the two flops to their RTL registers is ``runs/eco_map_sa1.tsv`` (written by
+``flow/eco_sa1_plan.tcl``).
+
+Sign-off
+--------
+
+sa1-try3 (``signoff run signoff/morlaix_sa1.toml --only`` the logic, timing and layout checks, DRC and
+LVS) passed all 11 checks it ran: setup +0.574 ns at ss, hold +0.090 ns, routing clean, DRC 0 (1,702 s),
+LVS match, antenna 0, ``frozen`` with the two flops under ``except``.
