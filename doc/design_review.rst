@@ -348,6 +348,71 @@ The plan of S, first drawn with a 350 um spine at 60% starting utilization (4.34
      - The statement's outline stays the base's, B's and C's. S is a separate part whose outline its specification gives, and the own outline and utilization checks take each level's figures.
      - ``make targets`` on the base and ``make s-targets`` on S, ``make targets-selftest`` (each level's figures fail on the other's layout), and the floorplan rules of the spare stage on each level.
 
+Release 1.3 review
+==================
+
+The released repository of release 1.3 was read and rebuilt from a clean checkout, and its findings are answered in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - N1
+     - S's clock insertion is 3.487 ns at ss, 13 ps inside the 3.5 ns limit, and its latest pin lies in the ring node's region. A flop that joins a leaf of S slows that leaf and can put the block over the limit.
+     - serious for any later change of S
+     - S-A1 joins each flop to the nearest leaf of its gate whose latest arrival at ss leaves 0.1 ns and whose predicted clock-pin slew at tt stays 10 ps inside the limit, read from S's own clock report and leaf report. A finer last padding step is left to a later all-layer revision of S.
+     - S-A1's clock check at every corner and mode, and the joined leaves before and after (runs record eco-sa1).
+   * - N2
+     - The route stage's slew fix printed a message when its reroute left an antenna violation and carried on, and reported no timing after its resizes.
+     - minor
+     - The fix stops the stage on an antenna violation left after its reroute, and reports setup and hold after a resize. The base's, B's, C's and S's layouts are unchanged byte for byte.
+     - A run of S's route stage, and the release comparison of all four released layouts.
+   * - N3
+     - S leaves a corner of about 600 x 450 um east of ``u_gain_mem`` with no logic cell, by construction of the two macro rows.
+     - minor, for a later outline
+     - No action in release 1.4.
+     - None.
+
+Release 1.4 plan review
+=======================
+
+The plan of S-A1, a metal-only change of S's routed layout, was read against the released scripts and S's layout before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - Routing a patch net again from scratch, as the C stepping does, can't join a clock leaf of S: its clock nets run on met3 and met4, so the leaf would lose its met4 wiring and every sink on it would move. The same holds for the other nets that gain or lose a pin.
+     - serious
+     - Every touched net keeps its wiring. A lost pin loses only its branch, trimmed back to the first junction (``flow/def_branch.py``); a gained pin is reached by a new branch on met1 to met3 that the router adds to the loaded wiring, and the step fails if a touched net loses any of its shapes or gains any above met3. The plan lists the layers of each touched net first.
+     - The wiring step's shape check, S-A1's masks from the layer XOR against S, the ``frozen`` check holding met4, via4, met5 and the clock tree, and the joined leaves' arrivals before and after.
+   * - E2
+     - A chain of drive-2 spares reaches only some 150 to 350 um of wire within the 0.5 ns slew limit at ss, and the patch points lie several groups apart.
+     - serious as raised, answered by measurement
+     - Before any routing the plan counts each leg's load against its driver's reach from the slow Liberty tables, and puts a spare buffer on any leg beyond it (three buffers in S-A1).
+     - The patch plan in the runs record, and sign-off's ``electrical`` check.
+   * - E3
+     - With its reset taken only from a gated leaf, the active ``VS_LOW`` would load the staging bit, which has no reset, so its value after power-up would be unknown. The four-state checks sampled only outputs that are delays of the input syncs.
+     - serious
+     - The active bit's data input is cleared through a spare ``and2`` by the pixel domain's synchronized reset, on the active settings' gated clock, whose enable includes the reset. The RTL describes that register, the specification says it clears at the first ``pix_clk`` edge of a pixel reset, and the four-state check probes the active bit and the frame-start register.
+     - ``make xcheck-sa1`` on S-A1's RTL and layout netlist, and ``make xcheck-sa1-selftest`` (the RTL without the reset gate fails on the active bit).
+   * - E4
+     - The project's scan and clock-leaf checks found new registers by name against the start layout, where the spare flops already exist, and sign-off's crossing check must name the staging flop under its spare name.
+     - minor
+     - The checks take the flops from the ECO's map, and S-A1's configuration names ``spare_g32_flop`` among the staging registers.
+     - ``make sa1-checks`` and sign-off's ``crossings`` on S-A1.
+
 Findings from testing
 =====================
 

@@ -65,7 +65,7 @@ The pixel latency is eleven clocks for every pair, so the syncs stay aligned wit
 Video timing
 ============
 
-The block needs at least 40 clocks of horizontal blanking after each line, 1,100 clocks from the last active pair of a frame to the next rising edge of ``vin_vs``, and 100 clocks from that edge to the first active line. The full-size raster at 72 Hz meets all three with a wide margin.
+The block needs at least 40 clocks of horizontal blanking after each line, 1,100 clocks from the last active pair of a frame to the next frame start (the rising edge of ``vin_vs``, or in S-A1 with ``VS_LOW`` set the falling edge), and 100 clocks from that edge to the first active line. The full-size raster at 72 Hz meets all three with a wide margin.
 
 Bring-up
 ========
@@ -158,10 +158,38 @@ supplies ``VPWR``, ``VGND``                             west, east    met5    bo
 
 Its views are written and read back as the base's, into ``build/views/s``. S's own figures (clock latencies, power, drop) are in the README, from the run that signed it off.
 
+S-A1 stepping
+-------------
+
+S-A1 is S with ``VS_LOW`` (``CONTROL`` bit 2), which makes the falling edge of ``vin_vs`` start a frame for a source whose sync is active low (interface specification). It replaces S in the chip as the same hard block: its outline, pins, pin order, supply straps, clock tree and every cell are S's, and only wiring on met1 to met3 and its vias differ. A chip that drives an active-high sync leaves ``VS_LOW`` at 0 and sees S's behaviour. A host changes ``VS_LOW`` with ``RUN`` low, since the commit that applies it cuts one frame short.
+
+================================  ==============================================
+Masks                             Between S and S-A1
+================================  ==============================================
+``mcon``, ``met1``, ``via``       changed
+``met2``, ``via2``, ``met3``      changed
+``via3``, ``met4``, ``via4``,     unchanged
+``met5``
+base layers up to ``li1``          unchanged
+================================  ==============================================
+
+S-A1 uses 13 of S's 720 spare cells, in four groups:
+
+======= ================== ====================================================================================
+Group   Region             Cells used
+======= ================== ====================================================================================
+g32     ring node          ``sdfxtp_1`` (staging bit), ``mux2_2``, ``nand2_2``, ``nor2_2``, ``or2_2``, ``buf_2``
+g31     active settings    ``sdfxtp_1`` (active bit), ``and2_2`` (its reset gate), ``buf_2``
+g11     guard              ``buf_2``
+g34     frame start        ``and2_2``, ``nor2_2``, ``mux2_2``
+======= ================== ====================================================================================
+
+The two flops joined existing leaves of their own gates: the staging bit the stage gate's leaf ``u_cell_copy12`` (``ring_clk``), the active bit the active settings gate's leaf ``u_cell_copy8`` (``pix_clk``). Each sits in an existing scan chain of its domain, so chain 8 (``pix_clk``) and chain 14 (``ring_clk``) are one flop longer than in S, and the tester's chain lengths for S-A1 must be 295 and 296. S's ``nor2b`` that formed the rising frame-start term now drives nothing. ``make views`` writes S-A1's views into ``build/views/sa1``.
+
 Hand-off views
 ==============
 
-``make views`` writes the views of all four levels from their final layouts, the base into ``build/views/base``, the B stepping into ``build/views/b``, the C stepping into ``build/views/c`` and S into ``build/views/s``. The base is taken from the flow's routed database and GDS (``build/flow``), the B stepping from the ECO's (``build/eco``), the C stepping from the metal change's (``build/eco_c``) and S from its own flow's (``build/flow_s``). ``VIEWS_BASE_FLOW``, ``VIEWS_ECO_BUILD``, ``VIEWS_ECO_C_BUILD`` and ``VIEWS_S_FLOW`` name other layout folders, to make views of an earlier layout. The SRAM views are those of the base's flow run.
+``make views`` writes the views of all five levels from their final layouts, the base into ``build/views/base``, the B stepping into ``build/views/b``, the C stepping into ``build/views/c``, S into ``build/views/s`` and S-A1 into ``build/views/sa1``. The base is taken from the flow's routed database and GDS (``build/flow``), the B stepping from the ECO's (``build/eco``), the C stepping from the metal change's (``build/eco_c``), S from its own flow's (``build/flow_s``) and S-A1 from its metal change's (``build/eco_sa1``). ``VIEWS_BASE_FLOW``, ``VIEWS_ECO_BUILD``, ``VIEWS_ECO_C_BUILD``, ``VIEWS_S_FLOW`` and ``VIEWS_SA1_BUILD`` name other layout folders, to make views of an earlier layout. The SRAM views are those of the base's flow run.
 
 ======================== =============================================================== ==========================
 File                     Content                                                         Read by
