@@ -61,9 +61,30 @@ write data bit from a copy that runs on met4; the first was beyond reach, and th
 add a branch to the second without routing it anew. The plan now takes the inverted copy of the
 select and the nearest copy of the write data with no met4 wiring (``_03031_``).
 
-Touched nets in S, with the layers their wiring uses (``li1`` being the bottom of the vias onto the
-pins): 17 nets, of which only ``net477`` (``vin_vs``) has met4 wiring. The four tie nets lose 29 pins
-between them.
+The 18 touched nets, with the layers their wiring uses in S (``li1`` is the bottom of the vias onto
+the pins), from the plan. Only ``net477`` (``vin_vs``) has met4 wiring, and the four tie nets lose 29
+pins between them:
+
+::
+
+  _03031_                                      li1,met1,met2,met3        lost  0 gained 1
+  _09151_                                      li1,met1,met2             lost  1 gained 1
+  _27775_                                      li1,met1,met2             lost  1 gained 0
+  net10295                                     li1,met1,met2             lost  0 gained 1
+  net10485                                     li1,met1,met2             lost  0 gained 1
+  net16598                                     li1,met1,met2,met3        lost  0 gained 2
+  net19839                                     li1,met1,met2,met3        lost  0 gained 1
+  net477                                       li1,met1,met2,met3,met4   lost  0 gained 2
+  net6428                                      li1,met1,met2             lost  0 gained 2
+  net8947                                      li1,met1,met2,met3        lost  0 gained 1
+  spare_g11_lo                                 li1,met1,met2,met3        lost  1 gained 0
+  spare_g31_lo                                 li1,met1,met2             lost  7 gained 0
+  spare_g32_lo                                 li1,met1,met2             lost 14 gained 0
+  spare_g34_lo                                 li1,met1,met2             lost  7 gained 0
+  u_ring.u_active.set_h_active[7]              li1,met1,met2             lost  1 gained 1
+  u_ring.u_active.u_settings_gate.u_cell_copy8_clock    li1,met1,met2    lost  0 gained 1
+  u_ring.u_settings.stage_zone_scale[0]        li1,met1,met2,met3        lost  1 gained 1
+  u_ring.u_settings.u_stage_gate.u_cell_copy12_clock    li1,met1,met2    lost  0 gained 1
 
 Wiring
 ------
@@ -158,3 +179,23 @@ Sign-off
 sa1-try3 (``signoff run signoff/morlaix_sa1.toml --only`` the logic, timing and layout checks, DRC and
 LVS) passed all 11 checks it ran: setup +0.574 ns at ss, hold +0.090 ns, routing clean, DRC 0 (1,702 s),
 LVS match, antenna 0, ``frozen`` with the two flops under ``except``.
+
+sa1-record1 (``signoff run signoff/morlaix_sa1.toml -j 6 --record``, 40 minutes) gave SIGNOFF PASS with
+31 checks and wrote S-A1's 16 figures to ``runs/signoff.csv``:
+
+===============================  =====================  =======================
+Figure                           S (signoff-q1)         S-A1 (sa1-record1)
+===============================  =====================  =======================
+Setup at ss, hold at ff          +0.574 / +0.090 ns     +0.574 / +0.090 ns
+Power on the workload            102.11 mW              102.11 mW
+Clock latency, skew (sign-off)   3.230 / 0.290 ns       3.230 / 0.290 ns
+Clock-pin slew at tt             142.7 ps               143.9 ps
+Port skew, IR drop               0.120 ns, 0.48%        0.120 ns, 0.48%
+Cells synthesized                31,214                 31,282
+Cells added, moved, removed      none (own layout)      0, 0, 0, resized 0
+Nets rerouted                                           31 (13 new, 18 touched)
+Coverage, mutants                100% / 99.75%, 93%     100% / 99.75%, 93%
+===============================  =====================  =======================
+
+Not run here: a gate-level run of the bench's new tests on the routed netlist beyond sign-off's own
+``gatesim``, and a one-clock-wide sync pulse at a change of ``VS_LOW``.

@@ -76,3 +76,4 @@ sa1-try3,2026-12-26,a530e6b-dirty,signoff,0.574,,0.090,,0,,,"S-A1 with branches 
 eco-sa1,2026-12-26,1e561a2,eco,,,,,0,,,"make eco-sa1 rule on S's final DEF: 13 spare cells, 3 planning rounds (the router moved net17938 and stage_zone_scale[12], planned again without them), rule check 0 violations, DEF f69d151812e08deb twice; own checks, equivalence in two steps and mask XOR pass"
 sa1-record1,2026-12-26,b1cd9a8-dirty,signoff,0.574,0.000,0.090,0,0,450377,31282,"signoff run signoff/morlaix_sa1.toml --record -j 6: SIGNOFF PASS morlaix_sa1 (31 checks), 16 figures written to runs/signoff.csv; cells added, moved, removed, resized 0, nets rerouted 31; 40 min"
 ci-5,2026-12-26,1e561a2,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 13 min 47 s, S-A1's bench and faults included"
+signoff-release5,2026-12-27,fd1940c,signoff,0.574,0.000,0.090,0,0,450377,31282,"make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS for morlaix (31 checks), morlaix_b (31), morlaix_c (32), morlaix_s (31) and morlaix_sa1 (32), record passing on each, own checks, eight proofs and views pass, base/B/C/S DEF and GDS same as release 1.3's digests, S-A1 DEF f69d151812e08deb as sa1-record1; 107 min"
