@@ -86,8 +86,8 @@ set tree_nets {}
 
 # A tree net is named apart from its cell. With the two names alike, the extraction's SPEF handed the
 # net's parasitics to another net.
-proc add_tree_cell {name x y input} {
-    set master [$::db findMaster $::trunk_cell]
+proc add_tree_cell {name x y input {cell ""}} {
+    set master [$::db findMaster [expr {$cell eq "" ? $::trunk_cell : $cell}]]
     set inst [odb::dbInst_create $::block $master $name]
     set y [clear_of_regions $x $y]
     $inst setLocation [expr {round($x * $::dbu) - [$master getWidth] / 2}] [expr {round($y * $::dbu)}]
@@ -212,10 +212,13 @@ set pin_y [expr {[microns [$pin_box yMax]] + 4 * $row_height}]
 # trunk from the pin up the west channel and along the spine, with repeaters
 set root_y [clear_of_regions $centre_x $centre_y]
 set trunk_length [expr {($centre_y - $pin_y) + ($centre_x - $pin_x) + ($centre_y - $root_y)}]
-set segments [expr {max(1, int(ceil($trunk_length / $trunk_repeater_spacing)))}]
-set net [add_tree_cell clock_trunk_0 $pin_x $pin_y $port_net]
-for {set stage 1} {$stage < $segments} {incr stage} {
-    set along [expr {$trunk_length * $stage / $segments}]
+# The first cell stands trunk_start along the way from the pin, where the port's driver is left the
+# first stretch of wire.
+set trunk_run [expr {$trunk_length - $trunk_start}]
+set segments [expr {max(1, int(ceil($trunk_run / $trunk_repeater_spacing)))}]
+set net $port_net
+for {set stage 0} {$stage < $segments} {incr stage} {
+    set along [expr {$trunk_start + $trunk_run * $stage / $segments}]
     if {$along <= $centre_y - $pin_y} {
         set x $pin_x
         set y [expr {$pin_y + $along}]
@@ -223,14 +226,18 @@ for {set stage 1} {$stage < $segments} {incr stage} {
         set x [expr {$pin_x + $along - ($centre_y - $pin_y)}]
         set y $centre_y
     }
-    set net [add_tree_cell clock_trunk_$stage $x $y $net]
+    set net [add_tree_cell clock_trunk_$stage $x $y $net [expr {$stage == 0 ? $trunk_first_cell : ""}]]
 }
 
 # The tree must not invert the clock. An inverting trunk with an odd count of stages to the taps
 # gets one more cell at the root.
-set inverting [regexp {clkinv|__inv} $trunk_cell]
+set tap_cell [expr {$clock_tap_cell eq "" ? $trunk_cell : $clock_tap_cell}]
+set inverting [regexp {inv_\d+$} $trunk_cell]
 set stage_count [expr {$segments + [llength $clock_tree_splits] + 1}]
-if {$inverting && $stage_count % 2} {
+set first_cell [expr {$trunk_first_cell eq "" ? $trunk_cell : $trunk_first_cell}]
+set inverting_count [expr {$segments - 1 + [regexp {inv_\d+$} $first_cell] + [llength $clock_tree_splits] +
+    [regexp {inv_\d+$} $tap_cell]}]
+if {$inverting && $inverting_count % 2} {
     set net [add_tree_cell clock_root $centre_x $root_y $net]
 }
 
@@ -264,7 +271,7 @@ foreach split $clock_tree_splits {
 set tap_count 0
 set nodes [lmap node $nodes {
     lassign $node x y input
-    list $x $y [add_tree_cell clock_tap_[incr tap_count] $x $y $input]
+    list $x $y [add_tree_cell clock_tap_[incr tap_count] $x $y $input $tap_cell]
 }]
 set taps [lmap node $nodes { lindex $node 2 }]
 puts "cts: trunk of $segments segments, $stage_count stages, [llength $taps] taps"
@@ -352,7 +359,7 @@ dict for {iterm tap} $tap_of {
 }
 
 # cells, rules and legal places of the trunk and the balanced tree
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing *2
 foreach net $tree_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -364,16 +371,20 @@ foreach inst $tree_cells {
 # leaf trees from the taps, and ring_clk; the gate copies drive their registers themselves
 set ring_net [[$block findBTerm ring_clk] getNet]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set leaf_root_options [expr {$clock_leaf_root_cell eq "" ? {} : [list -root_buf $clock_leaf_root_cell]}]
 clock_tree_synthesis -clk_nets [concat [lmap tap $taps { $tap getName }] [list [$ring_net getName]]] \
     -buf_list $clock_leaf_cells -max_skew $clock_leaf_skew -max_slew $clock_leaf_slew \
     -sink_clustering_size $clock_leaf_fanout \
-    -distance_between_buffers $clock_buffer_distance -apply_ndr none
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$leaf_root_options
 
 # Each SRAM gate gets an inverter beside it, fed from the input of its tap, where the clock is inverted.
 # The input of a tap comes about a leaf tree's depth ahead of its registers, so after the inverter and
 # the gate the macro's pin is near them, where a gate at the end of a leaf tree would add its own delay
 # to the latest latency of the block. The tap's driver is strong and carries the long wire to the
 # macro's edge.
+if {[regexp {inv_\d+$} $tap_cell] != [regexp {inv_\d+$} $sram_driver_cell]} {
+    error "cts: the SRAM gates' driver $sram_driver_cell and the tap cell $tap_cell must both invert or both not"
+}
 dict for {iterm tap} $sram_gate_taps {
     set gate [$iterm getInst]
     set tap_input [[[$tap getFirstOutput] getInst] findITerm A]
@@ -552,6 +563,38 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
         incr padded
     }
     if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {tap latest} $tap_latest {
+        dict set tap_latest $tap [late_arrival [register_sinks $tap]]
+    }
+}
+
+# Where fine padding is set, a tap still short of the target by more than clock_pad_fine_floor has its
+# own cell resized to close the rest of the gap: each size is tried and the one that brings the tap
+# closest to the target, at most clock_pad_fine_over past it, stays. A delay cell in the tap's input
+# adds at least 0.24 ns at the slow corner, and a whole clkbuf_16 step could set a new latest for
+# the clock.
+if {[llength $clock_pad_fine_cells]} {
+    dict for {tap latest} $tap_latest {
+        set gap [expr {$target - $latest}]
+        if {$gap < $clock_pad_fine_floor} continue
+        set tap_cell [[$tap getFirstOutput] getInst]
+        set built [[$tap_cell getMaster] getName]
+        set best $built
+        set best_miss [expr {-$gap}]
+        foreach cell $clock_pad_fine_cells {
+            $tap_cell swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set miss [expr {[late_arrival [register_sinks $tap]] - $target}]
+            if {$miss <= $clock_pad_fine_over && abs($miss) < abs($best_miss)} {
+                set best $cell
+                set best_miss $miss
+            }
+        }
+        $tap_cell swapMaster [$db findMaster $best]
+        puts [format "cts: %s %.3f ns short, %s leaves %.3f ns" [$tap getName] $gap $best $best_miss]
+    }
     detailed_placement
     estimate_parasitics -placement
     dict for {tap latest} $tap_latest {

@@ -6,7 +6,8 @@ FLOW_TOP := morlaix
 FLOW_VIEWS := build/flow/views
 
 # The base's flow by default. FLOW_LEVEL=s runs the same stages on the compact derivative S, with
-# S's settings over the base's and the C stepping's RTL, in a folder of its own.
+# S's settings over the base's and the C stepping's RTL, in a folder of its own; FLOW_LEVEL=f on the
+# F grade, with F's settings and F's sources.
 FLOW_LEVEL ?= base
 ifeq ($(FLOW_LEVEL),base)
 FLOW_BUILD := build/flow
@@ -17,8 +18,13 @@ FLOW_BUILD := build/flow_s
 FLOW_RTL := build/eco_c/rtl
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/settings_s.tcl
 export FLOW_LEVEL_SETTINGS := flow/settings_s.tcl
+else ifeq ($(FLOW_LEVEL),f)
+FLOW_BUILD := build/flow_f
+FLOW_RTL := build/eco_f/rtl
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/settings_f.tcl
+export FLOW_LEVEL_SETTINGS := flow/settings_f.tcl
 else
-$(error FLOW_LEVEL $(FLOW_LEVEL) is neither base nor s)
+$(error FLOW_LEVEL $(FLOW_LEVEL) is neither base, s nor f)
 endif
 FLOW_SDC := constraints/morlaix.sdc
 OPENROAD ?= openroad

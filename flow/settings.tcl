@@ -111,6 +111,10 @@ set spare_skip_masters {__(tapvpwrvgnd|fill|decap|diode)_}
 # at the slow corner, and the taps were reached only after 3.3 ns.
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set trunk_repeater_spacing 1300.0
+set trunk_start 0.0
+set trunk_first_cell ""
+set clock_trunk_width *2
+set clock_tap_cell ""
 set clock_tree_splits {x xy}
 set clock_layers met3-met4
 set clock_leaf_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
@@ -119,6 +123,7 @@ set clock_leaf_slew 0.15
 # Leaves of 49 to 55 registers reached 0.18 ns of pin slew at tt once routed, against the 0.15 ns limit,
 # and with 32 the tree builder eased its slew aim 2.6 times.
 set clock_leaf_fanout 16
+set clock_leaf_root_cell ""
 set clock_buffer_distance 800
 set clock_gate_pattern {dlclkp_\d+$}
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -136,6 +141,9 @@ set clock_node_slew 0.40
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pad_tolerance 0.14
 set clock_pad_rounds 8
+set clock_pad_fine_cells {}
+set clock_pad_fine_floor 0.03
+set clock_pad_fine_over 0.01
 
 # timing repair after the tree and after global routing
 set hold_margin 0.10

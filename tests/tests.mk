@@ -84,8 +84,9 @@ xcheck-selftest: $(CHECK_RTL) tests/xcheck/xcheck_tb.sv tests/xcheck/clock_probe
 # power of a whole sign-off run by part, and the estimate for the full raster
 POWER_RUN ?= $(SIGNOFF_OUT)/full
 POWER_LIMITS ?= signoff/morlaix.limits.toml
+POWER_DESIGN ?= design.json
 power-split: tests/power/power_split.py | $(SRAM_VIEWS)/done
-	python3 tests/power/power_split.py --run $(POWER_RUN) --limits $(POWER_LIMITS) --design design.json \
+	python3 tests/power/power_split.py --run $(POWER_RUN) --limits $(POWER_LIMITS) --design $(POWER_DESIGN) \
 	    --lib sky130_sram_2kbyte_1rw1r_32x512_8=$(SRAM_512_LIB) --lib sky130_sram_1kbyte_1rw1r_32x256_8=$(SRAM_256_LIB)
 
 # targets that sign-off does not judge; a missing report fails. The starting utilization and the

@@ -1,0 +1,42 @@
+# Morlaix-PLC F, the 80 Hz grade: the base's settings with F's own, by stage
+
+# runs
+set build build/flow_f
+
+# clocks: the pixel clock at 10.818 ns (92.44 MHz), which the constraints read
+set ::env(PIX_PERIOD) 10.818
+
+# synthesis
+# F is one netlist of its own sources (S-A1's with F's modules), so no dither net is held.
+set rtl_folder build/eco_f/rtl
+set rtl_files [concat $rtl_folder/morlaix_pkg.sv \
+    [lsort [lsearch -all -inline -not [glob -nocomplain $rtl_folder/*.sv] $rtl_folder/morlaix_pkg.sv]]]
+set kept_nets {}
+
+# routing
+set metal_change_nets {}
+set metal_change_registers {}
+
+# spare cells: S's rule, so that every register lies within 300 um of a group's centre
+set spare_groups 40
+set spare_register_reach 270.0
+
+# clock tree
+# One trunk segment, its cell 150 um from the pin. With the base's three, every tap came 0.15 ns
+# later on F's trial placement, since each repeater's delay cost more than the wire it split. With the
+# cell at the pin the routed trunk's far end broke the 0.5 ns slew limit (0.56 ns at ss); further out,
+# the port's driver made the whole tree later (0.15 ns at 400 um).
+set trunk_repeater_spacing 3400.0
+set trunk_start 150.0
+# A clkinv_8 at the root of the deepest leaf tree took 0.35 ns.
+set clock_leaf_root_cell sky130_fd_sc_hd__clkinv_16
+# Whole clkbuf_16 steps only while a tap is a step short, then the tap's own inverter sized to the
+# rest of the gap
+set clock_pad_tolerance 0.24
+set clock_pad_fine_cells {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkinv_1
+}
+
+# clock check: 0.1 ns kept below the block's 3.5 ns for a later metal change
+set clock_insertion_limit 3.4

@@ -1,0 +1,137 @@
+# Sign-off of the Morlaix-PLC block, F: the S-A1 stepping's function at 10.818 ns in the base's outline, laid out afresh
+include = "signoff/morlaix_f.limits.toml"
+design = "designs/morlaix_f.json"
+patience = 3
+
+# F is synthesized, placed and routed from its own sources, so nothing is held to an earlier layout.
+[files]
+synth = "build/flow_f/1_synth/morlaix.v"
+def = "build/flow_f/8_final/morlaix.def"
+gds = "build/flow_f/8_final/morlaix.gds"
+
+# modes: one SDC, case analysis by SIGNOFF_MODE, and F's pixel period in func
+[[mode]]
+name = "func"
+sdc = ["constraints/morlaix.sdc"]
+vars = { PIX_PERIOD = "10.818" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/morlaix.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/morlaix.sdc"]
+
+# SRAMs: run-time LEF copies with antenna gate areas, and our own behavioural models
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sram_model.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sram_model.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, which no cell meets; they are held to the SDC's 0.5 ns"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 25.0]
+
+# the functional budgets hold in the test modes too
+[[timing.port]]
+name = ["vin_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["vout_*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 22.5]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 22.5]
+
+# crossings between pix_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_commit_handshake.request", "u_ring.u_commit_handshake.acknowledge", "u_ring.u_snapshot.u_handshake.request", "u_ring.u_snapshot.u_handshake.acknowledge", "u_ring.u_table_read.u_handshake.request", "u_ring.u_table_read.u_handshake.acknowledge", "u_ring.u_table_fifo.write_gray", "u_ring.u_table_fifo.read_gray", "u_ring.u_table_fifo.refusal_gray"]
+reason = "four-phase handshake levels and Gray-coded FIFO pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins reach the flops directly"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_settings.stage_*", "u_guard.u_settings.staged_enable", "u_guard.u_settings.staged_step*", "u_guard.u_settings.staged_floor*", "u_guard.u_settings.staged_margin*"]
+reason = "staging registers, the margin's too, are held while the commit request is up; the pixel side copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_table_fifo.entry"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_table_read.read_word", "u_ring.u_table_read.word", "u_ring.u_table_read.word_closed"]
+reason = "table read address and data are held while the handshake's request or acknowledge is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_snapshot.snap_*"]
+reason = "the snapshot is held while the snapshot request is up; the ring side copies it on the synchronized request"
+
+# Table reads that meet the scaler's gain-set fetches, for the mutant that takes the word before the
+# memory's read data are valid. It counts in coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "table_read_tb"
+files = ["build/eco_sa1/model/morlaix_model.sv", "tb/ring_host.sv", "tests/bench/table_read_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
+
+# faults
+# S-A1's three, planted in S-A1's copy of the RTL, from which F's sources are then copied again
+[[fault]]
+patch = "tests/faults/without_vs_low.patch"
+build = "touch build/eco_sa1/rtl/done && make eco-f-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/vs_low_at_write.patch"
+build = "touch build/eco_sa1/rtl/done && make eco-f-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/vs_low_not_read.patch"
+build = "touch build/eco_sa1/rtl/done && make eco-f-sources"
+fails = "bench"
