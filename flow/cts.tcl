@@ -86,8 +86,8 @@ set tree_nets {}
 
 # A tree net is named apart from its cell. With the two names alike, the extraction's SPEF handed the
 # net's parasitics to another net.
-proc add_tree_cell {name x y input {cell ""}} {
-    set master [$::db findMaster [expr {$cell eq "" ? $::trunk_cell : $cell}]]
+proc add_tree_cell {name x y input} {
+    set master [$::db findMaster $::trunk_cell]
     set inst [odb::dbInst_create $::block $master $name]
     set y [clear_of_regions $x $y]
     $inst setLocation [expr {round($x * $::dbu) - [$master getWidth] / 2}] [expr {round($y * $::dbu)}]
@@ -226,18 +226,14 @@ for {set stage 0} {$stage < $segments} {incr stage} {
         set x [expr {$pin_x + $along - ($centre_y - $pin_y)}]
         set y $centre_y
     }
-    set net [add_tree_cell clock_trunk_$stage $x $y $net [expr {$stage == 0 ? $trunk_first_cell : ""}]]
+    set net [add_tree_cell clock_trunk_$stage $x $y $net]
 }
 
 # The tree must not invert the clock. An inverting trunk with an odd count of stages to the taps
 # gets one more cell at the root.
-set tap_cell [expr {$clock_tap_cell eq "" ? $trunk_cell : $clock_tap_cell}]
-set inverting [regexp {inv_\d+$} $trunk_cell]
+set inverting [regexp {clkinv|__inv} $trunk_cell]
 set stage_count [expr {$segments + [llength $clock_tree_splits] + 1}]
-set first_cell [expr {$trunk_first_cell eq "" ? $trunk_cell : $trunk_first_cell}]
-set inverting_count [expr {$segments - 1 + [regexp {inv_\d+$} $first_cell] + [llength $clock_tree_splits] +
-    [regexp {inv_\d+$} $tap_cell]}]
-if {$inverting && $inverting_count % 2} {
+if {$inverting && $stage_count % 2} {
     set net [add_tree_cell clock_root $centre_x $root_y $net]
 }
 
@@ -271,7 +267,7 @@ foreach split $clock_tree_splits {
 set tap_count 0
 set nodes [lmap node $nodes {
     lassign $node x y input
-    list $x $y [add_tree_cell clock_tap_[incr tap_count] $x $y $input $tap_cell]
+    list $x $y [add_tree_cell clock_tap_[incr tap_count] $x $y $input]
 }]
 set taps [lmap node $nodes { lindex $node 2 }]
 puts "cts: trunk of $segments segments, $stage_count stages, [llength $taps] taps"
@@ -359,7 +355,7 @@ dict for {iterm tap} $tap_of {
 }
 
 # cells, rules and legal places of the trunk and the balanced tree
-create_ndr -name clock_trunk -width $clock_trunk_width -spacing *2
+create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $tree_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -382,9 +378,6 @@ clock_tree_synthesis -clk_nets [concat [lmap tap $taps { $tap getName }] [list [
 # the gate the macro's pin is near them, where a gate at the end of a leaf tree would add its own delay
 # to the latest latency of the block. The tap's driver is strong and carries the long wire to the
 # macro's edge.
-if {[regexp {inv_\d+$} $tap_cell] != [regexp {inv_\d+$} $sram_driver_cell]} {
-    error "cts: the SRAM gates' driver $sram_driver_cell and the tap cell $tap_cell must both invert or both not"
-}
 dict for {iterm tap} $sram_gate_taps {
     set gate [$iterm getInst]
     set tap_input [[[$tap getFirstOutput] getInst] findITerm A]

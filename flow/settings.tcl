@@ -112,9 +112,6 @@ set spare_skip_masters {__(tapvpwrvgnd|fill|decap|diode)_}
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set trunk_repeater_spacing 1300.0
 set trunk_start 0.0
-set trunk_first_cell ""
-set clock_trunk_width *2
-set clock_tap_cell ""
 set clock_tree_splits {x xy}
 set clock_layers met3-met4
 set clock_leaf_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
