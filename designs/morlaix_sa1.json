@@ -77,7 +77,7 @@
       "+test=reset_pixel,vs_low_reset_pixel +seed=7 +margin=9",
       "+test=resets,vs_low_resets_min +seed=8 +margin=9 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=powerup +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=commit +seed=10 +margin=6",
+      "+test=commit,vs_low_one_clock +seed=10 +margin=6",
       "+test=short_rows +seed=11",
       "+test=hysteresis +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]

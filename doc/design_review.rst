@@ -413,6 +413,41 @@ The plan of S-A1, a metal-only change of S's routed layout, was read against the
      - The checks take the flops from the ECO's map, and S-A1's configuration names ``spare_g32_flop`` among the staging registers.
      - ``make sa1-checks`` and sign-off's ``crossings`` on S-A1.
 
+Release 1.4 review
+==================
+
+The released repository of release 1.4 was read beside a clean build of commit fd1940c and its sign-off reports (run signoff-release5). The findings are answered after the release, and S-A1's layout is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - U1
+     - S-A1's run record gives the block's worst setup slack but not the slack of the ``vin_vs`` path into the frame-start register, which now passes two gates where S had one.
+     - minor
+     - The record gives that path's slack, arrival and cells at ss on S and S-A1. Sign-off's timing reports list only the worst paths, so the arrival and cells come from a timing session of our own on the two layouts with the release run's parasitics and constraints (``make sa1-vs-path``), whose slack is sign-off's own to the picosecond.
+     - The runs record eco-sa1 (signoff-release5, sa1-path1), and the session seen to fail on S-A1's layout with S's parasitics.
+   * - U2
+     - The PNG copy of S-A1's patch picture shows the wiring but neither the names of the spare cells nor where the patch lies on the die.
+     - minor
+     - ``flow/patch_picture.py`` draws the PNG itself through KLayout's layout view, with the cell names, placed clear of each other, and an inset of the die with its macros and the close-up's box. The SVG carries the same inset.
+     - ``runs/patch_sa1.png`` and ``runs/patch_sa1.svg``, written again from S-A1's released layout.
+   * - U3
+     - The spare flop names in S-A1's sign-off configuration, the ``[frozen]`` exceptions and the staging bit's crossing, are written by hand. A plan that chose other spares would leave them wrong.
+     - minor
+     - ``make eco-sa1`` compares those names with the ECO's map after the layout is written and fails on any difference (``tests/eco/sa1_names.py``).
+     - ``make sa1-names-selftest``: a copy of the configuration with one flop renamed in either place, the map with its flops swapped, no map and a cut map line all fail, and the real files pass.
+   * - U4
+     - The four-state check never holds the active ``VS_LOW`` at 1 before a pixel reset, and no bench case puts a sync pulse one clock wide at the frame start that applies a ``VS_LOW`` change.
+     - minor
+     - The four-state check of S-A1 has a fourth case: ``VS_LOW`` written 1 through the ring and committed, then a pixel reset in mid-frame, after which the bit must read 0. The bench gains ``vs_low_one_clock``, which changes ``VS_LOW`` both ways with a one-clock pulse at the applying frame start. The case showed that the specification's text on changing ``VS_LOW`` while video runs did not hold for a one-clock pulse, whose end comes before the new polarity is in force; the specification now gives that case as the RTL and the model behave.
+     - ``make xcheck-sa1`` and ``make xcheck-sa1-selftest``, and the bench run ``commit,vs_low_one_clock`` (runs record eco-sa1).
+
 Findings from testing
 =====================
 

@@ -455,6 +455,8 @@ The commit that changes ``VS_LOW`` is applied at a frame start, which is an edge
 
 For example, take a source whose sync pulse is high for 4 clocks, read with ``VS_LOW`` at 0, and a commit that sets the bit. The rising edge at the start of a pulse applies the commit, and the falling edge 4 clocks later starts the next frame, so the frame between them lasts 4 clocks. From then on frames start at the falling edges, where the pulses end. A commit that clears the bit acts the same way with the levels swapped.
 
+A sync pulse of one clock ends before the new polarity is in force, so its end starts no frame. The frame that the applying frame start opened then runs to the next pulse, which starts a frame at its new-polarity edge, and no short frame is made. The bench holds this case (``vs_low_one_clock``).
+
 To keep the short frame off the panel, a host changes ``VS_LOW`` with ``RUN`` low, where the output is black.
 
 Reset of the active bit

@@ -1,6 +1,6 @@
 --- a/tb/morlaix_tb.sv
 +++ b/tb/morlaix_tb.sv
-@@ -26,6 +26,11 @@
+@@ -26,6 +26,12 @@
    localparam int PATTERN_PATCHES = 3;
    localparam int PATTERN_GRILLE = 4;
  
@@ -8,11 +8,12 @@
 +  // where a frame started on the other edge would begin.
 +  localparam int SYNC_NARROW = 6;
 +  localparam int SYNC_WIDE = 436;
++  localparam int SYNC_SINGLE = 1;
 +
    // ports
    logic        pix_clk;
    logic        pix_rst_n;
-@@ -176,6 +181,7 @@
+@@ -176,6 +182,7 @@
    int          pixel_reset_changes;
    realtime     last_frame_start_time;
    int          frame_starts;
@@ -20,7 +21,7 @@
    realtime     snapshot_due;
    realtime     commit_window_end;
    int          unknown_reports;
-@@ -206,7 +212,7 @@
+@@ -206,7 +213,7 @@
    // pixel side: model, expected pairs and output checks
    always @(posedge pix_clk) begin
      bit in_reset;
@@ -29,7 +30,7 @@
      logic [79:0] expected;
      logic [79:0] other;
      bit ok;
-@@ -233,8 +239,8 @@
+@@ -233,8 +240,8 @@
  
      // model
      if (!in_reset && pix_live >= 3 && model != null) begin
@@ -40,7 +41,7 @@
          if (model.commit_pending && $realtime < commit_window_end && alternative == null) begin
            alternative = model.clone();
            alternative.hold_commit = 1;
-@@ -243,9 +249,11 @@
+@@ -243,9 +250,11 @@
            alternative_other_ok = 1;
            note("commit close to frame start: both outcomes followed");
          end
@@ -53,7 +54,7 @@
        end
        expected = model.pixel_clock(vin_de, vin_vs, vin_data, ok);
        other = expected;
-@@ -284,6 +292,7 @@
+@@ -284,6 +293,7 @@
      end
      if (snapshot_due != 0 && $realtime >= snapshot_due && model != null) begin
        model.snapshot_crossed();
@@ -61,7 +62,7 @@
        snapshot_due = 0;
      end
  
-@@ -399,6 +408,10 @@
+@@ -399,6 +409,10 @@
    int          video_hblank;
    int          video_front;
    int          video_back;
@@ -72,7 +73,7 @@
    int          video_pattern;
    int          video_code_max;
    bit          video_stop;
-@@ -410,11 +423,15 @@
+@@ -410,11 +424,15 @@
    int          frames_ended;
    int          lines_ended;
  
@@ -90,7 +91,7 @@
      vin_data = data;
    endtask
  
-@@ -462,13 +479,14 @@
+@@ -462,13 +480,14 @@
      frame_short_phase = video_short_phase;
      frame_cut_row = video_cut_row;
      frame_cut_pairs = video_cut_pairs;
@@ -106,7 +107,7 @@
      for (int row = 0; row < video_rows; row++) begin
        int pairs = row_pairs(row);
        video_in_line = 1;
-@@ -926,7 +944,7 @@
+@@ -926,7 +945,7 @@
  
      task write_settings(settings_t s, input bit margin = 1);
        byte_queue q;
@@ -115,7 +116,7 @@
        q = field_bytes(s.h_active, 2);
        q = {q, field_bytes(s.v_active, 2)};
        q.push_back(s.zone_w);
-@@ -1206,10 +1224,10 @@
+@@ -1206,10 +1225,10 @@
  
      // Reset, load the tables with RUN low and the video running, commit the settings with
      // RUN still low so that the guard slope is settled, then commit RUN.
@@ -128,7 +129,7 @@
        check_register(REG_ID, 1);
        start_video(s.h_active, s.v_active, 48, 120, 1300, PATTERN_PATCHES, code_max);
        load_tables(code_max);
-@@ -2557,6 +2575,366 @@
+@@ -2557,6 +2576,395 @@
        #(2000.0);
      endtask
  
@@ -264,6 +265,35 @@
 +        end
 +        wait_frames(2);
 +        check_snapshot();
++      end
++    endtask
++
++    // VS_LOW changed both ways with RUN high on a sync pulse one clock wide, committed while the
++    // source still has the old polarity, so that the pulse's leading edge is the frame start that
++    // applies it. The trailing edge comes in the next clock, when the input stage still reads the
++    // old polarity, so it starts no frame, and until the source switches each frame starts a clock
++    // after its pulse.
++    task test_vs_low_one_clock();
++      settings_t s = polarity_settings(0);
++      int close;
++      video_vs_width = SYNC_SINGLE;
++      bring_up(s, 255);
++      wait_frames(1);
++      check_snapshot();
++      for (int change = 0; change < 2; change++) begin
++        s.vs_low = !s.vs_low;
++        close = close_frame_starts;
++        commit_settings(s);
++        wait_applied();
++        if (close_frame_starts != close)
++          error("testbench: the one-clock pulse that applied VS_LOW started a second frame");
++        check_snapshot();
++        wait_frames(2);
++        check_snapshot();
++        switch_source(s.vs_low);
++        wait_frames(2);
++        check_snapshot();
++        check_register(REG_CONTROL, 1);
 +      end
 +    endtask
 +
@@ -495,7 +525,7 @@
    endclass
  
    // ------------------------------------------------------------------
-@@ -2565,6 +2943,8 @@
+@@ -2565,6 +2973,8 @@
    initial begin
      realtime watchdog_ns;
      bench tests;
@@ -504,7 +534,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      rng_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) << 20) ^ longint'(seed);
-@@ -2598,6 +2978,7 @@
+@@ -2598,6 +3008,7 @@
      pixel_reset_change_time = 0;
      last_frame_start_time = 0;
      frame_starts = 0;
@@ -512,7 +542,7 @@
      output_checksum = 64'hCBF2_9CE4_8422_2325;
      output_pairs = 0;
      snapshot_due = 0;
-@@ -2628,6 +3009,10 @@
+@@ -2628,6 +3039,10 @@
      video_hblank = 48;
      video_front = 120;
      video_back = 1300;
@@ -523,7 +553,7 @@
      next_frame_start_time = 0;
      next_frame_end_time = 0;
      foreach (control_history[i]) control_history[i] = '0;
-@@ -2636,7 +3021,15 @@
+@@ -2636,7 +3051,15 @@
      $display("test %s seed %0d pix_clk %0.3f ns ring phase %0.2f ns", test_name, seed, pix_period,
               ring_phase);
  
@@ -540,7 +570,7 @@
      fork
        video_loop();
        begin
-@@ -2646,23 +3039,34 @@
+@@ -2646,23 +3069,35 @@
        end
      join_none
  
@@ -581,6 +611,7 @@
 +        "vs_low_edges": tests.test_vs_low_edges();
 +        "vs_low_change_idle": tests.test_vs_low_change_idle();
 +        "vs_low_change_run": tests.test_vs_low_change_run();
++        "vs_low_one_clock": tests.test_vs_low_one_clock();
 +        "vs_low_readback": tests.test_vs_low_readback();
 +        "vs_low_refused": tests.test_vs_low_refused();
 +        "vs_low_reset_pixel": tests.test_vs_low_reset_pixel();

@@ -55,25 +55,28 @@ SA1_SYNTH_NETLIST := $(SA1_BUILD)/synth/$(FLOW_TOP).v
 SA1_VS_LOW := u_ring.u_active.set_vs_low
 SA1_PROBES = $(XCHECK_PROBES) --register u_video_in.s1_frame_start=pix_clk
 
+# A fourth case: VS_LOW written 1 through the ring and committed, then a pixel reset while it is 1
+sa1_xcheck_run = $(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(1) $(SRAM_MODELS),-DCLOCK_PROBES -DVS_LOW_CASE +incdir+$(2),$(3))
+
 .PHONY: xcheck-sa1 xcheck-sa1-synth xcheck-sa1-selftest
 
 xcheck-sa1: $(SA1_RTL)/done tests/xcheck/xcheck_tb.sv tests/xcheck/clock_probes.py
 	mkdir -p $(SA1_XCHECK)
 	@echo "xcheck-sa1: RTL"
 	$(SA1_PROBES) --register $(SA1_VS_LOW)=pix_clk --rtl $(SA1_RTL_FILES) --out $(SA1_XCHECK)/rtl/clock_probes.svh
-	$(call xcheck_run,$(SA1_RTL_FILES),$(SA1_XCHECK)/rtl,$(SA1_XCHECK)/rtl.log)
+	$(call sa1_xcheck_run,$(SA1_RTL_FILES),$(SA1_XCHECK)/rtl,$(SA1_XCHECK)/rtl.log)
 	@echo "xcheck-sa1: $(SA1_NETLIST)"
 	@test -f $(SA1_NETLIST) || { echo "xcheck-sa1: no netlist $(SA1_NETLIST)"; exit 1; }
 	$(SA1_PROBES) --mapped-register $(SA1_VS_LOW)=pix_clk --register-map $(SA1_MAP) --gate-copies \
 	    --rtl $(SA1_RTL_FILES) --netlist $(SA1_NETLIST) --out $(SA1_XCHECK)/layout/clock_probes.svh
-	$(call xcheck_run,$(SA1_NETLIST),$(SA1_XCHECK)/layout,$(SA1_XCHECK)/layout.log)
+	$(call sa1_xcheck_run,$(SA1_NETLIST),$(SA1_XCHECK)/layout,$(SA1_XCHECK)/layout.log)
 
 # the same probes on the synthesized netlist, where every register keeps its RTL name
 xcheck-sa1-synth: $(SA1_RTL)/done $(SA1_SYNTH_NETLIST) tests/xcheck/xcheck_tb.sv tests/xcheck/clock_probes.py
 	mkdir -p $(SA1_XCHECK)
 	$(SA1_PROBES) --register $(SA1_VS_LOW)=pix_clk --rtl $(SA1_RTL_FILES) --netlist $(SA1_SYNTH_NETLIST) \
 	    --out $(SA1_XCHECK)/synth/clock_probes.svh
-	$(call xcheck_run,$(SA1_SYNTH_NETLIST),$(SA1_XCHECK)/synth,$(SA1_XCHECK)/synth.log)
+	$(call sa1_xcheck_run,$(SA1_SYNTH_NETLIST),$(SA1_XCHECK)/synth,$(SA1_XCHECK)/synth.log)
 
 # The check on a copy of the RTL whose active VS_LOW register has no reset gate must fail on that
 # register. The map lookup is tried on the synthesized netlist: a map that names the register's flop
@@ -99,7 +102,7 @@ xcheck-sa1-selftest: $(SA1_RTL)/done $(SA1_SYNTH_NETLIST) tests/xcheck/xcheck_tb
 	patch -p1 -d $(SA1_SELFTEST) --no-backup-if-mismatch < $(SA1_XCHECK_FAULT)
 	$(SA1_PROBES) --register $(SA1_VS_LOW)=pix_clk --rtl $(SA1_SELFTEST_RTL) --out $(SA1_SELFTEST)/probes/clock_probes.svh
 	@status=0; \
-	if ( $(call xcheck_run,$(SA1_SELFTEST_RTL),$(SA1_SELFTEST)/probes,$(SA1_SELFTEST)/fault.log) ); then \
+	if ( $(call sa1_xcheck_run,$(SA1_SELFTEST_RTL),$(SA1_SELFTEST)/probes,$(SA1_SELFTEST)/fault.log) ); then \
 	    echo "xcheck-sa1-selftest: the check passed on the fault"; status=1; \
 	elif grep -q "ERROR: .* $(SA1_VS_LOW) unknown in [1-9][0-9]* clocks after power-up" $(SA1_SELFTEST)/fault.log; then \
 	    echo "xcheck-sa1-selftest: the check fails on $(SA1_VS_LOW), as expected"; \
@@ -127,10 +130,12 @@ SA1_PNR = SA1_BUILD=$(SA1_BUILD) FLOW_LEVEL_SETTINGS=flow/settings_s.tcl PYTHON_
 SA1_LEAF_GATES := u_ring.u_active.u_settings_gate.u_cell* u_ring.u_settings.u_stage_gate.u_cell*
 
 # S's layout and clock check come first, from S's own flow; they are no prerequisites of the rules
-# below, since this make has no rules for S's files.
+# below, since this make has no rules for S's files. The sign-off configuration's spare flop names
+# are then compared with the map that the plan wrote.
 eco-sa1:
 	$(S_MAKE) gds clocks
 	$(MAKE) --no-print-directory $(SA1_BUILD)/$(FLOW_TOP).gds
+	$(MAKE) --no-print-directory sa1-names SA1_CHECK_MAP=$(SA1_BUILD)/eco_map.tsv
 
 # $(call sa1_leaves,DEF,SPEF FOLDER,CORNER,REPORT)
 sa1_leaves = LEAF_CORNER=$(3) LEAF_LAYOUT=$(1) LEAF_SPEF=$(2)/$(3).spef LEAF_GATES="$(SA1_LEAF_GATES)" LEAF_REPORT=$(4) \
@@ -185,6 +190,31 @@ leaves-sa1: $(SA1_BUILD)/leaves_s_tt_025C_1v80.tsv $(SA1_BUILD)/leaves_s_ss_100C
 	python3 tests/eco/joined_leaves.py --plan $(SA1_BUILD)/reports/plan.txt --before $(SA1_BUILD)/leaves_s_tt_025C_1v80.tsv \
 	    $(SA1_BUILD)/leaves_s_ss_100C_1v60.tsv --after $(SA1_BUILD)/leaves_sa1_tt_025C_1v80.tsv $(SA1_BUILD)/leaves_sa1_ss_100C_1v60.tsv
 
+# The vin_vs path into the frame-start register at ss, on S's and S-A1's layouts of a build whose
+# sign-off ran (SA1_PATH_BUILD), with that run's parasitics and the constraints it read back. The
+# sign-off reports list only the worst paths, and its list of endpoints gives no arrival or gates.
+.PHONY: sa1-vs-path
+
+SA1_PATH_BUILD ?= build
+SA1_PATH_OUT ?= build/sa1_vs_path
+SA1_PATH_CORNER := ss_100C_1v60
+
+# $(call sa1_path,NAME,DEF,SIGN-OFF FOLDER)
+sa1_path = PATH_CORNER=$(SA1_PATH_CORNER) PATH_LAYOUT=$(2) PATH_SPEF=$(3)/parasitics/$(SA1_PATH_CORNER).spef \
+    PATH_SDC=$(3)/timing/func/$(SA1_PATH_CORNER)/effective.sdc PATH_FROM=vin_vs \
+    PATH_TO='u_video_in.s1_frame_start$$_DFF_PP0_/D' PATH_REPORT=$(SA1_PATH_OUT)/$(1).rpt \
+    $(OPENROAD) -no_splash -exit flow/path_report.tcl > $(SA1_PATH_OUT)/$(1).log 2>&1 || \
+    { grep -v "WARNING STA-1648" $(SA1_PATH_OUT)/$(1).log | tail -20; exit 1; }
+
+sa1-vs-path: flow/path_report.tcl
+	rm -rf $(SA1_PATH_OUT)
+	mkdir -p $(SA1_PATH_OUT)
+	$(call sa1_path,s,$(SA1_PATH_BUILD)/flow_s/8_final/$(FLOW_TOP).def,$(SA1_PATH_BUILD)/signoff/full_s)
+	$(call sa1_path,sa1,$(SA1_PATH_BUILD)/eco_sa1/$(FLOW_TOP).def,$(SA1_PATH_BUILD)/signoff/full_sa1)
+	@for level in s sa1; do \
+	    grep -E "^(slack|arrival|gates)" $(SA1_PATH_OUT)/$$level.rpt | sed "s/^/$$level: /"; \
+	done
+
 # Equivalence of S-A1 in two steps, as for S: its synthesis against its RTL, then the layout netlist
 # against its synthesis, with the two spare flops under their registers' names from the ECO's map
 .PHONY: sa1-equivalence
@@ -214,7 +244,7 @@ sa1-power-split:
 # S-A1's own checks, each run even when one before it failed
 sa1-own-checks:
 	status=0; \
-	for check in clocks-sa1 leaves-sa1 xcheck-sa1 xcheck-sa1-selftest sa1-checks mask-xor-sa1 sa1-targets; do \
+	for check in clocks-sa1 leaves-sa1 xcheck-sa1 xcheck-sa1-selftest sa1-checks sa1-names-selftest mask-xor-sa1 sa1-targets; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

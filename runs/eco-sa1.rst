@@ -1,5 +1,5 @@
-S-A1: VS_LOW as a metal-only change of S (eco-sa1, sa1-try1 to sa1-try3, sa1-record1)
-========================================================================================
+S-A1: VS_LOW as a metal-only change of S (eco-sa1, sa1-try1 to sa1-try3, sa1-record1, sa1-path1)
+===================================================================================================
 
 S-A1 adds ``VS_LOW`` (``CONTROL`` bit 2) to S with S's spare cells alone, on S's routed layout
 (``build/flow_s/8_final/morlaix.def``, release 1.3). ``make eco-sa1`` runs the plan, trims the branches
@@ -127,9 +127,11 @@ Masks
   mask_xor: 52 layers compared, 6 differ: mcon, met1, via, met2, via2, met3
   mask_xor: pass
 
-Base layers up to ``li1``, via3, met4, via4 and met5 are S's. ``runs/patch_sa1.svg`` (and a PNG copy)
-shows the wiring added and removed on met1 to met3 around the spare cells used, written by
-``flow/patch_picture.py``.
+Base layers up to ``li1``, via3, met4, via4 and met5 are S's. ``runs/patch_sa1.svg`` shows the wiring
+added and removed on met1 to met3 around the spare cells used, with their names and an inset of the
+die that marks the close-up's box. Both files are written by ``flow/patch_picture.py``: the SVG by the
+script itself, and ``runs/patch_sa1.png`` by KLayout 0.30.8's layout view (``klayout -zz``), which the
+script hands the same drawing as a layout of its own (section "Release 1.4 review").
 
 Clock leaves
 ------------
@@ -198,4 +200,161 @@ Coverage, mutants                100% / 99.75%, 93%     100% / 99.75%, 93%
 ===============================  =====================  =======================
 
 Not run here: a gate-level run of the bench's new tests on the routed netlist beyond sign-off's own
-``gatesim``, and a one-clock-wide sync pulse at a change of ``VS_LOW``.
+``gatesim``. The one-clock sync pulse at a change of ``VS_LOW`` was added after the release (section
+"Release 1.4 review").
+
+Release 1.4 review
+------------------
+
+The review of release 1.4 raised four items on S-A1 (design review, release 1.4 review, U1 to U4).
+None of the answers touches what feeds the layout: ``build/eco_sa1/morlaix.def`` still begins with
+``f69d151812e08deb``, and ``make release-compare`` finds all five levels the same as release 1.4.
+
+The ``vin_vs`` path (sa1-path1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above give the block's worst setup slack only. Sign-off's timing reports of the release
+run signoff-release5 list the five worst paths of each group, and the path from ``vin_vs`` into the
+frame-start register is not among them. Its list of endpoints gives the slack of the worst path into
+each pin, and for the register's D that path starts at ``vin_vs``, but it gives no arrival or cells.
+We therefore timed the path in an OpenROAD session of our own on the two released DEFs of that build,
+with signoff-release5's extracted parasitics at ss and the constraints its timer read back
+(``make sa1-vs-path SA1_PATH_BUILD=FOLDER`` with the release build's folder, ``flow/path_report.tcl``).
+Its slacks are sign-off's to the picosecond.
+
+==========================================  ===================  ===================
+Functional mode, ss 100 C                   S                    S-A1
+==========================================  ===================  ===================
+Setup slack, sign-off (signoff-release5)    +4.477 ns            +3.566 ns
+Setup slack, own session (sa1-path1)        +4.477 ns            +3.566 ns
+Arrival at D (sa1-path1)                    9.563 ns             10.423 ns
+Required time (sa1-path1)                   14.040 ns            13.989 ns
+Port to D, after the 8.191 ns input delay   1.372 ns             2.232 ns
+Logic gates after the five repeaters        ``_51740_`` nor2b_1  ``spare_g34_and2``
+                                                                 and2_2,
+                                                                 ``spare_g34_mux2``
+                                                                 mux2_2
+==========================================  ===================  ===================
+
+The five repeaters are the same on both (``rebuffer473`` buf_8, ``rebuffer474`` to ``rebuffer476``
+clkinv_4, ``rebuffer477`` inv_8). From the port to D S-A1 takes 0.86 ns more: 0.84 ns in its two gates
+against S's one, 0.70 ns of that in the ``mux2``, and the rest in ``rebuffer477``, which drives two
+more pins. The required time is 0.05 ns earlier because the flop's setup time grows with the mux's
+slower output slew (0.688 against 0.638 ns at 0.18 against 0.06 ns). The path keeps 3.0 ns more than
+the block's worst slack, and in the two test modes it has 31.5 ns on S-A1 and 32.5 ns on S. From the
+S-A1 report of sa1-path1:
+
+::
+
+     4    0.1009    0.1257    0.1643    9.2933 v rebuffer477/Y (sky130_fd_sc_hd__inv_8)
+     1    0.0050    0.0806    0.4101    9.7189 v spare_g34_and2/X (sky130_fd_sc_hd__and2_2)
+     1    0.0233    0.1824    0.7001   10.4193 v spare_g34_mux2/X (sky130_fd_sc_hd__mux2_2)
+                                       10.4230   data arrival time
+                                        3.5660   slack (MET)
+
+The session stops if a net with a load has no parasitics, since such a net would be timed as if it
+had no wire. Outputs that drive no net or a net without a load (869 on S-A1, among them S's
+``nor2b`` now left driving nothing) have none and are left out. Given S-A1's DEF with S's parasitics
+it failed as it should: ``42 nets ... without parasitics and 13 partly without``, the first of them
+``eco_sa1_set_vs_low_relay2``.
+
+Patch picture
+~~~~~~~~~~~~~
+
+The PNG committed with the release showed the wiring without the SVG's names and cell markers, and
+neither file showed where the patch lies. ``flow/patch_picture.py`` now draws an inset of the die
+(3,362 x 1,417 um, with the nine SRAMs and the close-up's box in red) in the corner of the close-up
+that the patch's wiring touches least, and places each cell's name clear of the others, with a leader where a
+name had to move. It writes the PNG itself. The view of the ``klayout`` Python module draws no text,
+so the script writes the drawing as a small GDS and has the ``klayout`` program draw it. Both files
+were written again from ``build/eco_sa1`` with the same counts as before (89, 81 and 29 shapes added
+and 48, 18 and 0 removed on met1, met2 and met3), and a second run gave the same bytes. With
+``--klayout /bin/false`` the script stops and says the PNG was not drawn.
+
+Spare flop names
+~~~~~~~~~~~~~~~~
+
+``make eco-sa1`` now ends with ``make sa1-names``, which compares the flops in
+``signoff/morlaix_sa1.toml``, the ``[frozen]`` exceptions and each crossing whose patterns cover a
+mapped register, with the ECO's map (``tests/eco/sa1_names.py``). We ran it on
+``build/eco_sa1/eco_map.tsv`` without rebuilding the layout:
+
+::
+
+  sa1-names: frozen except: spare_g31_flop, spare_g32_flop; map: spare_g31_flop, spare_g32_flop, same
+  sa1-names: crossing 4 (qualified): names spare_g32_flop; map: spare_g32_flop, same
+
+``make sa1-names-selftest`` passed. Each bad copy failed, for example:
+
+::
+
+  sa1-names: frozen except: spare_g30_flop, spare_g32_flop; map: spare_g31_flop, spare_g32_flop, DIFFERS
+  sa1-names: crossing 4 (qualified): names spare_g33_flop; map: spare_g32_flop, DIFFERS
+  sa1-names: crossing 4 (qualified): names spare_g32_flop; map: spare_g31_flop, DIFFERS
+
+The last line is the map with its two flops swapped, which the exceptions alone would not catch. No
+map and a map line cut short end with status 2.
+
+``VS_LOW`` at 1 before a pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S-A1's four-state check (``make xcheck-sa1``) has a fourth case after the three of the other levels:
+the host writes ``CONTROL`` as 0x05 and commits, and once the probe of the active bit reads 1 the
+pixel reset is asserted in mid-frame. The bit must read 1 when the reset starts and 0 when it ends,
+and outputs and probes are then checked as after the other resets. The other levels compile the
+four-state testbench without the case, and their output is as before (checked on the base's RTL and
+on the B stepping's copy).
+
+::
+
+  vout_de known in every clock, high in 320, 368, 512 and 304 after each reset
+  VS_LOW 1 when the pixel reset was asserted and 0 when it was released
+  284 passed, 0 failed
+
+These lines are the layout netlist's, and the RTL gave 81 passed, 0 failed. In ``make
+xcheck-sa1-selftest`` the RTL without the reset gate fails on the active bit as before, and the new
+case fails on it too: ``VS_LOW 1 when the pixel reset was asserted and 1 when it was released,
+expected 1 and 0``.
+
+One-clock sync pulse at a ``VS_LOW`` change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's ``vs_low_one_clock`` runs with a sync pulse one clock wide and changes ``VS_LOW`` both
+ways with ``RUN`` high, committed while the source still has the old polarity, so that the pulse's
+leading edge is the frame start that applies the change. The pulse ends in the next clock, while the
+input stage still reads the old polarity, so the model and the RTL start no second frame there; each
+frame then starts a clock after its pulse until the source switches. The test checks every output
+pair and snapshot against the model and that no second frame start came. It runs after ``commit`` in
+the tenth bench run, so S-A1 keeps 12 runs. The specification's text on changing ``VS_LOW`` while
+video runs put the next frame start at the end of the applying pulse, which holds for pulses of two
+clocks or more. It now gives the one-clock case as the RTL and the model behave.
+
+``make bench-sa1``: lock, design and bench PASS, 12 of 12 runs, the tenth with 63 frames and
+72,576 pairs where ``commit`` alone had 41 and 47,232 in signoff-release5. ``make faults-sa1``: 3 of 3 faults caught, as
+before. To see the case fail, we built the bench with Verilator outside sign-off on a copy of the
+model that takes the new polarity in the clock right after the applying frame start: the case alone
+gave ``BENCH FAIL``, 8,775 errors and 24 frames where the model in use gives 22.
+
+Release comparison
+~~~~~~~~~~~~~~~~~~
+
+``tests/release/release14.digests`` holds the digests of all five levels, written by ``make
+release-digests`` from the clean build of fd1940c that signoff-release5 signed off (16 minutes with
+the five levels side by side). Its base, B, C and S lines are those of release 1.3's file, which stays
+committed, and ``make release-compare`` now reads release 1.4's. On today's ``build/`` (17 minutes):
+
+::
+
+  base: DEF same, GDS same on 52 layers
+  b: DEF same, GDS same on 52 layers
+  c: DEF same, GDS same on 52 layers
+  s: DEF same, GDS same on 52 layers
+  sa1: DEF same, GDS same on 52 layers
+
+``make release-compare-selftest`` on the new file failed each bad case as expected, among them S's
+digests against the base's layout (52 of 52 layers differ) and the base with one met1 shape moved
+(``68/20 met1`` alone differs).
+
+The checks in this section after sa1-path1 form run sa1-review1. Not run: ``make eco-sa1`` itself,
+so the names check has not yet run inside that rule, ``make xcheck-sa1-synth``, and a gate-level run
+of ``vs_low_one_clock``.

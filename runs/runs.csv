@@ -77,3 +77,5 @@ eco-sa1,2026-12-26,1e561a2,eco,,,,,0,,,"make eco-sa1 rule on S's final DEF: 13 s
 sa1-record1,2026-12-26,b1cd9a8-dirty,signoff,0.574,0.000,0.090,0,0,450377,31282,"signoff run signoff/morlaix_sa1.toml --record -j 6: SIGNOFF PASS morlaix_sa1 (31 checks), 16 figures written to runs/signoff.csv; cells added, moved, removed, resized 0, nets rerouted 31; 40 min"
 ci-5,2026-12-26,1e561a2,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 13 min 47 s, S-A1's bench and faults included"
 signoff-release5,2026-12-27,fd1940c,signoff,0.574,0.000,0.090,0,0,450377,31282,"make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS for morlaix (31 checks), morlaix_b (31), morlaix_c (32), morlaix_s (31) and morlaix_sa1 (32), record passing on each, own checks, eight proofs and views pass, base/B/C/S DEF and GDS same as release 1.3's digests, S-A1 DEF f69d151812e08deb as sa1-record1; 107 min"
+sa1-path1,2026-12-27,724d57f-dirty,timing,3.566,,,,,,,"make sa1-vs-path on the release build of fd1940c: vin_vs to u_video_in.s1_frame_start at ss in func, slack +4.477 ns on S and +3.566 ns on S-A1 with signoff-release5's parasitics and constraints, equal to sign-off's endpoint slacks; arrival 9.563 and 10.423 ns"
+sa1-review1,2026-12-27,724d57f-dirty,checks,,,,,,,,"release 1.4 review items on S-A1: make bench-sa1 PASS 12 of 12 runs with vs_low_one_clock, faults-sa1 3 of 3, xcheck-sa1 RTL 81/0 and layout 284/0 with VS_LOW 1 before a pixel reset, xcheck-sa1-selftest and sa1-names-selftest failing each bad case, release-compare all five levels same as release 1.4's digests"

@@ -9,7 +9,11 @@ module xcheck_tb;
   localparam int SETTLE_CLOCKS = 2;
   localparam int FRAMES = 2;
   localparam int MAX_PRINTED = 10;
+`ifdef VS_LOW_CASE
+  localparam int RESETS = 4;
+`else
   localparam int RESETS = 3;
+`endif
 
   // small raster: 16 pairs by 8 rows
   localparam int LINE_PAIRS = 16;
@@ -69,10 +73,11 @@ module xcheck_tb;
   end
 
   // Both resets from time 0, then a pixel reset alone and a ring reset alone, each in the middle
-  // of a frame with the ring busy, all at the minimum length. Inputs stay known throughout.
+  // of a frame with the ring busy, all at the minimum length. Inputs stay known throughout. S-A1
+  // adds a pixel reset while VS_LOW is 1.
   int reset_index = 0;
   bit run_done = 1'b0;
-  string reset_names [RESETS] = '{"power-up", "the pixel reset", "the ring reset"};
+  string reset_names [4] = '{"power-up", "the pixel reset", "the ring reset", "the pixel reset with VS_LOW at 1"};
 
   event frame_done;
   event row_start;
@@ -113,6 +118,9 @@ module xcheck_tb;
     ring_rst_n = 1'b1;
     @(frame_done);
     repeat (FRAMES) @(frame_done);
+`ifdef VS_LOW_CASE
+    vs_low_case();
+`endif
     run_done = 1'b1;
   end
 
@@ -164,6 +172,9 @@ module xcheck_tb;
   // A ring reset cuts the packet on the wire. After a pixel reset the host ends its packets and
   // commits again, because the active settings are back at their reset values.
   bit host_restart = 1'b0;
+`ifdef VS_LOW_CASE
+  bit vs_low_write = 1'b0;
+`endif
 
   always @(negedge pix_rst_n) host_restart = 1'b1;
 
@@ -180,6 +191,13 @@ module xcheck_tb;
     send('{8'h18, 8'h00, 8'h01, 8'h01, 8'h00});
     send('{8'h18, 8'h00, 8'h02, 8'h00, 8'h00});
     while (!host_restart) begin
+`ifdef VS_LOW_CASE
+      if (vs_low_write) begin
+        send('{8'h18, 8'h00, 8'h01, 8'h05, 8'h00});
+        send('{8'h18, 8'h00, 8'h02, 8'h00, 8'h00});
+        vs_low_write = 1'b0;
+      end
+`endif
       send('{8'h10, 8'h40, 8'h00, 8'h00, 8'h00, 8'h00});
       send('{8'h10, 8'h00, 8'h40, 8'h00, 8'h00, 8'h00});
       send('{8'h38, 8'h12, 8'h34, 8'h56, 8'h00});
@@ -287,7 +305,53 @@ module xcheck_tb;
     #(RING_PERIOD / 4.0);
     if (ring_settled) sample_probes(1'b1, ring_cycles);
   end
+
+`ifdef VS_LOW_CASE
+  // S-A1: the host writes CONTROL with RUN and VS_LOW and commits, and once the active bit reads 1
+  // the pixel reset is asserted in mid-frame. The bit has no asynchronous reset, so it must have
+  // cleared by the end of the reset.
+  int vs_low_probe = -1;
+  logic vs_low_at_reset = 1'bx;
+  logic vs_low_at_release = 1'bx;
+
+  initial foreach (probe_names[i]) if (probe_names[i] == "u_ring.u_active.set_vs_low") vs_low_probe = i;
+
+  wire vs_low_active = vs_low_probe < 0 ? 1'bx : probe[vs_low_probe];
+
+  task automatic vs_low_case();
+    vs_low_write = 1'b1;
+    fork
+      wait (vs_low_active === 1'b1);
+      repeat (FRAMES + 1) @(frame_done);
+    join_any
+    disable fork;
+    mid_frame();
+    reset_index = 3;
+    vs_low_at_reset = vs_low_active;
+    pix_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    vs_low_at_release = vs_low_active;
+    pix_rst_n = 1'b1;
+    @(frame_done);
+    repeat (FRAMES) @(frame_done);
+  endtask
 `endif
+`endif
+
+  // one count for each reset: "5, 6 and 7", or with the resets named
+  function automatic string each_reset(int counts [RESETS], bit named);
+    string text = "";
+    foreach (counts[r]) begin
+      text = {text, r == 0 ? "" : r == RESETS - 1 ? " and " : ", ", $sformatf("%0d", counts[r])};
+      if (named) text = {text, r == 0 ? " clocks after " : " after ", reset_names[r]};
+    end
+    return text;
+  endfunction
+
+  function automatic bit high_after_each(int counts [RESETS]);
+    foreach (counts[r]) if (counts[r] == 0) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // verdict
   initial begin
@@ -298,13 +362,12 @@ module xcheck_tb;
     passed = 0;
     failed = 0;
     foreach (names[i]) begin
-      if (unknown[i] == 0 && high[i][0] > 0 && high[i][1] > 0 && high[i][2] > 0) begin
-        $display("%s known in every clock, high in %0d, %0d and %0d after each reset", names[i],
-                 high[i][0], high[i][1], high[i][2]);
+      if (unknown[i] == 0 && high_after_each(high[i])) begin
+        $display("%s known in every clock, high in %s after each reset", names[i], each_reset(high[i], 1'b0));
         passed++;
       end else begin
-        $error("%s unknown in %0d clocks, high in %0d, %0d and %0d after each reset", names[i],
-               unknown[i], high[i][0], high[i][1], high[i][2]);
+        $error("%s unknown in %0d clocks, high in %s after each reset", names[i], unknown[i],
+               each_reset(high[i], 1'b0));
         failed++;
       end
     end
@@ -313,12 +376,11 @@ module xcheck_tb;
       int known = 0;
       int idle = 0;
       foreach (probe_names[i]) begin
-        if (probe_unknown[i][0] + probe_unknown[i][1] + probe_unknown[i][2] == 0) begin
+        if (probe_unknown[i].sum() == 0) begin
           known++;
           passed++;
         end else begin
-          $error("%s unknown in %0d clocks after power-up, %0d after the pixel reset and %0d after the ring reset",
-                 probe_names[i], probe_unknown[i][0], probe_unknown[i][1], probe_unknown[i][2]);
+          $error("%s unknown in %s", probe_names[i], each_reset(probe_unknown[i], 1'b1));
           failed++;
         end
         if (probe_high[i] == 0) idle++;
@@ -326,6 +388,19 @@ module xcheck_tb;
       $display("clock probes: %0d gate outputs and %0d SRAM clock pins, %0d known in every clock, %0d never high",
                GATE_PROBES, PIN_PROBES, known, idle);
     end
+`ifdef VS_LOW_CASE
+    if (vs_low_probe < 0) begin
+      $error("VS_LOW case: no probe of u_ring.u_active.set_vs_low");
+      failed++;
+    end else if (vs_low_at_reset === 1'b1 && vs_low_at_release === 1'b0) begin
+      $display("VS_LOW 1 when the pixel reset was asserted and 0 when it was released");
+      passed++;
+    end else begin
+      $error("VS_LOW %b when the pixel reset was asserted and %b when it was released, expected 1 and 0",
+             vs_low_at_reset, vs_low_at_release);
+      failed++;
+    end
+`endif
 `else
     $display("clock probes: none included");
 `endif
