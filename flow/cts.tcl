@@ -373,6 +373,87 @@ clock_tree_synthesis -clk_nets [concat [lmap tap $taps { $tap getName }] [list [
     -sink_clustering_size $clock_leaf_fanout \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$leaf_root_options
 
+# The tree builder's leaf tree for one tap came out 0.35 ns later than on a near-identical placement,
+# while the other taps' trees were the same (F's tries). Where retry sizes are set, a tap whose latest
+# register lies more than clock_leaf_retry_excess behind the middle tap's has its leaf tree built again
+# alone at each sink cluster size, and then once more at the size that gave the earliest latest
+# register. That last build need not equal the try at its size, so the log gives both.
+proc leaf_tree {tap} {
+    set sinks {}
+    set cells {}
+    set nets [list $tap]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match "clkbuf_*_[$tap getName]*" [$inst getName]]} {
+                lappend cells $inst
+                lappend nets [[$inst getFirstOutput] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    list $sinks $cells
+}
+
+proc leaf_latest {tap} {
+    set latest 0.0
+    foreach iterm [lindex [leaf_tree $tap] 0] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+proc build_leaf_tree {tap size} {
+    lassign [leaf_tree $tap] sinks cells
+    foreach inst $cells {
+        set output [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    clock_tree_synthesis -clk_nets [list [$tap getName]] \
+        -buf_list $::clock_leaf_cells -max_skew $::clock_leaf_skew -max_slew $::clock_leaf_slew \
+        -sink_clustering_size $size \
+        -distance_between_buffers $::clock_buffer_distance -apply_ndr none {*}$::leaf_root_options
+    estimate_parasitics -placement
+    leaf_latest $tap
+}
+
+if {[llength $clock_leaf_retry_sizes]} {
+    estimate_parasitics -placement
+    set tap_leaf_latest {}
+    foreach tap $taps {
+        dict set tap_leaf_latest $tap [leaf_latest $tap]
+    }
+    set middle [lindex [lsort -real [dict values $tap_leaf_latest]] [expr {[llength $taps] / 2}]]
+    dict for {tap latest} $tap_leaf_latest {
+        if {$latest - $middle <= $clock_leaf_retry_excess} continue
+        set best_size ""
+        set best $latest
+        foreach size $clock_leaf_retry_sizes {
+            set retry [build_leaf_tree $tap $size]
+            puts [format "cts: %s leaf tree at %d sinks a cluster: latest %.3f ns" [$tap getName] $size $retry]
+            if {$retry < $best} {
+                set best_size $size
+                set best $retry
+            }
+        }
+        if {$best_size eq ""} {
+            set best_size $clock_leaf_fanout
+        }
+        set latest_now [build_leaf_tree $tap $best_size]
+        puts [format "cts: %s leaf tree kept at %d sinks a cluster, latest %.3f ns (first build %.3f, middle tap %.3f)" \
+            [$tap getName] $best_size $latest_now $latest $middle]
+    }
+}
+
 # Each SRAM gate gets an inverter beside it, fed from the input of its tap, where the clock is inverted.
 # The input of a tap comes about a leaf tree's depth ahead of its registers, so after the inverter and
 # the gate the macro's pin is near them, where a gate at the end of a leaf tree would add its own delay

@@ -1,4 +1,4 @@
-# Hand-off views of the base, the B and C steppings and S for the chip: make views
+# Hand-off views of the base, the B and C steppings, S, S-A1 and F for the chip: make views
 
 STA ?= sta
 VIEWS_BUILD := build/views
@@ -6,6 +6,7 @@ VIEWS_BASE_FLOW ?= $(FLOW_BUILD)
 VIEWS_ECO_BUILD ?= $(ECO_BUILD)
 VIEWS_ECO_C_BUILD ?= $(ECO_C_BUILD)
 VIEWS_S_FLOW ?= $(S_BUILD)
+VIEWS_F_FLOW ?= $(F_BUILD)
 VIEWS_SA1_BUILD ?= $(SA1_BUILD)
 VIEWS_SRAM_VIEWS ?= $(VIEWS_BASE_FLOW)/views
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -14,7 +15,7 @@ VIEWS_INPUTS := flow/handoff.tcl flow/handoff_check.tcl flow/handoff.mk flow/set
 
 .PHONY: views
 
-views: $(VIEWS_BUILD)/base/done $(VIEWS_BUILD)/b/done $(VIEWS_BUILD)/c/done $(VIEWS_BUILD)/s/done $(VIEWS_BUILD)/sa1/done
+views: $(VIEWS_BUILD)/base/done $(VIEWS_BUILD)/b/done $(VIEWS_BUILD)/c/done $(VIEWS_BUILD)/s/done $(VIEWS_BUILD)/sa1/done $(VIEWS_BUILD)/f/done
 
 # each revision from its final database and GDS
 $(VIEWS_BUILD)/base/done: $(VIEWS_BASE_FLOW)/7_route/$(FLOW_TOP).odb $(VIEWS_BASE_FLOW)/8_final/$(FLOW_TOP).gds
@@ -22,6 +23,11 @@ $(VIEWS_BUILD)/b/done: $(VIEWS_ECO_BUILD)/$(FLOW_TOP).odb $(VIEWS_ECO_BUILD)/$(F
 $(VIEWS_BUILD)/c/done: $(VIEWS_ECO_C_BUILD)/$(FLOW_TOP).odb $(VIEWS_ECO_C_BUILD)/$(FLOW_TOP).gds
 $(VIEWS_BUILD)/s/done: $(VIEWS_S_FLOW)/7_route/$(FLOW_TOP).odb $(VIEWS_S_FLOW)/8_final/$(FLOW_TOP).gds
 $(VIEWS_BUILD)/sa1/done: $(VIEWS_SA1_BUILD)/$(FLOW_TOP).odb $(VIEWS_SA1_BUILD)/$(FLOW_TOP).gds
+$(VIEWS_BUILD)/f/done: $(VIEWS_F_FLOW)/7_route/$(FLOW_TOP).odb $(VIEWS_F_FLOW)/8_final/$(FLOW_TOP).gds
+
+# F's views take F's settings, and with them its pixel period
+$(VIEWS_BUILD)/f/done: flow/settings_f.tcl
+$(VIEWS_BUILD)/f/done: export FLOW_LEVEL_SETTINGS := flow/settings_f.tcl
 
 views_env = HANDOFF_OUT=$(@D) HANDOFF_DB=$(filter %.odb,$^) HANDOFF_SRAM_VIEWS=$(VIEWS_SRAM_VIEWS)
 

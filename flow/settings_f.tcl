@@ -30,6 +30,10 @@ set trunk_repeater_spacing 3400.0
 set trunk_start 150.0
 # A clkinv_8 at the root of the deepest leaf tree took 0.35 ns.
 set clock_leaf_root_cell sky130_fd_sc_hd__clkinv_16
+# A gate copy of eight registers reached 151 ps of pin slew at tt on F's trial placement.
+set clock_gate_fanout 7
+# The leaf tree of a tap that comes out late is built again at these sink cluster sizes.
+set clock_leaf_retry_sizes {12 16 20}
 # Whole clkbuf_16 steps only while a tap is a step short, then the tap's own inverter sized to the
 # rest of the gap
 set clock_pad_tolerance 0.24
