@@ -12,3 +12,12 @@ define sim_run
 	status=$$?; grep -v ": warning: " $(4) | tail -25; \
 	[ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$$" $(4)
 endef
+
+# $(call sim_exhaustive,TOP,PARAMETERS,FILES,LOG): a bench that tries every input and ends with its own
+# "N passed, N failed" line, within 10 minutes; fails unless the run exits 0 and that line counts no
+# failure
+define sim_exhaustive
+	timeout 600 $(SIM_TOOL) sim --top $(1) $(2) --seed 1 $(3) > $(4) 2>&1; \
+	status=$$?; tail -2 $(4); \
+	[ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$$" $(4)
+endef
