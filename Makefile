@@ -16,6 +16,8 @@ include eco/stepping_c.mk
 include flow/compact.mk
 include eco/stepping_sa1.mk
 include flow/grade_f.mk
+include formal/f/f.mk
+include formal/f/products.mk
 include tests/eco/sa1_checks.mk
 include tests/release/release.mk
 include flow/handoff.mk

@@ -8,6 +8,13 @@
     "build/eco_f/rtl/sram_port_gate.sv",
     "build/eco_f/rtl/sync_2ff.sv",
     "build/eco_f/rtl/reset_sync.sv",
+    "build/eco_f/rtl/booth_carry_save.sv",
+    "build/eco_f/rtl/booth_digits.sv",
+    "build/eco_f/rtl/booth_multiplier.sv",
+    "build/eco_f/rtl/booth_product.sv",
+    "build/eco_f/rtl/carry_save_tree.sv",
+    "build/eco_f/rtl/prefix_adder.sv",
+    "build/eco_f/rtl/scaler_booth_tree.sv",
     "build/eco_f/rtl/video_in.sv",
     "build/eco_f/rtl/current_est.sv",
     "build/eco_f/rtl/load_acc.sv",

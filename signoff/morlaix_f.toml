@@ -135,3 +135,41 @@ fails = "bench"
 patch = "tests/faults/vs_low_not_read.patch"
 build = "touch build/eco_sa1/rtl/done && make eco-f-sources"
 fails = "bench"
+
+# one in each of F's rewritten arithmetic modules, planted in F's copy of the sources
+[[fault]]
+patch = "tests/faults/f_booth_sign.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f_frame_booth_sign.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f_prefix_carry.patch"
+fails = "bench"
+
+# the frame controller's clears, a clock after start
+[[fault]]
+patch = "tests/faults/f_frame_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f_products_booth.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f_products_current.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f_products_gain_fetch.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f_products_lerp.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f_products_tree.patch"
+fails = "bench"
