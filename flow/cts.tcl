@@ -498,7 +498,10 @@ for {set round 0} {$round < $clock_gate_rounds} {incr round} {
             continue
         }
         if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $limit} continue
-        set driver [[[[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet] getFirstOutput] getInst]
+        # A tree's root cell is fed by the clock port, which has no cell to make larger.
+        set source [[[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet] getFirstOutput]
+        if {$source eq "NULL"} continue
+        set driver [$source getInst]
         if {$driver in $tree_cells || [$driver findITerm A] eq "NULL"} continue
         set input [get_pins "[$driver getName]/A"]
         if {max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) > $clock_node_slew} {
@@ -726,7 +729,7 @@ foreach inst $tree_cells {
 # repair at the slow corner for setup and at the fast corner for hold
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

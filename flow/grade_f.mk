@@ -93,3 +93,49 @@ f-checks:
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# The guard's loop proof on F's copy of the guard, whose three files are S-A1's (the B stepping's
+# hysteresis), with the bridge it assumes checked line for line against the one proved on its own;
+# and the same proof on F's copy with the up step ignoring the margin, which must fail.
+F_GUARD_FILES := guard_settings.sv guard_step.sv inframe_guard.sv
+
+.PHONY: f-proof-guard f-proof-guard-fault f-proof-guard-fault-check f-proofs-fast f-proofs
+
+f-proof-guard: $(F_RTL)/done
+	rm -rf $(FORMAL_BUILD)/hysteresis
+	mkdir -p $(FORMAL_BUILD)/hysteresis/rtl
+	cp $(addprefix $(F_RTL)/,$(F_GUARD_FILES)) $(FORMAL_BUILD)/hysteresis/rtl/
+	timeout 3600 $(SBY) -f -j $(SBY_JOBS) $(GUARD_SBY) -d $(FORMAL_BUILD)/guard_f hysteresis
+	$(MAKE) --no-print-directory formal-identity
+
+f-proof-guard-fault: $(F_RTL)/done
+	rm -rf $(FORMAL_BUILD)/margin_fault
+	mkdir -p $(FORMAL_BUILD)/margin_fault/rtl
+	cp $(addprefix $(F_RTL)/,$(F_GUARD_FILES)) $(FORMAL_BUILD)/margin_fault/rtl/
+	patch -p1 -d $(FORMAL_BUILD)/margin_fault < formal/guard/margin_fault.patch
+	timeout 3600 $(SBY) -f -j $(SBY_JOBS) $(GUARD_SBY) -d $(FORMAL_BUILD)/guard_f_margin_fault margin_fault
+
+# passes only when the proof finds the fault
+f-proof-guard-fault-check:
+	! $(MAKE) --no-print-directory f-proof-guard-fault
+	grep -q '^FAIL' $(FORMAL_BUILD)/guard_f_margin_fault/status
+
+# F's arithmetic proofs with their seeded faults (each with a time budget in its configuration, and
+# a run without a verdict fails), then the guard's; every one runs even when one before it failed
+F_ARITHMETIC_PROOFS := f-proof-prefix f-proof-prefix-fault-check f-proof-multiplier f-proof-multiplier-fault-check \
+    f-proof-frame f-proof-frame-fault-check f-proof-stage10 f-proof-stage10-fault-check \
+    f-proof-products f-proof-products-fault-check
+
+f-proofs-fast:
+	status=0; \
+	for proof in $(F_ARITHMETIC_PROOFS); do \
+	    $(MAKE) --no-print-directory $$proof || { echo "f-proofs: $$proof failed"; status=1; }; \
+	done; \
+	exit $$status
+
+f-proofs:
+	status=0; \
+	for proof in f-proofs-fast f-proof-guard f-proof-guard-fault-check; do \
+	    $(MAKE) --no-print-directory $$proof || { echo "f-proofs: $$proof failed"; status=1; }; \
+	done; \
+	exit $$status

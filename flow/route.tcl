@@ -110,7 +110,7 @@ puts "route: [llength $change_nets] nets held to $metal_change_layers"
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
-repair_timing -setup
+repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

@@ -146,6 +146,7 @@ set clock_pad_fine_over 0.01
 
 # timing repair after the tree and after global routing
 set hold_margin 0.10
+set setup_margin 0.0
 
 # routing
 set pnr_hooks tools/pnr_hooks.tcl

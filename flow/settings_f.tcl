@@ -30,10 +30,13 @@ set trunk_repeater_spacing 3400.0
 set trunk_start 150.0
 # A clkinv_8 at the root of the deepest leaf tree took 0.35 ns.
 set clock_leaf_root_cell sky130_fd_sc_hd__clkinv_16
+# Leaves built to the base's 0.15 ns aim reached 155 to 157 ps of pin slew at tt on F's layouts.
+set clock_leaf_slew 0.13
 # A gate copy of eight registers reached 151 ps of pin slew at tt on F's trial placement.
 set clock_gate_fanout 7
-# The leaf tree of a tap that comes out late is built again at these sink cluster sizes.
-set clock_leaf_retry_sizes {12 16 20}
+# The leaf tree of a tap that comes out late is built again at these sink cluster sizes. Trees kept
+# at 20 reached 155 ps of pin slew at tt on F's first placement.
+set clock_leaf_retry_sizes {12 16}
 # Whole clkbuf_16 steps only while a tap is a step short, then the tap's own inverter sized to the
 # rest of the gap
 set clock_pad_tolerance 0.24
@@ -41,6 +44,11 @@ set clock_pad_fine_cells {
     sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
     sky130_fd_sc_hd__clkinv_1
 }
+
+# timing repair
+# On F's first layout the route stage's extraction left the worst path 0.01 ns short with 57
+# endpoints inside 0.3 ns, so repair aims 0.1 ns past the period's edge.
+set setup_margin 0.10
 
 # clock check: 0.1 ns kept below the block's 3.5 ns for a later metal change
 set clock_insertion_limit 3.4
