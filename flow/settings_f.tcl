@@ -17,6 +17,10 @@ set kept_nets {}
 set metal_change_nets {}
 set metal_change_registers {}
 
+# floorplan
+# The base's outline, with F's own starting utilization, which the floorplan and targets checks hold
+set utilization 0.465
+
 # spare cells: S's rule, so that every register lies within 300 um of a group's centre
 set spare_groups 40
 set spare_register_reach 270.0
