@@ -532,3 +532,53 @@ Cases that the bench and the mutants found after the reviews, with their covers.
      - serious
      - The patch takes seven cells of the one group nearest the adder inputs, and the base gives the dither enable and column registers the strongest drive of their kind, under ``dont_touch``, since repair had sized them back.
      - Sign-off's ``electrical`` and ``slack`` on C (runs record eco-c1).
+
+Release 1.5 plan review
+=======================
+
+The plan of the F grade, as first drawn, was read against the requirements, the locked limits, the constraints, the flow settings and clock tree script, the guard, scaler, subpixel and video input RTL, the guard's proof, the power and target scripts and the run records, and the released base and S layouts were timed at 10.818 ns with the route stage's extraction at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - Rewriting the products as partial-product trees and proving each changed module against S-A1's with registers paired leaves miters of two multiplier structures, which the project has seen end without a verdict, and the guard's loop proof matches ``s6_product`` to the ``*`` operator term for term.
+     - serious
+     - Each new arithmetic module is proved once against its operator in word-level steps (each row against its term, each compressor level against the sum of its input rows, the final adder against ``+``) on z3, or by exhaustive simulation where its operands total 24 bits or fewer. The changed modules are then proved against S-A1's at their ports with the proved modules standing in, by miters with induction where registers moved. The guard is unchanged in F, so its loop proof runs as it stands on F's copy of the guard, with the bridge check line for line. Every proof has a time budget, and each family is seen to fail on a seeded fault.
+     - ``make f-proofs`` (in ``make signoff``), ``make f-proofs-fast`` (in CI).
+   * - V2
+     - The largest failing class was read as the subpixels' final adders, but its 241 endpoints are stage 10's carry-save registers, reached through a 40-gate fan-out of one word register and seven full-adder levels.
+     - serious
+     - Stage 10 is its own class: a copy of the code-curve word per pair of subpixels, and 15 radix-4 Booth rows in six levels (26 and seven before), with the code's digits formed in the stage 2 to 8 delay line.
+     - Runs records f-trial1 and f-closure1 (placed: 40 endpoints at -0.653 ns to one at -0.015 ns; routed worst +0.140 to +0.368 ns), and F's sign-off.
+   * - V3
+     - ``vin_de`` forms the line-end marker in the same clock and the markers reach the frame controller's ``start``, which clears 128 registers through a buffer tree; on S's layout that path missed 10.818 ns by 0.13 ns.
+     - serious
+     - The frame controller clears ``total``, ``remaining`` and ``drop`` from a registered copy of ``start``, so the pixel input path ends at one flop. The frame controller's miter with induction shows that the later clear changes no port.
+     - ``make f-proof-frame``, F's port budgets in sign-off, and the class table of f-closure1 (no pixel input endpoint within 0.6 ns).
+   * - V4
+     - The power goal scaled all of release 1.1's 110 mW by the clock while the SRAM supply figures stayed at 6 and 4 mW per macro, which leaves 122 mW 5 mW loose.
+     - serious
+     - F's limits give the SRAMs 6.67 and 4.44 mW per macro, the same energy per clock, in the power figure and the IR analysis alike, with the goal at 122 mW.
+     - F's sign-off power and IR figures (README, F column).
+   * - V5
+     - The plan held insertion to 3.4 ns with the base's tree rules, which had given 3.316 to 3.487 ns and moved by 0.4 ns between near-identical placements, padded in whole ``clkbuf_16`` steps, and the own clock check enforced 3.5 ns only.
+     - serious
+     - F's own clock check holds 3.4 ns from F's settings. F's tree takes one trunk segment, leaf-tree roots of ``clkinv_16``, leaf trees built again where one comes out late, and a last padding step that resizes the tap's own inverter to the gap. The tree was judged on F's trial placement and again on F's first placement.
+     - ``make f-clocks``; runs records f-clock1 and f-closure1.
+   * - V6
+     - The tree builder's leaf tree for one tap came out 0.35 ns later, with the same sinks, between two placements that differed only in a few spare cells, so a single build can break the insertion limit by chance.
+     - minor
+     - The tree stage measures each tap's latest register after the leaf trees are built and builds a late tap's tree again alone at 12 and 16 sinks a cluster. A rebuild at the best size need not equal its try, and the log gives both.
+     - Runs record f-clock1, and F's clock check.
+   * - V7
+     - The tree stage's pass that enlarges slow drivers took the clock port for a cell, and stopped, once ``ring_clk``'s root cell was a ``clkinv_16`` fed by the port.
+     - minor
+     - The pass skips a root cell that the port feeds; there is no cell to make larger.
+     - F's tree stage (f-closure1), and the base's tree stage rebuilt byte for byte.

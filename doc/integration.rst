@@ -186,10 +186,26 @@ g34     frame start        ``and2_2``, ``nor2_2``, ``mux2_2``
 
 The two flops joined existing leaves of their own gates: the staging bit the stage gate's leaf ``u_cell_copy12`` (``ring_clk``), the active bit the active settings gate's leaf ``u_cell_copy8`` (``pix_clk``). Each sits in an existing scan chain of its domain, so chain 8 (``pix_clk``) and chain 14 (``ring_clk``) are one flop longer than in S, and the tester's chain lengths for S-A1 must be 295 and 296. S's ``nor2b`` that formed the rising frame-start term now drives nothing. ``make views`` writes S-A1's views into ``build/views/sa1``.
 
+F grade
+-------
+
+F is the faster grade of the block, with S-A1's ports, registers and function and ``pix_clk`` at 10.818 ns (interface specification). It drops into the base's place in the chip: its outline (3361.56 by 1680.78 um), pin edges, layers, positions and order, supply straps and macro rows are the base's, and it is clocked, reset and fed like the base. The port budgets are the base's and count from the mean clock arrival at F's own registers, so the chip's tree must reach F's clock pins earlier by F's figures, not the base's.
+
+=====================  ================  ================  ================
+Mean clock arrival     ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+=====================  ================  ================  ================
+``pix_clk``            F_ARRIVAL_PIX_SS  F_ARRIVAL_PIX_TT  F_ARRIVAL_PIX_FF
+``ring_clk``           F_ARRIVAL_RNG_SS  F_ARRIVAL_RNG_TT  F_ARRIVAL_RNG_FF
+=====================  ================  ================  ================
+
+These are the mean arrivals from the clock pin to F's register and SRAM clock pins, in every mode, as sign-off measured them on F's final layout (run F_ARRIVAL_RUN). F's insertion at ss is at most F_INSERTION ns and its skew F_SKEW ns (``make f-clocks``), against 3.316 and 0.479 ns on the base, so a chip that balanced the base's arrival must move F's clock pins earlier by the difference. F's views are written into ``build/views/f`` by ``make views``, from F's own flow (``build/flow_f``, or ``VIEWS_F_FLOW``), with the timing models and constraints at F's period.
+
+F holds the base's spare-cell composition in 40 groups (720 cells), with every register within 300 um of a group's centre (``make f-spare-reach``). Its 16 scan chains are stitched by location as in the base, and the tester takes their lengths from F's own stitching log.
+
 Hand-off views
 ==============
 
-``make views`` writes the views of all five levels from their final layouts, the base into ``build/views/base``, the B stepping into ``build/views/b``, the C stepping into ``build/views/c``, S into ``build/views/s`` and S-A1 into ``build/views/sa1``. The base is taken from the flow's routed database and GDS (``build/flow``), the B stepping from the ECO's (``build/eco``), the C stepping from the metal change's (``build/eco_c``), S from its own flow's (``build/flow_s``) and S-A1 from its metal change's (``build/eco_sa1``). ``VIEWS_BASE_FLOW``, ``VIEWS_ECO_BUILD``, ``VIEWS_ECO_C_BUILD``, ``VIEWS_S_FLOW`` and ``VIEWS_SA1_BUILD`` name other layout folders, to make views of an earlier layout. The SRAM views are those of the base's flow run.
+``make views`` writes the views of all six levels from their final layouts, the base into ``build/views/base``, the B stepping into ``build/views/b``, the C stepping into ``build/views/c``, S into ``build/views/s``, S-A1 into ``build/views/sa1`` and F into ``build/views/f``. The base is taken from the flow's routed database and GDS (``build/flow``), the B stepping from the ECO's (``build/eco``), the C stepping from the metal change's (``build/eco_c``), S from its own flow's (``build/flow_s``), S-A1 from its metal change's (``build/eco_sa1``) and F from its own flow's (``build/flow_f``). ``VIEWS_BASE_FLOW``, ``VIEWS_ECO_BUILD``, ``VIEWS_ECO_C_BUILD``, ``VIEWS_S_FLOW``, ``VIEWS_SA1_BUILD`` and ``VIEWS_F_FLOW`` name other layout folders, to make views of an earlier layout. The SRAM views are those of the base's flow run.
 
 ======================== =============================================================== ==========================
 File                     Content                                                         Read by

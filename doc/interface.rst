@@ -4,7 +4,7 @@ Morlaix-PLC interface specification
 
 This is what is seen at the ports and registers of Morlaix-PLC, in enough detail to verify the block from. The function behind the registers (pipeline, arithmetic, gains, resets) is in the Morlaix-PLC specification.
 
-The compact derivative S (``morlaix_s``) has exactly the C stepping's ports, registers and behaviour: the B stepping's ``GUARD_MARGIN`` and the C stepping's transposed dither. Where this document names the C stepping, it covers S too. The S-A1 stepping of S (``morlaix_sa1``) adds one bit, ``VS_LOW`` in ``CONTROL``, which selects the edge of ``vin_vs`` that starts a frame. In everything else S-A1 is S.
+The compact derivative S (``morlaix_s``) has exactly the C stepping's ports, registers and behaviour: the B stepping's ``GUARD_MARGIN`` and the C stepping's transposed dither. Where this document names the C stepping, it covers S too. The S-A1 stepping of S (``morlaix_sa1``) adds one bit, ``VS_LOW`` in ``CONTROL``, which selects the edge of ``vin_vs`` that starts a frame. In everything else S-A1 is S. The F grade (``morlaix_f``) has exactly S-A1's ports, registers, ring fields, status codes and latency, with ``pix_clk`` at 92.44 MHz (10.818 ns). Where this document names S-A1, it covers F too.
 
 Ports
 =====
@@ -12,7 +12,7 @@ Ports
 ======================  ===  ==========  ==================================================================================
 Port                    Dir  Clock       Function
 ======================  ===  ==========  ==================================================================================
-``pix_clk``             in   pixel-pair  clock, 83.2 MHz (12.019 ns)
+``pix_clk``             in   pixel-pair  clock, 83.2 MHz (12.019 ns); 92.44 MHz (10.818 ns) in F
 ``pix_rst_n``           in   async       pixel domain reset, active low
 ``ring_clk``            in   register    ring clock, 20 MHz, asynchronous to ``pix_clk``
 ``ring_rst_n``          in   async       ring domain reset, active low

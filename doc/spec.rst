@@ -451,11 +451,11 @@ For example, a source with an active-low sync holds ``vin_vs`` high through the 
 Changing VS_LOW while video runs
 --------------------------------
 
-The commit that changes ``VS_LOW`` is applied at a frame start, which is an edge of the old polarity. From the next clock the new polarity is in force. ``vin_vs`` is then still at the level that the old polarity calls active, so the next frame start is the very next edge of ``vin_vs``, at the end of the sync pulse that applied the commit. The frame that the applying frame start opened is therefore cut short after the width of the sync pulse, just as any frame start cuts the frame that is running. The raster counters, the frame controller, the guard, the statistics and the snapshot behave as for any frame start that arrives before the frame is complete, and the frame count advances once for each of the two frame starts.
+The commit that changes ``VS_LOW`` is applied at a frame start, which is an edge of the old polarity. The active bit takes its new value in the clock after the frame-start register is set, so the new polarity judges ``vin_vs`` from the second sample after that edge. ``vin_vs`` is then still at the level that the old polarity calls active, so with a sync pulse of two clocks or more the next frame start is the very next edge of ``vin_vs``, at the end of the sync pulse that applied the commit. The frame that the applying frame start opened is therefore cut short after the width of the sync pulse, just as any frame start cuts the frame that is running. The raster counters, the frame controller, the guard, the statistics and the snapshot behave as for any frame start that arrives before the frame is complete, and the frame count advances once for each of the two frame starts.
 
 For example, take a source whose sync pulse is high for 4 clocks, read with ``VS_LOW`` at 0, and a commit that sets the bit. The rising edge at the start of a pulse applies the commit, and the falling edge 4 clocks later starts the next frame, so the frame between them lasts 4 clocks. From then on frames start at the falling edges, where the pulses end. A commit that clears the bit acts the same way with the levels swapped.
 
-A sync pulse of one clock ends before the new polarity is in force, so its end starts no frame. The frame that the applying frame start opened then runs to the next pulse, which starts a frame at its new-polarity edge, and no short frame is made. The bench holds this case (``vs_low_one_clock``).
+A sync pulse of one clock ends at the first sample after its edge, before the new polarity is in force, so its end starts no frame. The frame that the applying frame start opened then runs to the next pulse, which starts a frame at its new-polarity edge, and no short frame is made. The bench holds this case (``vs_low_one_clock``).
 
 To keep the short frame off the panel, a host changes ``VS_LOW`` with ``RUN`` low, where the output is black.
 
@@ -465,3 +465,44 @@ Reset of the active bit
 The active ``VS_LOW`` is a spare flop of S's layout, and the spare flops have no reset pin, so the bit has no asynchronous reset. Its data input is the staged bit gated by the synchronized pixel reset, and its clock is the active settings' gated clock, whose enable includes that reset. That clock runs while the reset is asserted, so the bit clears at the first rising edge of ``pix_clk`` in a pixel reset. The minimum length of a pixel reset (resets) covers that edge, and the frame-start register is held in reset throughout, so the later clear is never seen at the outputs.
 
 The four-state reset check (``make xcheck-sa1``) probes the active bit and the frame-start register beside every clock gate output and SRAM clock pin, after power-up, a pixel reset and a ring reset. It is seen to fail on the active bit when its reset gate is left out (``make xcheck-sa1-selftest``).
+
+F grade
+=======
+
+Morlaix-PLC F (level ``morlaix_f``) is the block's faster grade, for an 80 Hz version of the panel on the same 2,080 x 1,111 raster. Two pixels a clock then need 92,435,200 clocks a second, so ``pix_clk`` runs at 10.818 ns (92.44 MHz). F is a tapeout of its own that takes the base's place in the timing controller, with the base's outline, pins, pin edges and order, and macro rows. Its function is the S-A1 stepping's, clock for clock: the same ports, registers, ring fields and status codes, a latency of 11 clocks for every pair, and the guard's update in one clock. The bench is S-A1's, on the S-A1 model. Everything else about the clocks and modes is the base's: ``ring_clk`` at 50 ns, the scan modes at 40 ns, the port budgets of 4.8, 6.0 and 22.5 ns, and the crossing and reset bounds of 12.0 ns, which lie within the two pixel clocks that a synchronizer takes. The one set of constraints serves every level, with the pixel period taken from the level (``PIX_PERIOD``).
+
+Sources
+-------
+
+F's changed and new modules are whole files in ``rtl_f/``, each replacing S-A1's module of the same name. The other modules are S-A1's. The changes keep every port of the block and every register that the ring can read as they are, and they only shorten paths:
+
+=========================  ============================================================================
+Unit                       Change in F
+=========================  ============================================================================
+Pixel scaler, stage 10     Each subpixel's ``x * P * 2^F + (x * frac) * K`` is summed from 15 radix-4
+                           Booth rows in six 3:2 levels, where S-A1 sums 26 rows in seven. The code's
+                           digits are formed from ``stage_code[7]`` and carried in the stage 8 and 9
+                           delay line. Each code-curve word has a copy, so that one register feeds two
+                           subpixels. The stage 10 sum and carry keep three more low bits.
+Frame controller           ``total``, ``remaining`` and ``drop`` clear from a register that copies
+                           ``start`` a clock later. Their first load comes 18 clocks after ``start``,
+                           so a pixel input reaches one flop in its first clock. The product is a
+                           Booth multiplier (9 rows, four 3:2 levels) with a Kogge-Stone final add,
+                           and the scale's digits are formed ahead of its register.
+Current estimator          Stage 4 sums each pixel's four currents and the pair in carry-save form,
+                           with parallel-prefix adders at the end. Stage 5 is S-A1's.
+Gain fetch and             ``wy`` and the band ramp are Booth products, the band sum and the two
+interpolation              differences prefix adds, and each interpolation is one carry-save tree
+                           of Booth rows and the gain with a prefix add.
+=========================  ============================================================================
+
+The arithmetic building blocks are ``booth_digits``, ``booth_product``, ``booth_multiplier``, ``booth_carry_save``, ``carry_save_tree``, ``prefix_adder`` and ``scaler_booth_tree``. Each is proved against the operator it replaces, and each changed module against S-A1's at its ports (integration notes, F grade).
+
+Outline, clock and power
+------------------------
+
+The outline is the base's, 3,361.56 x 1,680.78 um, and F's starting utilization is 46.5%, its own figure, against at most 50%. The floorplan, supply grid, spare-cell rule and clock tree structure are the base's, with S's register reach for the spare cells (40 groups, every register within 300 um of a group's centre).
+
+F's clock tree keeps the base's structure of trunk, balanced tree, taps and leaf trees, with one trunk segment whose cell stands 150 um from the pin, a ``clkinv_16`` at the root of each leaf tree, leaves built to a 0.13 ns slew aim, and gate copies of at most seven registers. A leaf tree that comes out more than 0.15 ns behind the middle tap's is built again at 12 or 16 sinks a cluster, and the last padding step of a tap resizes the tap's own inverter to the remaining gap instead of adding a whole ``clkbuf_16``. Insertion at ss is aimed at 3.3 ns and held to 3.4 ns by F's own clock check, 0.1 ns inside the block's 3.5 ns, so that a later metal change has room (design review, N1 and V5). Skew is held to 0.6 ns and aimed at 0.4 ns.
+
+Repair at the tree and route stages aims 0.1 ns past the period. The SRAM supply figures of the specification (6 and 4 mW per macro at 83.2 MHz) are 6.67 and 4.44 mW at 92.44 MHz with the same energy per clock, and F's power goal on the workload at tt is 122 mW, release 1.1's 110 mW scaled the same way. The full-raster estimate of ``make f-power-split`` takes F's period.

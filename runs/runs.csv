@@ -79,3 +79,9 @@ ci-5,2026-12-26,1e561a2,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: 
 signoff-release5,2026-12-27,fd1940c,signoff,0.574,0.000,0.090,0,0,450377,31282,"make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS for morlaix (31 checks), morlaix_b (31), morlaix_c (32), morlaix_s (31) and morlaix_sa1 (32), record passing on each, own checks, eight proofs and views pass, base/B/C/S DEF and GDS same as release 1.3's digests, S-A1 DEF f69d151812e08deb as sa1-record1; 107 min"
 sa1-path1,2026-12-27,724d57f-dirty,timing,3.566,,,,,,,"make sa1-vs-path on the release build of fd1940c: vin_vs to u_video_in.s1_frame_start at ss in func, slack +4.477 ns on S and +3.566 ns on S-A1 with signoff-release5's parasitics and constraints, equal to sign-off's endpoint slacks; arrival 9.563 and 10.423 ns"
 sa1-review1,2026-12-27,724d57f-dirty,checks,,,,,,,,"release 1.4 review items on S-A1: make bench-sa1 PASS 12 of 12 runs with vs_low_one_clock, faults-sa1 3 of 3, xcheck-sa1 RTL 81/0 and layout 284/0 with VS_LOW 1 before a pixel reset, xcheck-sa1-selftest and sa1-names-selftest failing each bad case, release-compare all five levels same as release 1.4's digests"
+sa1-record2,2026-12-27,e89553e,signoff,0.574,0.000,0.090,0,0,450377,31282,"signoff run signoff/morlaix_sa1.toml -j 4 --record after the release 1.4 review's bench case: SIGNOFF PASS morlaix_sa1 (31 checks), the 16 figures written equal to sa1-record1's, so runs/signoff.csv is unchanged"
+f-trial1,2026-12-27,724d57f-dirty,place,-0.653,-17.332,,,,,32784,"F's function (S-A1's sources) on the base's scripts at 10.818 ns: placed with ideal clocks 69 failing endpoints (stage 10 40 at -0.653, guard 16, code memory address 4, products 7); routed +0.081 setup, +0.103 hold, no overflow; pix_clk insertion 3.614 ns at ss, skew 0.557"
+f-clock1,2026-12-27,2d83b9a-dirty,cts,,,,,,,,"F's tree rules on the trial placement: one trunk segment with its cell 150 um out, clkinv_16 leaf roots, late leaf trees built again, gate copies of seven, last pad by the tap's own cell; routed insertion 3.308 ns at ss, skew 0.365, pin slew 140 ps at tt, no miss"
+f-closure1,2026-12-27,d044cfb,route,0.177,0.000,0.045,0,,494518,33307,"F's sources and settings: placed 47 failing endpoints at -0.585 ns (22 in stage 10; 22 at -0.228 ns on the first sources), routed +0.177 setup by the route stage's extraction with 164 endpoints inside 0.6 ns (trial 317), no overflow; pix_clk insertion 3.245 ns at ss, skew 0.393, pin slew 140 ps at tt"
+f-record1,2026-12-27,ba0e68c-dirty,signoff,0.390,0.000,0.085,0,0,494518,33298,"signoff run signoff/morlaix_f.toml -j 8 --record on F's first sources: SIGNOFF PASS morlaix_f (30 checks, S-A1's three faults), power 120.06 mW on the workload, IR 0.48%, mutants 93% / 95% (90% by the bench alone), coverage 100% / 99.75%, 16 figures written to runs/signoff.csv; 47 min"
+f-proofs1,2026-12-27,ba0e68c,proofs,,,,,,,,"make f-proofs: every F arithmetic proof and the guard's loop proof on F's copy passed, each seeded fault failed its proof; 7 min"
