@@ -139,3 +139,16 @@ f-proofs:
 	    $(MAKE) --no-print-directory $$proof || { echo "f-proofs: $$proof failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# F's endpoints within F_ENDPOINT_SLACK of the period at a stage, by closure class (runs records
+# f-trial1 and f-closure1 took 5_place at 0 and 7_route at 0.6 ns)
+F_ENDPOINT_STAGE ?= 7_route
+F_ENDPOINT_SLACK ?= 0.6
+
+.PHONY: f-endpoints
+f-endpoints:
+	@test -f $(F_BUILD)/$(F_ENDPOINT_STAGE)/$(FLOW_TOP).odb || { echo "f-endpoints: no $(F_ENDPOINT_STAGE) database"; exit 1; }
+	ENDPOINT_STAGE=$(F_ENDPOINT_STAGE) ENDPOINT_SLACK=$(F_ENDPOINT_SLACK) FLOW_LEVEL_SETTINGS=flow/settings_f.tcl \
+	    $(call pnr_run,flow/endpoints.tcl) > $(F_BUILD)/$(F_ENDPOINT_STAGE)/endpoints.log 2>&1 || \
+	    { tail -20 $(F_BUILD)/$(F_ENDPOINT_STAGE)/endpoints.log; exit 1; }
+	python3 flow/endpoint_classes.py $(F_BUILD)/$(F_ENDPOINT_STAGE)/endpoints/setup_paths.rpt
