@@ -501,7 +501,7 @@ The arithmetic building blocks are ``booth_digits``, ``booth_product``, ``booth_
 Outline, clock and power
 ------------------------
 
-The outline is the base's, 3,361.56 x 1,680.78 um, and F's starting utilization is 46.5%, its own figure, against at most 50%. The floorplan, supply grid, spare-cell rule and clock tree structure are the base's, with S's register reach for the spare cells (40 groups, every register within 300 um of a group's centre).
+The outline is the base's, 3,361.56 x 1,680.78 um. F's own starting utilization figure is 46.5%, against at most 50%, and its floorplan and targets checks hold the measured value (46.3% and 46.4% on the final layout) within a point of it. The floorplan, supply grid, spare-cell rule and clock tree structure are the base's, with S's register reach for the spare cells (40 groups, every register within 300 um of a group's centre).
 
 F's clock tree keeps the base's structure of trunk, balanced tree, taps and leaf trees, with one trunk segment whose cell stands 150 um from the pin, a ``clkinv_16`` at the root of each leaf tree, leaves built to a 0.13 ns slew aim, and gate copies of at most seven registers. A leaf tree that comes out more than 0.15 ns behind the middle tap's is built again at 12 or 16 sinks a cluster, and the last padding step of a tap resizes the tap's own inverter to the remaining gap instead of adding a whole ``clkbuf_16``. Insertion at ss is aimed at 3.3 ns and held to 3.4 ns by F's own clock check, 0.1 ns inside the block's 3.5 ns, so that a later metal change has room (design review, N1 and V5). Skew is held to 0.6 ns and aimed at 0.4 ns.
 

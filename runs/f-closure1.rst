@@ -12,7 +12,7 @@ and spares, so its clock numbers differ too.
 Synthesis gave 33,307 cells and 4,986 registers, against 32,784 and 4,703 in the trial. The new
 registers are the code digits' delay line (160), the word copies (64), the wider stage 10 sum and
 carry (48), the frame controller's registered ``start`` and its scale digits (11). The starting
-utilization is 46.5% (trial 46.3%).
+utilization measured 46.3% by the floorplan (trial 46.3%), and F's own figure is 46.5%.
 
 Fixes
 -----

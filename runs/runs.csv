@@ -85,3 +85,5 @@ f-clock1,2026-12-27,2d83b9a-dirty,cts,,,,,,,,"F's tree rules on the trial placem
 f-closure1,2026-12-27,d044cfb,route,0.177,0.000,0.045,0,,494518,33307,"F's sources and settings: placed 47 failing endpoints at -0.585 ns (22 in stage 10; 22 at -0.228 ns on the first sources), routed +0.177 setup by the route stage's extraction with 164 endpoints inside 0.6 ns (trial 317), no overflow; pix_clk insertion 3.245 ns at ss, skew 0.393, pin slew 140 ps at tt"
 f-record1,2026-12-27,ba0e68c-dirty,signoff,0.390,0.000,0.085,0,0,494518,33298,"signoff run signoff/morlaix_f.toml -j 8 --record on F's first sources: SIGNOFF PASS morlaix_f (30 checks, S-A1's three faults), power 120.06 mW on the workload, IR 0.48%, mutants 93% / 95% (90% by the bench alone), coverage 100% / 99.75%, 16 figures written to runs/signoff.csv; 47 min"
 f-proofs1,2026-12-27,ba0e68c,proofs,,,,,,,,"make f-proofs: every F arithmetic proof and the guard's loop proof on F's copy passed, each seeded fault failed its proof; 7 min"
+f-own1,2026-12-27,7aaf3d2,checks,,,,,,,,"F's own checks on its final layout: make f-checks (clock check at every corner and mode: insertion 3.245 ns and skew 0.393 ns at ss, pin slew 140 ps at tt; four-state reset RTL and netlist 81/0 each; scan shift 16 chains; targets 46.4% start; targets self-test; spare reach farthest 243.6 um), f-equivalence EQUIVALENT in both steps, F's views read back, f-power-split 131.8 mW full-raster estimate at 80 Hz"
+ci-6,2026-12-27,d044cfb,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 17 min 15 s, F through its spare cells and F's arithmetic proofs with their seeded faults included"
