@@ -568,6 +568,35 @@ foreach driver [dict keys $guard_leaves] {
 puts "cts: [dict size $guard_leaves] leaves of the guard's settings on [[lindex $leaf_sizes end] getName]"
 detailed_placement
 
+# Where a pin slew aim is set, a leaf cell whose register clock pins are slower than it on placement
+# estimates at the slow corner takes the next larger leaf cell. On F's final layout leaves of clkinv_4
+# that read 0.26 ns here reached 160 ps at tt in sign-off, over the 150 ps limit, and a tighter slew
+# aim for the whole leaf tree made every tap 0.15 to 0.25 ns later.
+if {$clock_leaf_pin_slew > 0} {
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        foreach inst [$block getInsts] {
+            set size [lsearch -exact $leaf_sizes [$inst getMaster]]
+            if {$size < 0 || $size >= [llength $leaf_sizes] - 1 || $inst in $tree_cells} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set worst 0.0
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+                set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            if {$worst <= $clock_leaf_pin_slew} continue
+            $inst swapMaster [lindex $leaf_sizes [expr {$size + 1}]]
+            incr resized
+        }
+        puts "cts: $resized leaf cells made larger for their pins' slew"
+        if {!$resized} break
+        detailed_placement
+    }
+}
+
 # constraints and timing with the built tree
 set ::clock_tree_built 1
 read_sdc constraints/morlaix.sdc

@@ -121,6 +121,7 @@ set clock_leaf_slew 0.15
 # and with 32 the tree builder eased its slew aim 2.6 times.
 set clock_leaf_fanout 16
 set clock_leaf_root_cell ""
+set clock_leaf_pin_slew 0.0
 set clock_leaf_retry_sizes {}
 set clock_leaf_retry_excess 0.15
 set clock_buffer_distance 800

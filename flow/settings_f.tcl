@@ -26,16 +26,19 @@ set spare_groups 40
 set spare_register_reach 270.0
 
 # clock tree
-# One trunk segment, its cell 150 um from the pin. With the base's three, every tap came 0.15 ns
+# One trunk segment, its cell 450 um from the pin. With the base's three, every tap came 0.15 ns
 # later on F's trial placement, since each repeater's delay cost more than the wire it split. With the
-# cell at the pin the routed trunk's far end broke the 0.5 ns slew limit (0.56 ns at ss); further out,
-# the port's driver made the whole tree later (0.15 ns at 400 um).
+# cell at the pin the routed trunk's far end broke the 0.5 ns slew limit (0.56 ns at ss), and at
+# 150 um sign-off still read 0.514 ns there on F's final layout, 0.05 ns more than our own check.
 set trunk_repeater_spacing 3400.0
-set trunk_start 150.0
+set trunk_start 450.0
 # A clkinv_8 at the root of the deepest leaf tree took 0.35 ns.
 set clock_leaf_root_cell sky130_fd_sc_hd__clkinv_16
 # Leaves built to the base's 0.15 ns aim reached 155 to 157 ps of pin slew at tt on F's layouts.
 set clock_leaf_slew 0.13
+# Leaves whose register pins read more than 0.21 ns at ss on estimates take a larger cell. Leaves of
+# clkinv_4 at 0.26 ns reached 160 ps at tt in sign-off on F's final layout.
+set clock_leaf_pin_slew 0.21
 # A gate copy of eight registers reached 151 ps of pin slew at tt on F's trial placement.
 set clock_gate_fanout 7
 # The leaf tree of a tap that comes out late is built again at these sink cluster sizes. Trees kept
