@@ -582,3 +582,8 @@ The plan of the F grade, as first drawn, was read against the requirements, the 
      - minor
      - The pass skips a root cell that the port feeds; there is no cell to make larger.
      - F's tree stage (f-closure1), and the base's tree stage rebuilt byte for byte.
+   * - V8
+     - The release run's sign-off of F (signoff-release6) found the trunk's far end at 0.514 ns of slew at ss against 0.5 ns, and 16 clock pins of one guard leaf at 159.5 ps at tt against 150 ps, where our own clock check had read 0.464 ns and 140 ps on the same layout. Sign-off's extraction reads more on the 2.4 mm trunk wire and on that leaf than ours.
+     - serious
+     - F's trunk cell stands 450 um from the pin, and the tree stage gives a leaf cell whose register pins read over 0.21 ns at ss on estimates the next larger cell. F was built again from a clean checkout and signed off alone (signoff-release6f). Our own clock check is not taken as proof of sign-off's slew limits: the margins seen (0.05 ns at the trunk, 20 ps at a leaf) are written in the runs record.
+     - Runs record signoff-release6, F's sign-off in signoff-release6f.

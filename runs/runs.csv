@@ -87,3 +87,8 @@ f-record1,2026-12-27,ba0e68c-dirty,signoff,0.390,0.000,0.085,0,0,494518,33298,"s
 f-proofs1,2026-12-27,ba0e68c,proofs,,,,,,,,"make f-proofs: every F arithmetic proof and the guard's loop proof on F's copy passed, each seeded fault failed its proof; 7 min"
 f-own1,2026-12-27,7aaf3d2,checks,,,,,,,,"F's own checks on its final layout: make f-checks (clock check at every corner and mode: insertion 3.245 ns and skew 0.393 ns at ss, pin slew 140 ps at tt; four-state reset RTL and netlist 81/0 each; scan shift 16 chains; targets 46.4% start; targets self-test; spare reach farthest 243.6 um), f-equivalence EQUIVALENT in both steps, F's views read back, f-power-split 131.8 mW full-raster estimate at 80 Hz"
 ci-6,2026-12-27,d044cfb,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 17 min 15 s, F through its spare cells and F's arithmetic proofs with their seeded faults included"
+signoff-release6,2026-12-27,3eaea5e,signoff,0.387,0.000,0.066,0,0,492890,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS for morlaix (30 checks), morlaix_b (30), morlaix_c (31), morlaix_s (30), morlaix_sa1 (31), lock not applicable outside the project folder; SIGNOFF FAIL morlaix_f (clocks 159.5 ps at tt, electrical 0.514 ns trunk slew at ss, record); five released DEFs and GDS as release 1.4's; own checks, views, ten equivalence steps and F's proofs passed; 136 min, exit 1"
+lock-6,2026-12-27,3eaea5e,lock,,,,,,,,"signoff run CONFIG --only lock in the working checkout for all six configurations: lock PASS on each"
+f-own2,2026-12-27,e0bc7c7,checks,,,,,,,,"F's own checks on the fixed layout: make f-checks (insertion 3.328 ns, skew 0.384 ns at ss, pin slew 137 ps at tt, four-state reset, scan shift, targets and self-test, spare reach farthest 243.7 um), f-equivalence EQUIVALENT in both steps, F's views read back"
+f-record3,2026-12-27,e0bc7c7,signoff,0.402,0.000,0.058,0,0,483646,32631,"signoff run signoff/morlaix_f.toml -j 8 --record on the fixed layout (DEF f7a535717dec414c): SIGNOFF PASS morlaix_f (30 checks), 118.86 mW, clock-pin slew 137 ps, port skew 0.231 ns, IR 0.49%, mutants 93% / 95% (90% / 95% by the bench alone), 16 figures written to runs/signoff.csv"
+signoff-release6f,2026-12-27,e0bc7c7,signoff,0.402,0.000,0.058,0,0,483646,32631,"clean clone of e0bc7c7: make f-gds f-clocks and the S-A1 sources, then signoff run signoff/morlaix_f.toml --release: 29 passed, record failed against the first sources' figures (f-record1) in the clone; same DEF as f-record3"

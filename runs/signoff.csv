@@ -49,20 +49,20 @@ morlaix_c,timed_endpoints,34260
 morlaix_c,wire_length_um,2.389e+06
 morlaix_f,bench_latency_clocks,11
 morlaix_f,bench_pixels_per_clock,2
-morlaix_f,cell_area_um2,494518
+morlaix_f,cell_area_um2,483646
 morlaix_f,core_area_um2,5.61495e+06
 morlaix_f,die_area_um2,5.65004e+06
-morlaix_f,excepted_endpoints,6814
+morlaix_f,excepted_endpoints,6822
 morlaix_f,exceptions,12
-morlaix_f,hold_slack_ns,0.084686
+morlaix_f,hold_slack_ns,0.057934
 morlaix_f,latency_spread_clocks,0
 morlaix_f,max_delays_ns,12
 morlaix_f,period_ns,10.818
-morlaix_f,power_mw,120.064
-morlaix_f,setup_slack_ns,0.390179
-morlaix_f,synth_cells,33298
-morlaix_f,timed_endpoints,36097
-morlaix_f,wire_length_um,2.5622e+06
+morlaix_f,power_mw,118.855
+morlaix_f,setup_slack_ns,0.401526
+morlaix_f,synth_cells,32631
+morlaix_f,timed_endpoints,36103
+morlaix_f,wire_length_um,2.57646e+06
 morlaix_s,bench_latency_clocks,11
 morlaix_s,bench_pixels_per_clock,2
 morlaix_s,cell_area_um2,450377

@@ -1,0 +1,79 @@
+Release 1.5 from a clean checkout (signoff-release6, signoff-release6f)
+=========================================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of commit 3eaea5e with an empty build
+folder and took 8,167 s (136 minutes). It built all six levels to GDS, ran the sign-offs of the base,
+B, C and S side by side, S-A1's when the first of them ended and F's when the second did, every own
+check and hand-off view, the release comparison, then the ten equivalence steps and F's proofs one
+after another, and the power split of each run. It exited 1, because F's sign-off failed:
+
+::
+
+  SIGNOFF PASS morlaix: 30 passed; not applicable: lock, frozen, rebuilt, levels
+  SIGNOFF PASS morlaix_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS morlaix_c: 31 passed; not applicable: lock, rebuilt, levels
+  SIGNOFF PASS morlaix_s: 30 passed; not applicable: lock, frozen, rebuilt, levels
+  SIGNOFF PASS morlaix_sa1: 31 passed; not applicable: lock, rebuilt, levels
+  SIGNOFF FAIL morlaix_f (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels
+
+The clone stood outside the project's folder, so sign-off found no lock to compare with (``lock``
+not applicable). ``signoff run CONFIG --only lock`` passed for all six configurations in the working
+checkout at the same committed files (run lock-6).
+
+Every other step of the run passed: the own checks of all six levels (clock checks, four-state reset,
+scan shift, targets and their self-tests, ECO rules, masks, S-A1's names and leaves, spare reach with
+S, S-A1 and F held to 300 um), the views of all six, ``release-compare`` and its self-test, the ten
+equivalence steps (EQUIVALENT), ``make f-proofs`` with every seeded fault failing its proof, and the
+power splits (full-raster estimates 111.3, 111.4, 111.5, 110.8, 110.8 and 131.1 mW).
+
+Final DEFs, SHA-256 prefixes: base 2172363466db48a1, B 57fa6ee3708e7fe0, C 1bae3ba104320b33, S
+0d3532645d118d1b, S-A1 f69d151812e08deb, all release 1.4's. ``make release-compare`` against release
+1.4's digests: base, b, c, s and sa1 "DEF same, GDS same on 52 layers".
+
+F's misses
+----------
+
+F's layout (DEF 6409175ab259b168) met every timing, power, rule and function check (setup +0.387 ns
+at ss, hold +0.066 ns, 119.3 mW, twelve faults caught, mutants 90% / 95% by the bench alone), and
+missed two slew limits and its record:
+
+::
+
+  fail slew/func/ss_100C_1v60: 2 pins over; worst clock_branch0_1/A 0.5142 ns (at most 0.5), clock_branch0_0/A 0.5139 ns (at most 0.5)
+  fail slew/func/tt_025C_1v80: 159.51 ps (at most 150), u_guard/running_load[12]$_DFFE_PN0P_/CLK; 16 of 4986 pins over
+  fail synth_cells: 32631, recorded as 33298 (within 666)
+
+Our own clock check had passed this layout, reading 0.464 ns at the trunk's end and 140 ps at worst
+at tt. The trunk's far end is one long wire from a single ``clkinv_16``, where sign-off's extraction
+reads 0.05 ns more slew than ours; the 16 pins hang on one leaf of ``clkinv_4`` in the guard, which our
+estimates put at 0.26 ns at ss. The record held F's first sources' figures (f-record1); the final
+sources, which add one wire for a proof, synthesize 2% smaller.
+
+We fixed the tree in commit e0bc7c7, which changes only F's settings and a step of the tree stage
+that no other level turns on: the trunk cell moves to 450 um from the pin, and a leaf cell whose
+register pins read more than 0.21 ns at ss on estimates takes the next larger cell (eleven on F). The
+other five levels leave both off, and their DEFs above come from the same scripts. F's own check on the new layout reads 3.328 ns of insertion, 0.384 ns of skew, 0.429 ns
+of tree slew at ss and 137 ps at tt (f-own2).
+
+F after the fix (signoff-release6f)
+------------------------------------
+
+F was then built in a clean clone of e0bc7c7 with an empty build folder (``make f-gds f-clocks``, and
+the S-A1 sources that its bench reads), its figures recorded by ``signoff run signoff/morlaix_f.toml
+--record`` in the working checkout on the same layout (DEF f7a535717dec414c in both, f-record3), and
+signed off by ``signoff run signoff/morlaix_f.toml --release`` in the clone:
+
+::
+
+  SIGNOFF FAIL morlaix_f (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, levels
+
+The clone held the record of F's first sources, since the run on the fixed layout had not yet been
+recorded when the clone was made, so the record check failed on those figures and every other check
+passed at the release bars: setup +0.402 ns at ss, hold +0.058 ns, 118.9 mW, clock-pin slew 137 ps at
+tt, trunk slew inside 0.5 ns, DRC 0, LVS match, the twelve faults caught, mutants 90% / 95% by the
+bench alone. The recorded run on the same layout in the working checkout (f-record3) gave SIGNOFF PASS
+with 30 checks and wrote F's figures into ``runs/signoff.csv``. The release sign-off of F is then
+repeated in a clean clone of the commit that holds those figures (signoff-release6g).
+
+Not rerun after the fix: the whole ``make signoff`` of six levels, which takes 136 minutes. The fix
+reaches no input of the other five levels, whose sign-offs, checks and digests above stand.
