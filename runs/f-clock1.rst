@@ -64,9 +64,13 @@ F's rules
 Setting (``flow/settings_f.tcl``)      Value
 =====================================  ==============================================================
 ``trunk_repeater_spacing``             3,400 um, one trunk segment
-``trunk_start``                        150 um from the pin to the trunk cell
+``trunk_start``                        450 um from the pin to the trunk cell (150 um before the
+                                       release run, see below)
 ``clock_leaf_root_cell``               ``clkinv_16`` at the root of each leaf tree
-``clock_leaf_retry_sizes``             12, 16 and 20 sinks a cluster for a late tap's tree
+``clock_leaf_slew``                    0.13 ns aim for the leaf trees
+``clock_leaf_retry_sizes``             12 and 16 sinks a cluster for a late tap's tree
+``clock_leaf_pin_slew``                a leaf cell whose pins read over 0.21 ns at ss takes a
+                                       larger cell
 ``clock_gate_fanout``                  7 registers a gate copy
 ``clock_pad_tolerance``                whole ``clkbuf_16`` steps while a tap is 0.24 ns short
 ``clock_pad_fine_cells``               then the tap's own inverter sized, ``clkinv_16`` to ``clkinv_1``
@@ -82,3 +86,13 @@ With these rules, F's function on the trial placement reached 3.308 ns of insert
 of skew, and 140 ps of pin slew at tt, with no miss at any corner or mode. The tree is judged again on
 F's own first placement (run record f-closure1). The base's tree stage, with none of these settings,
 was rebuilt byte for byte.
+
+The retry sizes lost 20, and the leaf trees got a 0.13 ns aim, on F's own placement (run record
+f-closure1). The release run's sign-off of F (signoff-release6) then read 0.514 ns of slew at the
+trunk's far end at ss and 159.5 ps at 16 pins of one guard leaf at tt, where our own check had read
+0.464 ns and 140 ps. The trunk cell moved to 450 um from the pin, which cut our reading at the trunk
+to 0.429 ns, and leaf cells whose pins read over 0.21 ns at ss on estimates took the next larger
+cell, eleven ``clkinv_4`` on F. A tighter slew aim for all leaves (0.12 ns) and gate copies of six
+had instead made every tap 0.15 to 0.25 ns later, past 3.4 ns. F's final layout reads 3.328 ns of
+insertion, 0.384 ns of skew and 137 ps at tt in our check, and sign-off passed its clocks and
+electrical checks (f-record3).

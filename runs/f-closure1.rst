@@ -120,3 +120,10 @@ trees kept at 20 sinks a cluster were among them. With a 0.13 ns aim every pin c
 less, but the skew at ss grew from 0.34 to 0.535 ns (the limit is 0.6 ns, the aim 0.4), and that
 skew took 0.16 ns of the setup margin back. F's tree then reads 3.261 ns of insertion at ss, under
 F's 3.4 ns.
+
+After the release run
+---------------------
+
+The layout above passed every check of sign-off but two slew limits of the clock tree and its record
+(signoff-release6). The tree's fix (run record f-clock1) moved the routed figures little: setup +0.402
+ns and hold +0.058 ns at sign-off, 118.9 mW on the workload, 32,631 cells synthesized (f-record3).

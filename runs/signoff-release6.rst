@@ -77,3 +77,28 @@ repeated in a clean clone of the commit that holds those figures (signoff-releas
 
 Not rerun after the fix: the whole ``make signoff`` of six levels, which takes 136 minutes. The fix
 reaches no input of the other five levels, whose sign-offs, checks and digests above stand.
+
+F's worst paths in f-record3
+----------------------------
+
+Setup in func mode at ss runs from the stage 4 gain to the current estimator's stage 5 pair load,
+where the gain leaves the scaler's region and the pair sum keeps S-A1's arithmetic:
+
+::
+
+  Startpoint: u_scaler.s4_gain_b[7]$_DFF_P_   Endpoint: u_current.s5_load[18]$_DFF_PP0_
+         1    3.3898    0.0769    0.1084   12.4716 v remap26721/Y (sky130_fd_sc_hd__nand2_1)
+                        0.0769    0.0001   12.4717 v u_current.s5_load[18]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                           12.4717   data arrival time
+                                            0.4015   slack (MET)
+
+Hold at ff is a scan input into a flop of the code-curve word's copy, whose clock arrives late at its
+leaf; the input's budget counts from the mean clock arrival:
+
+::
+
+  Startpoint: scan_in[11]   Endpoint: u_scaler.s9_word_b_copy[25]$_DFF_P_
+         1   31.6097    0.1192    0.1285    1.3911 ^ rebuffer18255/X (sky130_fd_sc_hd__buf_2)
+                        0.1197    0.0060    1.3971 ^ u_scaler.s9_word_b_copy[25]$_DFF_P_/SCD (sky130_fd_sc_hd__sdf
+                                            1.3971   data arrival time
+                                            0.0579   slack (MET)
