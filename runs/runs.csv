@@ -92,3 +92,5 @@ lock-6,2026-12-27,3eaea5e,lock,,,,,,,,"signoff run CONFIG --only lock in the wor
 f-own2,2026-12-27,e0bc7c7,checks,,,,,,,,"F's own checks on the fixed layout: make f-checks (insertion 3.328 ns, skew 0.384 ns at ss, pin slew 137 ps at tt, four-state reset, scan shift, targets and self-test, spare reach farthest 243.7 um), f-equivalence EQUIVALENT in both steps, F's views read back"
 f-record3,2026-12-27,e0bc7c7,signoff,0.402,0.000,0.058,0,0,483646,32631,"signoff run signoff/morlaix_f.toml -j 8 --record on the fixed layout (DEF f7a535717dec414c): SIGNOFF PASS morlaix_f (30 checks), 118.86 mW, clock-pin slew 137 ps, port skew 0.231 ns, IR 0.49%, mutants 93% / 95% (90% / 95% by the bench alone), 16 figures written to runs/signoff.csv"
 signoff-release6f,2026-12-27,e0bc7c7,signoff,0.402,0.000,0.058,0,0,483646,32631,"clean clone of e0bc7c7: make f-gds f-clocks and the S-A1 sources, then signoff run signoff/morlaix_f.toml --release: 29 passed, record failed against the first sources' figures (f-record1) in the clone; same DEF as f-record3"
+signoff-release6g,2026-12-27,257665b,signoff,0.402,0.000,0.058,0,0,483646,32631,"clean clone of e0bc7c7 brought to 257665b (records only), signoff run signoff/morlaix_f.toml -j 12 --release on the same build: SIGNOFF FAIL morlaix_f (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels; 47 min"
+signoff-release6g-faults,2026-12-27,257665b,faults,,,,,,,,"same clone, signoff run signoff/morlaix_f.toml -j 4 --only faults: PASS faults 12 of 12 (partial run, not a sign-off); 6 min"

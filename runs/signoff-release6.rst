@@ -102,3 +102,22 @@ leaf; the input's budget counts from the mean clock arrival:
                         0.1197    0.0060    1.3971 ^ u_scaler.s9_word_b_copy[25]$_DFF_P_/SCD (sky130_fd_sc_hd__sdf
                                             1.3971   data arrival time
                                             0.0579   slack (MET)
+
+F's release sign-off on the recorded figures (signoff-release6g)
+------------------------------------------------------------------
+
+The clone of e0bc7c7 was brought to commit 257665b, which adds records and documents alone (F's
+figures of f-record3 in ``runs/signoff.csv``), and ``signoff run signoff/morlaix_f.toml -j 12
+--release`` ran again on the same build (47 minutes):
+
+::
+
+  SIGNOFF FAIL morlaix_f (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels
+
+The record check now passed (18 of 18), and so did every other check but ``faults``. Seven of the
+twelve fault builds stopped in the simulator's compile of the precompiled header
+(``Vbench__pch.h.fast.gch``, make error 1, nothing else in the log) with twelve jobs side by side; the
+five that built were caught. The same twelve faults were caught in f-record3 (eight jobs) and in
+signoff-release6 (four jobs) on this and the previous layout. ``signoff run signoff/morlaix_f.toml -j 4
+--only faults`` in the same clone then gave "PASS faults 12 of 12 items passed" (a partial run, since a release run
+takes every check; not a sign-off).
