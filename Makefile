@@ -48,25 +48,24 @@ ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-che
 # it, the C stepping as a metal-only change on B, S as a layout of its own, S-A1 as a metal-only
 # change on S, and the F grade as a layout of its own; the whole sign-off of all six, our own checks
 # on each final layout, the hand-off views, and the base, B, C, S and S-A1 against release 1.4's
-# recorded layouts. Four sign-offs run side by side on 15 cores in all, since five at once would not
-# fit in memory (four left under 10 GB free): S-A1's starts as soon as one of them ends and F's as
-# soon as a second one does. The equivalence proofs and F's arithmetic proofs run after them, one
-# after another. Every step runs even when one before it failed.
+# recorded layouts. Three sign-offs run side by side, four cores each, started at least five minutes
+# apart, the next as soon as one ends, the longest first (F, C, B, the base, S, S-A1): four started
+# together reach their routing checks, about 10 GB each, in the same minutes, and one of them was
+# killed for lack of memory. Our own checks run beside them on the other cores. The equivalence
+# proofs and F's arithmetic proofs run after them, one after another. Every step runs even when one
+# before it failed.
 FINAL := $(FLOW_BUILD)/8_final
 SIGNOFF_CORES := 4
-SIGNOFF_CORES_C := 3
+# sign-offs side by side, and the least time between two starts (see flow/signoff_queue.sh)
+SIGNOFF_SIDE := 3
+SIGNOFF_GAP := 300
+SIGNOFF_RUNS := full_f=signoff/morlaix_f.toml full_c=signoff/morlaix_c.toml full_b=signoff/morlaix_b.toml \
+    full=$(CONFIG) full_s=signoff/morlaix_s.toml full_sa1=signoff/morlaix_sa1.toml
 signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP).v s-gds eco-sa1 eco-sa1-sources $(SA1_SYNTH_NETLIST) f-gds
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/morlaix_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b > $(SIGNOFF_OUT)/full_b.log 2>&1 & stepping=$$!; \
-	$(SIGNOFF) run signoff/morlaix_c.toml -j $(SIGNOFF_CORES_C) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_c > $(SIGNOFF_OUT)/full_c.log 2>&1 & metal=$$!; \
-	$(SIGNOFF) run signoff/morlaix_s.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_s > $(SIGNOFF_OUT)/full_s.log 2>&1 & compact=$$!; \
-	running() { count=0; for pid in $$base $$stepping $$metal $$compact; do kill -0 $$pid 2> /dev/null && count=$$((count + 1)); done; echo $$count; }; \
-	{ while [ $$(running) -ge 4 ]; do sleep 20; done; \
-	  $(SIGNOFF) run signoff/morlaix_sa1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_sa1 > $(SIGNOFF_OUT)/full_sa1.log 2>&1; } & late=$$!; \
-	{ while [ $$(running) -ge 3 ]; do sleep 20; done; \
-	  $(SIGNOFF) run signoff/morlaix_f.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_f > $(SIGNOFF_OUT)/full_f.log 2>&1; } & grade=$$!; \
+	SIGNOFF=$(SIGNOFF) bash flow/signoff_queue.sh $(SIGNOFF_SIDE) $(SIGNOFF_GAP) $(SIGNOFF_CORES) $(SIGNOFF_OUT) \
+	    '$(SIGNOFF_FLAGS)' $(SIGNOFF_RUNS) > $(SIGNOFF_OUT)/queue.log 2>&1 & queue=$$!; \
 	for check in clocks clocks-b clocks-c xcheck formal-b xcheck-b xcheck-c eco-checks eco-c-checks s-checks sa1-own-checks \
 	    f-checks views spare-checks-selftest mask-xor-selftest spare-reach spare-reach-selftest targets-selftest \
 	    floorplan-selftest release-compare release-compare-selftest; do \
@@ -74,18 +73,8 @@ signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP
 	done; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL)/$(FLOW_TOP).v || status=1; \
 	$(MAKE) --no-print-directory targets LAYOUT_DEF=$(FINAL)/$(FLOW_TOP).def || status=1; \
-	wait $$base || status=1; \
-	cat $(SIGNOFF_OUT)/full.log; \
-	wait $$stepping || status=1; \
-	cat $(SIGNOFF_OUT)/full_b.log; \
-	wait $$metal || status=1; \
-	cat $(SIGNOFF_OUT)/full_c.log; \
-	wait $$compact || status=1; \
-	cat $(SIGNOFF_OUT)/full_s.log; \
-	wait $$late || status=1; \
-	cat $(SIGNOFF_OUT)/full_sa1.log; \
-	wait $$grade || status=1; \
-	cat $(SIGNOFF_OUT)/full_f.log; \
+	wait $$queue || status=1; \
+	cat $(SIGNOFF_OUT)/queue.log; \
 	for check in eco-equivalence eco-c-equivalence s-equivalence sa1-equivalence f-equivalence f-proofs; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -94,3 +94,4 @@ f-record3,2026-12-27,e0bc7c7,signoff,0.402,0.000,0.058,0,0,483646,32631,"signoff
 signoff-release6f,2026-12-27,e0bc7c7,signoff,0.402,0.000,0.058,0,0,483646,32631,"clean clone of e0bc7c7: make f-gds f-clocks and the S-A1 sources, then signoff run signoff/morlaix_f.toml --release: 29 passed, record failed against the first sources' figures (f-record1) in the clone; same DEF as f-record3"
 signoff-release6g,2026-12-27,257665b,signoff,0.402,0.000,0.058,0,0,483646,32631,"clean clone of e0bc7c7 brought to 257665b (records only), signoff run signoff/morlaix_f.toml -j 12 --release on the same build: SIGNOFF FAIL morlaix_f (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels; 47 min"
 signoff-release6g-faults,2026-12-27,257665b,faults,,,,,,,,"same clone, signoff run signoff/morlaix_f.toml -j 4 --only faults: PASS faults 12 of 12 (partial run, not a sign-off); 6 min"
+signoff-release7,2026-12-27,3c2f405,signoff,0.402,0.000,0.058,0,0,483646,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 3c2f405: SIGNOFF PASS morlaix, morlaix_b, morlaix_s, morlaix_sa1, morlaix_f (31/31/31/32/31 checks); morlaix_c failed routing, its router killed for lack of memory with four routing checks at once; figures are F's"
