@@ -36,6 +36,12 @@ and F f7a535717dec414c (f-record3's). ``make release-compare``: base, b, c, s an
 GDS same on 52 layers". F in this run: setup +0.402 ns at ss, hold +0.058 ns, 118.86 mW, 32,631
 cells synthesized, twelve faults caught with four jobs, record 18 of 18.
 
+Every other step of the run passed: the own checks of all six levels, the views of all six,
+``release-compare`` and its self-test, the ten equivalence steps (EQUIVALENT), ``make f-proofs``
+with every seeded fault failing its proof, and the power splits (full-raster estimates 111.3, 111.4,
+111.5, 110.8, 110.8 and 130.5 mW). The run took 2 hours 1 minute and exited 2 (make's code for the
+failed recipe).
+
 Fix
 ---
 
