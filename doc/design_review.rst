@@ -586,4 +586,9 @@ The plan of the F grade, as first drawn, was read against the requirements, the 
      - The release run's sign-off of F (signoff-release6) found the trunk's far end at 0.514 ns of slew at ss against 0.5 ns, and 16 clock pins of one guard leaf at 159.5 ps at tt against 150 ps, where our own clock check had read 0.464 ns and 140 ps on the same layout. Sign-off's extraction reads more on the 2.4 mm trunk wire and on that leaf than ours.
      - serious
      - F's trunk cell stands 450 um from the pin, and the tree stage gives a leaf cell whose register pins read over 0.21 ns at ss on estimates the next larger cell. F was built again from a clean checkout and signed off alone (signoff-release6f). Our own clock check is not taken as proof of sign-off's slew limits: the margins seen (0.05 ns at the trunk, 20 ps at a leaf) are written in the runs record.
-     - Runs record signoff-release6, F's sign-off in signoff-release6f.
+     - Runs record signoff-release6, F's sign-off in signoff-release6f, and the six-level release run signoff-release8 (F SIGNOFF PASS, clocks and electrical passing).
+   * - V9
+     - The release run signoff-release7 lost C's routing check to the kernel's out-of-memory kill: the four sign-offs that ``make signoff`` started together loaded their layouts for routing, about 10 GB each, in the same minutes.
+     - serious
+     - ``make signoff`` runs three sign-offs side by side, at least five minutes apart, the longest first, the next as one ends (``flow/signoff_queue.sh``). The layouts and checks are unchanged. The lowest free memory in the next run was 7.4 GB.
+     - Runs records signoff-release7 and signoff-release8 (all six SIGNOFF PASS, exit 0).

@@ -95,3 +95,4 @@ signoff-release6f,2026-12-27,e0bc7c7,signoff,0.402,0.000,0.058,0,0,483646,32631,
 signoff-release6g,2026-12-27,257665b,signoff,0.402,0.000,0.058,0,0,483646,32631,"clean clone of e0bc7c7 brought to 257665b (records only), signoff run signoff/morlaix_f.toml -j 12 --release on the same build: SIGNOFF FAIL morlaix_f (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels; 47 min"
 signoff-release6g-faults,2026-12-27,257665b,faults,,,,,,,,"same clone, signoff run signoff/morlaix_f.toml -j 4 --only faults: PASS faults 12 of 12 (partial run, not a sign-off); 6 min"
 signoff-release7,2026-12-27,3c2f405,signoff,0.402,0.000,0.058,0,0,483646,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 3c2f405: SIGNOFF PASS morlaix, morlaix_b, morlaix_s, morlaix_sa1, morlaix_f (31/31/31/32/31 checks); morlaix_c failed routing, its router killed for lack of memory with four routing checks at once; figures are F's"
+signoff-release8,2026-12-27,0772e05,signoff,0.402,0.000,0.058,0,0,483646,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 0772e05, build empty, 106 min, exit 0: SIGNOFF PASS morlaix (31), morlaix_b (31), morlaix_c (32), morlaix_s (31), morlaix_sa1 (32), morlaix_f (31); five DEFs release 1.4's, F f7a535717dec414c; every own check, view and proof passed; F insertion 3.328 ns at ss; figures are F's"
