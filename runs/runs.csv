@@ -96,3 +96,4 @@ signoff-release6g,2026-12-27,257665b,signoff,0.402,0.000,0.058,0,0,483646,32631,
 signoff-release6g-faults,2026-12-27,257665b,faults,,,,,,,,"same clone, signoff run signoff/morlaix_f.toml -j 4 --only faults: PASS faults 12 of 12 (partial run, not a sign-off); 6 min"
 signoff-release7,2026-12-27,3c2f405,signoff,0.402,0.000,0.058,0,0,483646,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 3c2f405: SIGNOFF PASS morlaix, morlaix_b, morlaix_s, morlaix_sa1, morlaix_f (31/31/31/32/31 checks); morlaix_c failed routing, its router killed for lack of memory with four routing checks at once; figures are F's"
 signoff-release8,2026-12-27,0772e05,signoff,0.402,0.000,0.058,0,0,483646,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 0772e05, build empty, 106 min, exit 0: SIGNOFF PASS morlaix (31), morlaix_b (31), morlaix_c (32), morlaix_s (31), morlaix_sa1 (32), morlaix_f (31); five DEFs release 1.4's, F f7a535717dec414c; every own check, view and proof passed; F insertion 3.328 ns at ss; figures are F's"
+ci-7,2026-12-27,774a26a,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 11 min 57 s (make ci unchanged by the sign-off scheduling of 0772e05)"

@@ -74,4 +74,4 @@ F's own clock check (``make f-clocks``) on the layout:
 ns against 0.6 ns.
 
 Not run here: releases 1.0 to 1.4 from their own commits (compared through the digests), and CI on
-this commit (ci-6 ran on d044cfb; ``make ci`` does not run ``make signoff``).
+this commit; ``make ci``, which does not run ``make signoff``, passed on the next commit, 774a26a (ci-7).
