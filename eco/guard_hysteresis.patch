@@ -1,9 +1,9 @@
 --- a/rtl/guard_settings.sv
 +++ b/rtl/guard_settings.sv
-@@ -1,9 +1,9 @@
--// Guard settings: ring-domain staging, active copies loaded at frame start, and read-back.
--// GUARD_MARGIN (0x23) is reserved here and reads as zero.
-+// Guard settings: ring-domain staging, active copies loaded at frame start, and read-back
+@@ -1,9 +1,10 @@
+ // Guard settings: ring-domain staging, copies taken at frame start and applied with the loop, and
+-// read-back. GUARD_MARGIN (0x23) is reserved here and reads as zero.
++// read-back
  module guard_settings (
    input  logic       clk,
    input  logic       rst_n,
@@ -12,8 +12,8 @@
  
    input  logic       cfg_write,
    input  logic [7:0] cfg_addr,
-@@ -13,7 +13,8 @@
-   input  logic       settings_load,
+@@ -14,7 +15,8 @@
+   input  logic       settings_apply,
    output logic       guard_enable,
    output logic [3:0] step_setting,
 -  output logic [7:0] floor_steps
@@ -22,7 +22,7 @@
  );
  
    localparam logic [7:0] ADDR_ENABLE = 8'h20;
-@@ -25,8 +26,15 @@
+@@ -26,8 +28,15 @@
    logic       staged_enable;
    logic [3:0] staged_step;
    logic [7:0] staged_floor;
@@ -38,7 +38,7 @@
      if (cfg_write && cfg_addr == ADDR_ENABLE) begin
        staged_enable <= cfg_wdata[0];
      end
-@@ -36,6 +44,11 @@
+@@ -37,6 +46,11 @@
      if (cfg_write && cfg_addr == ADDR_FLOOR) begin
        staged_floor <= cfg_wdata;
      end
@@ -50,7 +50,7 @@
    end
  
    // read-back
-@@ -44,7 +57,7 @@
+@@ -45,7 +59,7 @@
        ADDR_ENABLE: cfg_rdata = {7'd0, staged_enable};
        ADDR_STEP:   cfg_rdata = {4'd0, staged_step};
        ADDR_FLOOR:  cfg_rdata = staged_floor;
@@ -59,16 +59,36 @@
        default:     cfg_rdata = 8'd0;
      endcase
    end
-@@ -55,10 +68,12 @@
+@@ -54,16 +68,19 @@
+   logic       taken_enable;
+   logic [3:0] taken_step;
+   logic [7:0] taken_floor;
++  logic [3:0] taken_margin;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       taken_enable <= 1'b0;
+       taken_step <= 4'd4;
+       taken_floor <= 8'd16;
++      taken_margin <= 4'd0;
+     end else if (settings_load) begin
+       taken_enable <= staged_enable;
+       taken_step <= staged_step;
+       taken_floor <= staged_floor;
++      taken_margin <= staged_margin;
+     end
+   end
+ 
+@@ -74,10 +91,12 @@
        guard_enable <= 1'b0;
        step_setting <= 4'd4;
        floor_steps <= 8'd16;
 +      margin_setting <= 4'd0;
-     end else if (settings_load) begin
-       guard_enable <= staged_enable;
-       step_setting <= staged_step;
-       floor_steps <= staged_floor;
-+      margin_setting <= staged_margin;
+     end else if (settings_apply) begin
+       guard_enable <= taken_enable;
+       step_setting <= taken_step;
+       floor_steps <= taken_floor;
++      margin_setting <= taken_margin;
      end
    end
  
@@ -133,20 +153,23 @@
  endmodule
 --- a/rtl/inframe_guard.sv
 +++ b/rtl/inframe_guard.sv
-@@ -1,16 +1,18 @@
+@@ -1,18 +1,19 @@
  // Every pair in the raster adds L * g to the running load D and takes the
  // slope S off it, and the sign of the new D steps the next pair's gain down,
 -// or back up toward the frame gain. The multiply stays out of the loop because
 -// stage 6 forms L * gd with the gain of two clocks earlier, and stage 7 makes
 -// it exactly L * g by adding zero, one or two shifted copies of L as the last
--// two steps say. The settings and the step decision are kept submodules, so
--// that a change to either replaces whole instances in the netlist.
+-// two steps say. A frame start acts on the loop when it reaches stage 6, after
+-// the last pairs of the ending frame. The settings and the step decision are
+-// kept submodules, so that a change to either replaces whole instances in the
+-// netlist.
 +// or back up toward the frame gain once D has fallen below the ramp by the
 +// margin. The multiply stays out of the loop because stage 6 forms L * gd with
 +// the gain of two clocks earlier, and stage 7 makes it exactly L * g by adding
-+// zero, one or two shifted copies of L as the last two steps say. The settings
-+// and the step decision are kept submodules, so that a change to either
-+// replaces whole instances in the netlist.
++// zero, one or two shifted copies of L as the last two steps say. A frame
++// start acts on the loop when it reaches stage 6, after the last pairs of the
++// ending frame. The settings and the step decision are kept submodules, so
++// that a change to either replaces whole instances in the netlist.
  module inframe_guard
    import morlaix_pkg::*;
  (
@@ -157,41 +180,31 @@
  
    input  logic                      s5_valid,
    input  logic [PAIR_LOAD_BITS-1:0] s5_load,
-@@ -47,19 +49,22 @@
+@@ -63,11 +64,13 @@
    logic       guard_enable;
    logic [3:0] step_setting;
    logic [7:0] floor_steps;
 +  logic [3:0] margin_setting;
  
    guard_settings u_settings (
--    .clk           (clk),
--    .rst_n         (rst_n),
--    .ring_clk      (ring_clk),
--    .cfg_write     (cfg_write),
--    .cfg_addr      (cfg_addr),
--    .cfg_wdata     (cfg_wdata),
--    .cfg_rdata     (cfg_rdata),
--    .settings_load (settings_load),
--    .guard_enable  (guard_enable),
--    .step_setting  (step_setting),
--    .floor_steps   (floor_steps)
-+    .clk            (clk),
-+    .rst_n          (rst_n),
-+    .ring_clk       (ring_clk),
+     .clk            (clk),
+     .rst_n          (rst_n),
+     .ring_clk       (ring_clk),
 +    .ring_rst_n     (ring_rst_n),
-+    .cfg_write      (cfg_write),
-+    .cfg_addr       (cfg_addr),
-+    .cfg_wdata      (cfg_wdata),
-+    .cfg_rdata      (cfg_rdata),
-+    .settings_load  (settings_load),
-+    .guard_enable   (guard_enable),
-+    .step_setting   (step_setting),
+     .cfg_write      (cfg_write),
+     .cfg_addr       (cfg_addr),
+     .cfg_wdata      (cfg_wdata),
+@@ -76,7 +79,8 @@
+     .settings_apply (s6_frame_start),
+     .guard_enable   (guard_enable),
+     .step_setting   (step_setting),
+-    .floor_steps    (floor_steps)
 +    .floor_steps    (floor_steps),
 +    .margin_setting (margin_setting)
    );
  
-   // frame gain and slope
-@@ -164,6 +169,7 @@
+   // S is taken in the frame-start clock, before a commit there reaches the slope. The
+@@ -192,6 +196,7 @@
      .running_sum  (running_sum),
      .down_allowed (down_allowed),
      .up_allowed   (up_allowed),
@@ -201,7 +214,7 @@
    );
 --- a/rtl/morlaix.sv
 +++ b/rtl/morlaix.sv
-@@ -236,6 +236,7 @@
+@@ -239,6 +239,7 @@
      .clk             (pix_clk),
      .rst_n           (pix_rst_sync_n),
      .ring_clk        (ring_clk),

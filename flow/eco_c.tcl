@@ -59,7 +59,7 @@ proc loads {net} {
 }
 
 # patch points: the dither value bits that differ, and the signals that make them
-set dither_enable [register_output {u_ring.u_active.set_dither$*}]
+set dither_enable [register_output {u_scaler.stage_dither?10?$*}]
 set column_0 [register_output {u_scaler.dither_column?10??0?$*}]
 set column_1 [register_output {u_scaler.dither_column?10??1?$*}]
 set targets {}

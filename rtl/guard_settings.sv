@@ -1,5 +1,5 @@
-// Guard settings: ring-domain staging, active copies loaded at frame start, and read-back.
-// GUARD_MARGIN (0x23) is reserved here and reads as zero.
+// Guard settings: ring-domain staging, copies taken at frame start and applied with the loop, and
+// read-back. GUARD_MARGIN (0x23) is reserved here and reads as zero.
 module guard_settings (
   input  logic       clk,
   input  logic       rst_n,
@@ -11,6 +11,7 @@ module guard_settings (
   output logic [7:0] cfg_rdata,
 
   input  logic       settings_load,
+  input  logic       settings_apply,
   output logic       guard_enable,
   output logic [3:0] step_setting,
   output logic [7:0] floor_steps
@@ -49,16 +50,34 @@ module guard_settings (
     endcase
   end
 
-  // active copies, pixel domain
+  // copies taken at frame start, pixel domain
+  logic       taken_enable;
+  logic [3:0] taken_step;
+  logic [7:0] taken_floor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_enable <= 1'b0;
+      taken_step <= 4'd4;
+      taken_floor <= 8'd16;
+    end else if (settings_load) begin
+      taken_enable <= staged_enable;
+      taken_step <= staged_step;
+      taken_floor <= staged_floor;
+    end
+  end
+
+  // The loop keeps the old settings until the frame start reaches it, behind the last pairs of
+  // the ending frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       guard_enable <= 1'b0;
       step_setting <= 4'd4;
       floor_steps <= 8'd16;
-    end else if (settings_load) begin
-      guard_enable <= staged_enable;
-      step_setting <= staged_step;
-      floor_steps <= staged_floor;
+    end else if (settings_apply) begin
+      guard_enable <= taken_enable;
+      step_setting <= taken_step;
+      floor_steps <= taken_floor;
     end
   end
 

@@ -3,8 +3,10 @@
 // or back up toward the frame gain. The multiply stays out of the loop because
 // stage 6 forms L * gd with the gain of two clocks earlier, and stage 7 makes
 // it exactly L * g by adding zero, one or two shifted copies of L as the last
-// two steps say. The settings and the step decision are kept submodules, so
-// that a change to either replaces whole instances in the netlist.
+// two steps say. A frame start acts on the loop when it reaches stage 6, after
+// the last pairs of the ending frame. The settings and the step decision are
+// kept submodules, so that a change to either replaces whole instances in the
+// netlist.
 module inframe_guard
   import morlaix_pkg::*;
 (
@@ -43,24 +45,50 @@ module inframe_guard
   localparam logic [1:0] STEP_UP = 2'b01;
   localparam logic [1:0] STEP_DOWN = 2'b11;
 
+  // frame start down to stage 6
+  logic [6:2] frame_start_pipe;
+  logic       s6_frame_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start_pipe <= '0;
+    end else begin
+      frame_start_pipe <= {frame_start_pipe[5:2], s1_frame_start};
+    end
+  end
+
+  assign s6_frame_start = frame_start_pipe[6];
+
   // settings
   logic       guard_enable;
   logic [3:0] step_setting;
   logic [7:0] floor_steps;
 
   guard_settings u_settings (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .ring_clk      (ring_clk),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_rdata     (cfg_rdata),
-    .settings_load (settings_load),
-    .guard_enable  (guard_enable),
-    .step_setting  (step_setting),
-    .floor_steps   (floor_steps)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (cfg_rdata),
+    .settings_load  (settings_load),
+    .settings_apply (s6_frame_start),
+    .guard_enable   (guard_enable),
+    .step_setting   (step_setting),
+    .floor_steps    (floor_steps)
   );
+
+  // S is taken in the frame-start clock, before a commit there reaches the slope. The
+  // frame gain needs no copy: it changes only when a controller run completes, and the
+  // frame start has just cut any run.
+  logic [31:0] slope_taken;
+
+  always_ff @(posedge clk) begin
+    if (s1_frame_start) begin
+      slope_taken <= frame_slope;
+    end
+  end
 
   // frame gain and slope
   logic [G-1:0]         frame_gain_held;
@@ -70,9 +98,9 @@ module inframe_guard
     if (!rst_n) begin
       frame_gain_held <= '1;
       slope_negated <= '0;
-    end else if (s1_frame_start) begin
+    end else if (s6_frame_start) begin
       frame_gain_held <= frame_gain;
-      slope_negated <= -SUM_WIDTH'(frame_slope);
+      slope_negated <= -SUM_WIDTH'(slope_taken);
     end
   end
 
@@ -196,7 +224,7 @@ module inframe_guard
       step_last <= STEP_HOLD;
       step_prior <= STEP_HOLD;
       running_load <= '0;
-    end else if (s1_frame_start) begin
+    end else if (s6_frame_start) begin
       gain <= frame_gain;
       gain_delayed <= frame_gain;
       step_last <= STEP_HOLD;
@@ -236,7 +264,7 @@ module inframe_guard
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       min_gain <= '1;
-    end else if (s1_frame_start) begin
+    end else if (s6_frame_start) begin
       min_gain <= frame_gain;
     end else if (s6_valid && gain < min_gain) begin
       min_gain <= gain;

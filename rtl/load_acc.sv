@@ -2,8 +2,9 @@
 // while the segment's first pair is in stage 2, the word seeds a running sum at stage 4, and
 // the new total is written back on port 0 in the clock after the segment's last pair, so a
 // segment of any length overlaps its neighbours. A band sum runs in a register over the whole
-// band and is written once at the band's last pair. Both memories keep two banks that swap at
-// frame start, and port 1 also serves the frame controller, gain set B and ring reads.
+// band and is written once at the band's last pair. Both memories keep two banks that swap when
+// the frame start reaches stage 7, behind the last pairs of the ending frame, and port 1 also
+// serves the frame controller, gain set B and ring reads.
 module load_acc
   import morlaix_pkg::*;
 (
@@ -51,13 +52,27 @@ module load_acc
     return (item < 8'd121) ? 9'(item) + 9'd135 : 9'(item) + 9'd270;
   endfunction
 
+  // frame start down to stage 7
+  logic [7:2] frame_start_pipe;
+  logic       s7_frame_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start_pipe <= '0;
+    end else begin
+      frame_start_pipe <= {frame_start_pipe[6:2], s1_frame_start};
+    end
+  end
+
+  assign s7_frame_start = frame_start_pipe[7];
+
   // write bank
   logic write_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
-    end else if (s1_frame_start) begin
+    end else if (s7_frame_start) begin
       write_bank <= ~write_bank;
     end
   end
@@ -202,7 +217,7 @@ module load_acc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_sum <= '0;
-    end else if (band_write | s1_frame_start) begin
+    end else if (band_write | s7_frame_start) begin
       band_sum <= '0;
     end else if (s7_valid) begin
       band_sum <= band_sum + SUM_BITS'(s7_band_load);

@@ -30,6 +30,8 @@ module ring_snapshot
 
   logic          capture;
   logic          capture_start;
+  logic [5:2]    min_gain_wait;
+  logic          min_gain_take;
   logic          min_gain_clk;
   logic          snapshot_start;
   logic          snapshot_busy;
@@ -45,22 +47,27 @@ module ring_snapshot
   logic          snap_overrun;
   logic          snap_gain_set;
 
-  // The minimum gain is taken in the frame start clock, before the guard clears it. The
-  // rest is taken one clock later, when the frame count and the overrun of a run cut short
-  // by this frame start have been updated.
-  assign capture_start = s1_frame_start & ~snapshot_busy;
+  // Most of the snapshot is taken one clock after the frame start, when the frame count and
+  // the overrun of a run cut short by it have been updated. The minimum gain is taken when the
+  // frame start reaches stage 6, as the guard clears it behind the last pair of the ending
+  // frame, and only then is the snapshot sent. A frame start in between finds it busy.
+  assign capture_start = s1_frame_start & ~snapshot_busy & ~capture & ~(|min_gain_wait);
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       capture <= 1'b0;
+      min_gain_wait <= '0;
     end else begin
       capture <= capture_start;
+      min_gain_wait <= {min_gain_wait[4:2], capture};
     end
   end
 
+  assign min_gain_take = min_gain_wait[5];
+
   clock_gate u_min_gain_gate (
     .clk         (pix_clk),
-    .enable      (capture_start),
+    .enable      (min_gain_take),
     .test_enable (scan_en),
     .gated_clk   (min_gain_clk)
   );
@@ -84,7 +91,7 @@ module ring_snapshot
     snap_gain_set <= gain_set;
   end
 
-  assign snapshot_start = capture;
+  assign snapshot_start = min_gain_take;
 
   ring_handshake u_handshake (
     .src_clk     (pix_clk),

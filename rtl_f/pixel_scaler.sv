@@ -199,6 +199,27 @@ module pixel_scaler
     code_digits[9] <= code_digits[8];
   end
 
+  // RUN and DITHER of each pair's own frame, so that a frame start close behind it changes
+  // neither
+  logic stage_run [2:10];
+  logic stage_dither [2:10];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 2; n <= 10; n++) begin
+        stage_run[n] <= 1'b0;
+        stage_dither[n] <= 1'b0;
+      end
+    end else begin
+      stage_run[2] <= set_run;
+      stage_dither[2] <= set_dither;
+      for (int n = 3; n <= 10; n++) begin
+        stage_run[n] <= stage_run[n - 1];
+        stage_dither[n] <= stage_dither[n - 1];
+      end
+    end
+  end
+
   // stage 8: total gain tg addresses the code curve, pixel A on port 0 and pixel B on port 1
   logic [G-1:0]  tg_a;
   logic [G-1:0]  tg_b;
@@ -211,7 +232,7 @@ module pixel_scaler
 
   assign tg_a = G'(((2 * G)'(gbz_a[7]) * s7_guard_gain) >> G);
   assign tg_b = G'(((2 * G)'(gbz_b[7]) * s7_guard_gain) >> G);
-  assign pixel_read = s7_valid & set_run;
+  assign pixel_read = s7_valid & stage_run[7];
   assign tbl_hit = tbl_valid & (tbl_addr[13:10] == CODE_TABLE);
 
   // Ring accesses win port 0. They come only in the table window, where pairs are either absent or,
@@ -274,8 +295,8 @@ module pixel_scaler
   logic [79:0] scaled;
 
   // matrix read transposed, column first
-  assign dv_a = set_dither ? DITHER_MATRIX[dither_column[10]][dither_row[10]] : 4'd8;
-  assign dv_b = set_dither ? DITHER_MATRIX[dither_column[10] + 1'b1][dither_row[10]] : 4'd8;
+  assign dv_a = stage_dither[10] ? DITHER_MATRIX[dither_column[10]][dither_row[10]] : 4'd8;
+  assign dv_b = stage_dither[10] ? DITHER_MATRIX[dither_column[10] + 1'b1][dither_row[10]] : 4'd8;
 
   for (genvar s = 0; s < SUBPIXELS; s++) begin : g_subpixel
     logic [31:0] word;
@@ -331,7 +352,7 @@ module pixel_scaler
       vout_de <= stage_sync[10][2];
       vout_hs <= stage_sync[10][1];
       vout_vs <= stage_sync[10][0];
-      vout_data <= (s10_valid & set_run) ? scaled : '0;
+      vout_data <= (s10_valid & stage_run[10]) ? scaled : '0;
     end
   end
 
