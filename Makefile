@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 include flow/flow.mk
 include tests/tests.mk
 include tests/spares.mk
+include tests/fifo_reset/fifo_reset.mk
 include formal/formal.mk
 include formal/identity.mk
 include eco/eco.mk

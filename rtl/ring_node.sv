@@ -338,6 +338,7 @@ module ring_node
     .rst_n          (pix_rst_n),
     .scan_en        (scan_en),
     .table_window   (table_window),
+    .pix_fifo_rst_n (pix_fifo_rst_n),
     .fifo_not_empty (fifo_not_empty),
     .fifo_addr      (fifo_entry_addr),
     .fifo_data      (fifo_entry_data),

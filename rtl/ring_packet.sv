@@ -194,11 +194,13 @@ module ring_packet
   assign fifo_addr = address[13:0];
   assign fifo_data = data_1;
 
-  // Table reads start as soon as the first data byte is seen in stage 0, a clock before we
-  // know it is data, to leave the handshake time before that byte leaves. The address low
-  // byte is still in stage 1 then.
+  // Table reads start as soon as the first data byte is seen in stage 0, to leave the
+  // handshake time before that byte leaves. The address low byte is still in stage 1 then.
+  // That byte is data only if another follows it, so we look at in_valid on the pin, and a
+  // four-byte packet starts no read.
   assign first_readable = (address[15:14] == 2'b01) & (address[13:10] != 4'b1111);
-  assign read_attempt = valid_0 & (position_0 == POS_DATA) & header_ours & ~header_write & first_readable;
+  assign read_attempt = valid_0 & in_valid & (position_0 == POS_DATA) & header_ours & ~header_write &
+                        first_readable;
   assign read_start = read_attempt & ~read_busy & pix_ready;
   assign read_word = {address[13:8], data_1[7:2]};
 

@@ -6,6 +6,7 @@ module ring_table_port (
   input  logic        table_window,
 
   // write FIFO
+  input  logic        pix_fifo_rst_n,
   input  logic        fifo_not_empty,
   input  logic [13:0] fifo_addr,
   input  logic [7:0]  fifo_data,
@@ -31,11 +32,13 @@ module ring_table_port (
   logic tbl_addr_clk;
   logic tbl_wdata_clk;
 
-  // no write goes out while a read is waiting for its word
-  assign fifo_pop = fifo_not_empty & ~read_wait;
+  // No write goes out while a read is waiting for its word. The FIFO reset clears the read
+  // pointer and the write pointer's synchronizer with skew, and an entry taken between the two
+  // would be a stale one, so neither a write nor a read goes out while that reset is asserted.
+  assign fifo_pop = fifo_not_empty & pix_fifo_rst_n & ~read_wait;
   assign fifo_refuse = ~table_window;
 
-  assign read_turn = read_pending & ~fifo_not_empty;
+  assign read_turn = read_pending & ~fifo_not_empty & pix_fifo_rst_n;
   assign read_issue = read_turn & table_window;
   assign read_closed = read_turn & ~table_window;
 

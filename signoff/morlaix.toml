@@ -81,6 +81,7 @@ reason = "four-phase handshake levels and Gray-coded FIFO pointers, each through
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n", "ring_rst_n"]
+to = ["u_pix_rst_sync.*", "u_ring_rst_sync.*", "u_ring.u_sync_pix_reset.*", "u_ring.u_sync_fifo_ring_reset.*", "u_ring.u_sync_fifo_pix_reset.*"]
 modes = ["func"]
 reason = "asynchronous resets, released through a reset synchronizer in each domain"
 
@@ -98,6 +99,7 @@ reason = "staging registers are held while the commit request is up; the pixel s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_table_fifo.entry"]
+to = ["u_ring.u_table_port.tbl_addr", "u_ring.u_table_port.tbl_wdata"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]

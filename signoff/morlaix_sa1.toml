@@ -91,6 +91,7 @@ reason = "four-phase handshake levels and Gray-coded FIFO pointers, each through
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n", "ring_rst_n"]
+to = ["u_pix_rst_sync.*", "u_ring_rst_sync.*", "u_ring.u_sync_pix_reset.*", "u_ring.u_sync_fifo_ring_reset.*", "u_ring.u_sync_fifo_pix_reset.*"]
 modes = ["func"]
 reason = "asynchronous resets, released through a reset synchronizer in each domain"
 
@@ -108,6 +109,7 @@ reason = "staging registers, the margin's too, are held while the commit request
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_table_fifo.entry"]
+to = ["u_ring.u_table_port.tbl_addr", "u_ring.u_table_port.tbl_wdata"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]

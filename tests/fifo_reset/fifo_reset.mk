@@ -1,0 +1,12 @@
+# make fifo-reset: the table FIFO and port under a ring reset alone, with skew on the pixel side's
+# pointer reset
+
+FIFO_RESET_BUILD ?= build/fifo_reset
+FIFO_RESET_RTL := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/ring_table_fifo.sv rtl/ring_table_port.sv
+FIFO_RESET_BENCH := tests/fifo_reset/fifo_reset_tb.sv
+
+.PHONY: fifo-reset
+
+fifo-reset: $(FIFO_RESET_RTL) $(FIFO_RESET_BENCH) tests/fifo_reset/fifo_reset.sdf
+	mkdir -p $(FIFO_RESET_BUILD)
+	$(call sim_run,fifo_reset_tb,$(FIFO_RESET_BENCH) $(FIFO_RESET_RTL),,$(FIFO_RESET_BUILD)/fifo_reset.log)
