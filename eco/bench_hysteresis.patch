@@ -27,7 +27,7 @@
    function automatic void flush_expected();
      expect_cycle = {};
      expect_data = {};
-@@ -410,6 +423,7 @@
+@@ -412,6 +425,7 @@
      case (video_pattern)
        PATTERN_WHITE: return video_code_max;
        PATTERN_HALF: return row < video_rows / 2 ? 10'd0 : 10'(video_code_max);
@@ -35,7 +35,7 @@
        PATTERN_PATCHES: begin
          int level = ((pair / 3) * 97 + (row / 2) * 61 + color * 13) % limit;
          return 10'((level + random_range(0, 63)) % limit);
-@@ -690,6 +704,7 @@
+@@ -694,6 +708,7 @@
  
    function automatic settings_t small_raster();
      settings_t s = reset_settings();
@@ -43,7 +43,7 @@
      s.h_active = 64;
      s.v_active = 18;
      s.zone_w = 4;
-@@ -702,6 +717,7 @@
+@@ -706,6 +721,7 @@
      s.guard_enable = 0;
      s.guard_step = step_scaled(4);
      s.guard_floor = 16;
@@ -51,7 +51,7 @@
      return s;
    endfunction
  
-@@ -908,7 +924,7 @@
+@@ -912,7 +928,7 @@
          error($sformatf("ID read back to back reads %02h", second_back[3]));
      endtask
  
@@ -60,7 +60,7 @@
        byte_queue q;
        reg_write_byte(REG_CONTROL, {6'd0, s.dither, s.run});
        q = field_bytes(s.h_active, 2);
-@@ -927,7 +943,7 @@
+@@ -931,7 +947,7 @@
        q.push_back({7'd0, s.guard_enable});
        q.push_back({4'd0, s.guard_step});
        q.push_back(s.guard_floor);
@@ -69,7 +69,7 @@
        reg_write(REG_GUARD_ENABLE, q);
      endtask
  
-@@ -2307,6 +2323,230 @@
+@@ -2311,6 +2327,230 @@
        wait_frames(1);
      endtask
  
@@ -300,7 +300,7 @@
      // short run for unknown control outputs after reset
      task test_xcheck();
        settings_t s = small_raster();
-@@ -2358,6 +2598,8 @@
+@@ -2683,6 +2923,8 @@
      pixel_reset_change_time = 0;
      last_frame_start_time = 0;
      frame_starts = 0;
@@ -309,16 +309,16 @@
      snapshot_due = 0;
      commit_window_end = 0;
      unknown_reports = 0;
-@@ -2416,6 +2658,8 @@
-       "powerup": tests.test_powerup();
-       "commit": tests.test_commit();
+@@ -2759,6 +3001,8 @@
+         tests.test_early_frame_start_settings();
+       end
        "xcheck": tests.test_xcheck();
 +      "hysteresis": tests.test_hysteresis();
 +      "legacy": tests.test_legacy();
        "short_rows": tests.test_short_rows();
-       default: error($sformatf("unknown test %s", test_name));
-     endcase
-@@ -2428,6 +2672,7 @@
+       "early_frame_start_guard": tests.test_early_frame_start_guard();
+       "early_frame_start_settings": tests.test_early_frame_start_settings();
+@@ -2775,6 +3019,7 @@
      #(200.0);
      errors += host.errors;
      if (first_latency >= 0) $display("FIGURE latency_clocks %0d", first_latency);

@@ -62,7 +62,7 @@
        snapshot_due = 0;
      end
  
-@@ -399,6 +409,10 @@
+@@ -400,6 +410,10 @@
    int          video_hblank;
    int          video_front;
    int          video_back;
@@ -71,9 +71,9 @@
 +  int          video_sync_left;
 +  bit          video_vs_low;
    int          video_pattern;
+   int          video_code_min;
    int          video_code_max;
-   bit          video_stop;
-@@ -410,11 +424,15 @@
+@@ -412,11 +426,15 @@
    int          frames_ended;
    int          lines_ended;
  
@@ -91,23 +91,23 @@
      vin_data = data;
    endtask
  
-@@ -462,13 +480,14 @@
+@@ -466,13 +484,14 @@
      frame_short_phase = video_short_phase;
      frame_cut_row = video_cut_row;
      frame_cut_pairs = video_cut_pairs;
 +    frame_vs_width = video_vs_width;
      video_running = 1;
-     for (int row = 0; row < video_rows; row++) clocks += row_pairs(row) + video_hblank;
+     for (int row = 0; row < frame_rows; row++) clocks += row_pairs(row) + video_hblank;
      next_frame_start_time = $realtime + pix_period;
      next_frame_end_time = $realtime + real'(clocks) * pix_period;
      video_clock(0, 0, 1, blank_data());
      frames_begun++;
 -    for (int i = 1; i < video_front; i++) video_clock(0, 0, i < 6, blank_data());
 +    for (int i = 1; i < video_front; i++) video_clock(0, 0, 0, blank_data());
-     for (int row = 0; row < video_rows; row++) begin
+     for (int row = 0; row < frame_rows; row++) begin
        int pairs = row_pairs(row);
        video_in_line = 1;
-@@ -926,7 +945,7 @@
+@@ -930,7 +949,7 @@
  
      task write_settings(settings_t s, input bit margin = 1);
        byte_queue q;
@@ -116,7 +116,7 @@
        q = field_bytes(s.h_active, 2);
        q = {q, field_bytes(s.v_active, 2)};
        q.push_back(s.zone_w);
-@@ -1206,10 +1225,10 @@
+@@ -1210,10 +1229,10 @@
  
      // Reset, load the tables with RUN low and the video running, commit the settings with
      // RUN still low so that the guard slope is settled, then commit RUN.
@@ -129,35 +129,19 @@
        check_register(REG_ID, 1);
        start_video(s.h_active, s.v_active, 48, 120, 1300, PATTERN_PATCHES, code_max);
        load_tables(code_max);
-@@ -2557,6 +2576,395 @@
-       #(2000.0);
-     endtask
- 
-+    // between the tests of one run: both resets, a new model, the source as at time zero
-+    task start_over();
-+      video_stop = 1;
-+      wait (!video_running);
-+      @(negedge ring_clk);
-+      ring_reset_assert();
-+      pixel_reset_assert();
-+      #(RESET_MIN);
-+      model = new();
-+      alternative = null;
-+      snapshot_due = 0;
-+      commit_window_end = 0;
-+      last_window = 1;
-+      measure = 0;
-+      test_mode = 0;
-+      host.idle_gap = 1;
+@@ -2577,6 +2596,8 @@
+       measure = 0;
+       test_mode = 0;
+       host.idle_gap = 1;
 +      video_vs_low = 0;
 +      video_vs_width = SYNC_NARROW;
-+      video_pattern = PATTERN_RANDOM;
-+      video_short_pairs = 0;
-+      video_short_phase = 1;
-+      video_cut_row = -1;
-+      video_cut_pairs = 0;
-+    endtask
-+
+       video_pattern = PATTERN_RANDOM;
+       video_code_min = 0;
+       video_short_pairs = 0;
+@@ -2882,6 +2903,370 @@
+       end
+     endtask
+ 
 +    // ------------------------------------------------------------------
 +    // S-A1: the sync polarity (VS_LOW)
 +
@@ -525,7 +509,7 @@
    endclass
  
    // ------------------------------------------------------------------
-@@ -2565,6 +2973,8 @@
+@@ -2890,6 +3275,8 @@
    initial begin
      realtime watchdog_ns;
      bench tests;
@@ -534,7 +518,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      rng_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) << 20) ^ longint'(seed);
-@@ -2598,6 +3008,7 @@
+@@ -2923,6 +3310,7 @@
      pixel_reset_change_time = 0;
      last_frame_start_time = 0;
      frame_starts = 0;
@@ -542,7 +526,7 @@
      output_checksum = 64'hCBF2_9CE4_8422_2325;
      output_pairs = 0;
      snapshot_due = 0;
-@@ -2628,6 +3039,10 @@
+@@ -2955,6 +3343,10 @@
      video_hblank = 48;
      video_front = 120;
      video_back = 1300;
@@ -553,7 +537,7 @@
      next_frame_start_time = 0;
      next_frame_end_time = 0;
      foreach (control_history[i]) control_history[i] = '0;
-@@ -2636,7 +3051,15 @@
+@@ -2963,7 +3355,15 @@
      $display("test %s seed %0d pix_clk %0.3f ns ring phase %0.2f ns", test_name, seed, pix_period,
               ring_phase);
  
@@ -570,44 +554,84 @@
      fork
        video_loop();
        begin
-@@ -2646,23 +3069,35 @@
+@@ -2973,43 +3373,55 @@
        end
      join_none
  
 -    case (test_name)
 -      "workload": tests.test_workload();
--      "guard": tests.test_guard();
+-      "guard": begin
+-        tests.test_guard();
+-        tests.start_over();
+-        tests.test_early_frame_start_guard();
+-      end
 -      "window": tests.test_window();
 -      "controller": tests.test_controller();
--      "raster": tests.test_raster();
--      "reset_ring": tests.test_reset_ring();
+-      "raster": begin
+-        tests.test_raster();
+-        tests.start_over();
+-        tests.test_short_packet_before_table_read();
+-      end
+-      "reset_ring": begin
+-        tests.test_reset_ring();
+-        tests.start_over();
+-        tests.test_ring_reset_after_table_writes();
+-      end
 -      "reset_pixel": tests.test_reset_pixel();
 -      "resets": tests.test_resets();
 -      "powerup": tests.test_powerup();
--      "commit": tests.test_commit();
+-      "commit": begin
+-        tests.test_commit();
+-        tests.start_over();
+-        tests.test_early_frame_start_settings();
+-      end
 -      "xcheck": tests.test_xcheck();
 -      "hysteresis": tests.test_hysteresis();
 -      "legacy": tests.test_legacy();
 -      "short_rows": tests.test_short_rows();
+-      "early_frame_start_guard": tests.test_early_frame_start_guard();
+-      "early_frame_start_settings": tests.test_early_frame_start_settings();
+-      "short_packet_before_table_read": tests.test_short_packet_before_table_read();
+-      "ring_reset_after_table_writes": tests.test_ring_reset_after_table_writes();
 -      default: error($sformatf("unknown test %s", test_name));
 -    endcase
 +    foreach (test_names[t]) begin
 +      if (t > 0) tests.start_over();
 +      case (test_names[t])
 +        "workload": tests.test_workload();
-+        "guard": tests.test_guard();
++        "guard": begin
++          tests.test_guard();
++          tests.start_over();
++          tests.test_early_frame_start_guard();
++        end
 +        "window": tests.test_window();
 +        "controller": tests.test_controller();
-+        "raster": tests.test_raster();
-+        "reset_ring": tests.test_reset_ring();
++        "raster": begin
++          tests.test_raster();
++          tests.start_over();
++          tests.test_short_packet_before_table_read();
++        end
++        "reset_ring": begin
++          tests.test_reset_ring();
++          tests.start_over();
++          tests.test_ring_reset_after_table_writes();
++        end
 +        "reset_pixel": tests.test_reset_pixel();
 +        "resets": tests.test_resets();
 +        "powerup": tests.test_powerup();
-+        "commit": tests.test_commit();
++        "commit": begin
++          tests.test_commit();
++          tests.start_over();
++          tests.test_early_frame_start_settings();
++        end
 +        "xcheck": tests.test_xcheck();
 +        "hysteresis": tests.test_hysteresis();
 +        "legacy": tests.test_legacy();
 +        "short_rows": tests.test_short_rows();
++        "early_frame_start_guard": tests.test_early_frame_start_guard();
++        "early_frame_start_settings": tests.test_early_frame_start_settings();
++        "short_packet_before_table_read": tests.test_short_packet_before_table_read();
++        "ring_reset_after_table_writes": tests.test_ring_reset_after_table_writes();
 +        "vs_low_edges": tests.test_vs_low_edges();
 +        "vs_low_change_idle": tests.test_vs_low_change_idle();
 +        "vs_low_change_run": tests.test_vs_low_change_run();

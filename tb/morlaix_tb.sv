@@ -383,10 +383,12 @@ module morlaix_tb;
   int          frame_cut_row;
   int          frame_cut_pairs;
   int          video_rows;
+  int          frame_rows;
   int          video_hblank;
   int          video_front;
   int          video_back;
   int          video_pattern;
+  int          video_code_min;
   int          video_code_max;
   bit          video_stop;
   bit          video_running;
@@ -414,7 +416,7 @@ module morlaix_tb;
         int level = ((pair / 3) * 97 + (row / 2) * 61 + color * 13) % limit;
         return 10'((level + random_range(0, 63)) % limit);
       end
-      default: return 10'(random_range(0, video_code_max));
+      default: return 10'(random_range(video_code_min, video_code_max));
     endcase
   endfunction
 
@@ -433,35 +435,37 @@ module morlaix_tb;
   // Pairs in a row of the frame. Every fourth row may be short, and one more row may be cut
   // (the last one unless another is named).
   function automatic int row_pairs(int row);
-    int cut = frame_cut_row < 0 ? video_rows - 1 : frame_cut_row;
+    int cut = frame_cut_row < 0 ? frame_rows - 1 : frame_cut_row;
     if (row == cut && frame_cut_pairs > 0) return frame_cut_pairs;
     if (row % 4 == frame_short_phase && frame_short_pairs > 0) return frame_short_pairs;
     return video_pairs;
   endfunction
 
-  // One frame: vs rise, front porch, lines, then blanking up to the next vs rise.
+  // One frame: vs rise, front porch, lines, then blanking up to the next vs rise. The frame
+  // takes its rows and its blanking at its start, so a frame may be cut short by the next.
   task automatic video_frame();
     int back = video_back;
     int clocks = video_front - video_hblank;
+    frame_rows = video_rows;
     video_pairs = video_next_pairs;
     frame_short_pairs = video_short_pairs;
     frame_short_phase = video_short_phase;
     frame_cut_row = video_cut_row;
     frame_cut_pairs = video_cut_pairs;
     video_running = 1;
-    for (int row = 0; row < video_rows; row++) clocks += row_pairs(row) + video_hblank;
+    for (int row = 0; row < frame_rows; row++) clocks += row_pairs(row) + video_hblank;
     next_frame_start_time = $realtime + pix_period;
     next_frame_end_time = $realtime + real'(clocks) * pix_period;
     video_clock(0, 0, 1, blank_data());
     frames_begun++;
     for (int i = 1; i < video_front; i++) video_clock(0, 0, i < 6, blank_data());
-    for (int row = 0; row < video_rows; row++) begin
+    for (int row = 0; row < frame_rows; row++) begin
       int pairs = row_pairs(row);
       video_in_line = 1;
       for (int p = 0; p < pairs; p++) video_clock(1, 0, 0, video_pair(p, row));
       video_in_line = 0;
       lines_ended++;
-      if (row == video_rows - 1) begin
+      if (row == frame_rows - 1) begin
         next_frame_start_time = $realtime + back * pix_period;
         frames_ended++;
         for (int i = 1; i < back; i++) video_clock(0, i >= 4 && i < 12, 0, blank_data());
@@ -2317,6 +2321,327 @@ module morlaix_tb;
       #(2000.0);
     endtask
 
+    // between the tests of one run: both resets, a new model, the source as at time zero
+    task start_over();
+      video_stop = 1;
+      wait (!video_running);
+      @(negedge ring_clk);
+      ring_reset_assert();
+      pixel_reset_assert();
+      #(RESET_MIN);
+      model = new();
+      alternative = null;
+      snapshot_due = 0;
+      commit_window_end = 0;
+      last_window = 1;
+      measure = 0;
+      test_mode = 0;
+      host.idle_gap = 1;
+      video_pattern = PATTERN_RANDOM;
+      video_code_min = 0;
+      video_short_pairs = 0;
+      video_short_phase = 1;
+      video_cut_row = -1;
+      video_cut_pairs = 0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // frame starts close behind the last pair of a frame
+
+    function int power_current(int code);
+      return int'(40000.0 * ((real'(code) / 1023.0) ** 2.2) + 0.5);
+    endfunction
+
+    task load_word_list(int address, logic [31:0] words [$]);
+      byte_queue q;
+      logic [7:0] status;
+      for (int i = 0; i < words.size(); i++) begin
+        q = {q, word_bytes(words[i])};
+        if (q.size() >= 256 || i == words.size() - 1) begin
+          int first = address + 4 * (i + 1) - q.size();
+          table_write(first, q, status);
+          if (status != STATUS_DONE) error($sformatf("table load at %04h: %s", first,
+                                                     status_name(status)));
+          q = {};
+        end
+      end
+    endtask
+
+    // Current tables on a power law with a peak of 40,000 for the codes 768 to 1023 alone,
+    // a straight code curve, flat limit and compensation curves, and gain set A as the
+    // controller would write it from those curves.
+    task load_steep_tables();
+      logic [31:0] words [$];
+      for (int color = 0; color < 4; color++) begin
+        words = {};
+        for (int w = 384; w < 512; w++)
+          words.push_back({16'(power_current(2 * w + 1)), 16'(power_current(2 * w))});
+        load_word_list('h4000 + 'h800 * color + 4 * 384, words);
+      end
+      words = {};
+      for (int w = 0; w < 256; w++) words.push_back({16'd128, 16'(128 * w)});
+      load_word_list('h7000, words);
+      words = {};
+      for (int w = 0; w < 256; w++) words.push_back(w < 128 ? 32'd12000 : 32'd15000);
+      load_word_list('h7400, words);
+      words = {};
+      for (int item = 0; item < 207; item++)
+        words.push_back(item < 135 ? 32'd15000 : {16'd12000, 16'd12000});
+      load_word_list('h7800, words);
+    endtask
+
+    // Bright random video over these tables keeps the running load far above the ramp, so the
+    // guard steps down at every pair and stands at its floor by the end of each row.
+    function settings_t steep_settings();
+      settings_t s = small_raster();
+      s.run = 1;
+      s.guard_enable = 1;
+      s.guard_step = 6;
+      s.guard_floor = 40;
+      s.budget = 32'h2000_0000;
+      return s;
+    endfunction
+
+    task steep_bring_up(settings_t s);
+      settings_t idle = s;
+      idle.run = 0;
+      power_up(RESET_MIN);
+      check_register(REG_ID, 1);
+      video_code_min = 768;
+      start_video(s.h_active, s.v_active, 48, 120, 1300, PATTERN_RANDOM, 1023);
+      load_steep_tables();
+      write_settings(idle);
+      wait_quiet(2000.0);
+      commit();
+      wait_applied();
+      commit_settings(s);
+      wait_applied();
+    endtask
+
+    // Gives the next frame `rows` lines and starts the frame after it `gap` clocks after its
+    // last pair, then returns at its start. The frames after it are full, with `back` clocks
+    // of vertical blanking. Called after the start of the frame before.
+    task cut_next_frame(int rows, int gap, input int back = 1300);
+      int full_rows = video_rows;
+      video_rows = rows;
+      video_back = gap;
+      wait_frame_start();
+      video_rows = full_rows;
+      video_back = back;
+    endtask
+
+    // Zone row 0, which the first row of a frame feeds, and every band, of the frame just
+    // ended, read in the window after its controller run
+    task check_first_sums();
+      byte_queue values;
+      logic [7:0] status;
+      int bank = model.write_bank;
+      for (int c = 0; c < ZONE_COLUMNS; c++)
+        table_read('h6000 + 4 * (256 * bank + c), 4, values, status, ACCEPT_DONE);
+      for (int b = 0; b < (model.active.v_active + 7) >> 3; b++)
+        table_read('h6800 + 4 * (256 * bank + b), 4, values, status, ACCEPT_DONE);
+    endtask
+
+    // A frame start 1 to 5 clocks after the last pair of a frame, with that pair and the ones
+    // ahead of it still in stages 2 to 11. The frame before is cut short after row 9 or is
+    // full (the 1,100 clocks after its frame end are not kept). Those pairs leave with their
+    // own frame's guard gain, the lowest gain of their frame counts them, and the guard of the
+    // next frame starts from zero at the frame gain. With the guard off, the sums of the next
+    // frame hold its own pairs alone.
+    task test_early_frame_start_guard();
+      settings_t s = steep_settings();
+      steep_bring_up(s);
+
+      for (int trial = 0; trial < 9; trial++) begin
+        int rows = trial < 5 ? 10 : 18;
+        int gap = trial < 5 ? trial + 1 : trial - 4;
+        cut_next_frame(rows, gap);
+        note($sformatf("frame of %0d rows, next frame start in clock %0d after its last pair", rows,
+                       gap));
+        wait_frame_start();
+        #(1500.0);
+        check_register(REG_MIN_GAIN, 2);
+      end
+      check_snapshot();
+      if (model.guard_floor_holds == 0) error("testbench: the guard never reached its floor");
+
+      s.guard_enable = 0;
+      commit_settings(s);
+      wait_applied();
+      for (int trial = 0; trial < 2; trial++) begin
+        int rows = trial == 0 ? 10 : 18;
+        cut_next_frame(rows, 1, clocks_for(40000.0));
+        note($sformatf("guard off: frame of %0d rows, next frame start in clock 1 after its last pair",
+                       rows));
+        wait_frame_start();
+        video_back = 1300;
+        wait_frame_end();
+        #((CONTROLLER_LENGTH + 20) * pix_period + 300.0);
+        check_first_sums();
+      end
+      wait_frames(1);
+      check_snapshot();
+    endtask
+
+    // Commits of RUN and DITHER written in mid-frame and applied by a frame start 1 to 8 clocks
+    // after the frame's last pair, the frame full or cut short after row 11. The pairs still in
+    // the pipeline keep the settings of their own frame. Each frame of the list carries the
+    // commit that the next one applies.
+    task test_early_frame_start_settings();
+      settings_t s = steep_settings();
+      int rows [$];
+      int gaps [$];
+      bit runs [$];
+      string change;
+      s.guard_enable = 0;
+      steep_bring_up(s);
+
+      // RUN off and on, then DITHER on and off, after a cut frame; then at each gap after a
+      // full frame RUN off, RUN on and DITHER changed
+      for (int k = 0; k < 4; k++) begin
+        rows.push_back(12);
+        gaps.push_back(4);
+        runs.push_back(k < 2);
+      end
+      for (int gap = 1; gap <= 8; gap++) begin
+        for (int k = 0; k < 3; k++) begin
+          rows.push_back(18);
+          gaps.push_back(gap);
+          runs.push_back(k < 2);
+        end
+      end
+
+      cut_next_frame(rows[0], gaps[0]);
+      foreach (rows[t]) begin
+        if (t + 1 < rows.size()) begin
+          video_rows = rows[t + 1];
+          video_back = gaps[t + 1];
+        end else begin
+          video_rows = 18;
+          video_back = 1300;
+        end
+        #(real'(random_range(200, 600)) * pix_period);
+        if (runs[t]) begin
+          s.run = !s.run;
+          change = $sformatf("RUN %0d", s.run);
+        end else begin
+          s.dither = !s.dither;
+          change = $sformatf("DITHER %0d", s.dither);
+        end
+        note($sformatf("%s committed in a frame of %0d rows, next frame start in clock %0d after its last pair",
+                       change, rows[t], gaps[t]));
+        reg_write_byte(REG_CONTROL, {6'd0, s.dither, s.run});
+        commit();
+        wait_frame_start();
+      end
+      #(1500.0);
+      check_register(REG_COMMIT, 1);
+      check_register(REG_CONTROL, 1);
+      wait_frames(1);
+      check_snapshot();
+    endtask
+
+    // ------------------------------------------------------------------
+    // short packets ahead of a table read
+
+    // A packet for this node shorter than five bytes passes unchanged and does nothing, so a
+    // table read one to four idle clocks behind it is served. The first is the one that
+    // matters: a read header and a code-curve address, which start a table read in a packet
+    // of five bytes. The short write's address is read back after the sweep.
+    task test_short_packet_before_table_read();
+      byte_queue shorts [$];
+      string names [$];
+      byte_queue values;
+      logic [7:0] status;
+      power_up(RESET_MIN);
+      check_register(REG_ID, 1);
+      load_words('h7000, 0, 256, 4, 0);
+
+      // packets ahead of the read
+      shorts.push_back('{8'h10, 8'h73, 8'hFF, 8'h00});
+      names.push_back("read header, code-curve address and a byte");
+      shorts.push_back('{8'h10, 8'h70, 8'h04, 8'h00});
+      names.push_back("read header, another code-curve address and a zero byte");
+      shorts.push_back('{8'h18, 8'h70, 8'h00, 8'h5A});
+      names.push_back("write header, code-curve address and a byte");
+      shorts.push_back('{8'h10, 8'h00, 8'(REG_CONTROL), 8'h00});
+      names.push_back("read header, register address and a byte");
+      shorts.push_back('{8'h10, 8'h70, 8'h08});
+      names.push_back("header and address");
+      shorts.push_back('{8'h10});
+      names.push_back("header alone");
+      shorts.push_back('{8'h20, 8'h70, 8'h04, 8'h00, 8'h00});
+      names.push_back("read for node 2");
+
+      for (int gap = 1; gap <= 4; gap++) begin
+        foreach (shorts[k]) begin
+          byte_queue first = shorts[k];
+          byte_queue second;
+          byte_queue first_back;
+          byte_queue second_back;
+          bit complete;
+          int address = 'h7004 + 4 * (8 * gap + k);
+          if (k == 0) first[3] = 8'(mix(1400, gap));
+          second = '{8'h10, 8'(address >> 8), 8'(address), 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+
+          wait (!op_busy);
+          op_busy = 1;
+          host.transfer_pair(first, second, gap, first_back, second_back, complete);
+          op_busy = 0;
+
+          if (!complete) begin
+            error("short packet and table read: bytes lost on the ring");
+          end else if (second_back[7] !== STATUS_DONE) begin
+            error($sformatf("table read %0d idle clocks behind a short packet (%s): status %s, expected done",
+                            gap, names[k], status_name(second_back[7])));
+          end else begin
+            for (int i = 0; i < 4; i++) begin
+              byte unsigned value;
+              byte unsigned other;
+              int allowed;
+              model.expect_byte(address + i, value, other, allowed);
+              if (allowed == 1 && second_back[3 + i] !== value)
+                error($sformatf("table byte %04h reads %02h behind a short packet (%s), expected %02h",
+                                address + i, second_back[3 + i], names[k], value));
+            end
+          end
+        end
+      end
+      table_read('h7000, 4, values, status, ACCEPT_DONE);
+      table_read('h73FC, 4, values, status, ACCEPT_DONE);
+    endtask
+
+    // ------------------------------------------------------------------
+    // ring reset against the table FIFO
+
+    // A ring reset alone, 0.1, 0.2 or 0.5 ns before a pix_clk edge or anywhere in the clock,
+    // after two table writes that left both FIFO pointers at 5. Nothing is written from the
+    // reset, so code-curve byte 0 keeps the last byte that got done.
+    task test_ring_reset_after_table_writes();
+      realtime offsets [4] = '{0.1, 0.2, 0.5, 0.0};
+      byte_queue values;
+      logic [7:0] status;
+      power_up(RESET_MIN);
+      check_register(REG_ID, 1);
+      for (int trial = 0; trial < 8; trial++) begin
+        realtime offset = offsets[trial % 4];
+        logic [31:0] word = mix(1500, trial);
+        logic [7:0] last = ~word[7:0];
+        if (offset == 0.0) offset = real'(random_range(1, 1200)) / 100.0;
+        table_write('h7000, word_bytes(word), status, ACCEPT_DONE);
+        table_write('h7000, '{last}, status, ACCEPT_DONE);
+        #(300.0);
+        @(posedge pix_clk);
+        #(pix_period - offset);
+        ring_rst_n = 0;
+        model.ring_reset();
+        #(RESET_MIN);
+        ring_reset_release();
+        #(300.0);
+        table_read('h7000, 4, values, status, ACCEPT_DONE);
+      end
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2371,6 +2696,7 @@ module morlaix_tb;
     frames_ended = 0;
     lines_ended = 0;
     video_pattern = PATTERN_RANDOM;
+    video_code_min = 0;
     video_code_max = 1023;
     video_pairs = 64;
     video_next_pairs = 64;
@@ -2383,6 +2709,7 @@ module morlaix_tb;
     frame_cut_row = -1;
     frame_cut_pairs = 0;
     video_rows = 18;
+    frame_rows = 18;
     video_hblank = 48;
     video_front = 120;
     video_back = 1300;
@@ -2406,17 +2733,37 @@ module morlaix_tb;
 
     case (test_name)
       "workload": tests.test_workload();
-      "guard": tests.test_guard();
+      "guard": begin
+        tests.test_guard();
+        tests.start_over();
+        tests.test_early_frame_start_guard();
+      end
       "window": tests.test_window();
       "controller": tests.test_controller();
-      "raster": tests.test_raster();
-      "reset_ring": tests.test_reset_ring();
+      "raster": begin
+        tests.test_raster();
+        tests.start_over();
+        tests.test_short_packet_before_table_read();
+      end
+      "reset_ring": begin
+        tests.test_reset_ring();
+        tests.start_over();
+        tests.test_ring_reset_after_table_writes();
+      end
       "reset_pixel": tests.test_reset_pixel();
       "resets": tests.test_resets();
       "powerup": tests.test_powerup();
-      "commit": tests.test_commit();
+      "commit": begin
+        tests.test_commit();
+        tests.start_over();
+        tests.test_early_frame_start_settings();
+      end
       "xcheck": tests.test_xcheck();
       "short_rows": tests.test_short_rows();
+      "early_frame_start_guard": tests.test_early_frame_start_guard();
+      "early_frame_start_settings": tests.test_early_frame_start_settings();
+      "short_packet_before_table_read": tests.test_short_packet_before_table_read();
+      "ring_reset_after_table_writes": tests.test_ring_reset_after_table_writes();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
