@@ -549,11 +549,11 @@ for {set round 0} {$round < $clock_gate_rounds} {incr round} {
     estimate_parasitics -placement
 }
 
-# The leaves that clock the guard's settings take the largest leaf cell. The B stepping hangs its new
-# registers on these leaves and may not touch the tree, and five more registers on a leaf of clkinv_8
-# took its clock pins to 160 ps of slew at tt, over the 150 ps limit (signoff-p2).
+# The leaves that clock the guard's settings take the largest leaf cell where the settings ask. The B
+# stepping hangs its new registers on these leaves and may not touch the tree, and five more registers
+# on a leaf of clkinv_8 took its clock pins to 160 ps of slew at tt, over the 150 ps limit (signoff-p2).
 set guard_leaves {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$clock_guard_leaves_largest ? [$block getInsts] : {}}] {
     if {![string match "$guard_instance/u_settings/*" [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
@@ -724,11 +724,20 @@ proc pin_arrival {iterm} {
     get_property [get_pins [pin_name $iterm]] arrival_max_rise
 }
 
+# A tap left with SRAM gates alone has no register of its own, and its pins are held to the clock's
+# latest register instead.
+proc tap_target {tap} {
+    if {[dict exists $::tap_latest $tap]} {
+        return [dict get $::tap_latest $tap]
+    }
+    tcl::mathfunc::max {*}[dict values $::tap_latest]
+}
+
 for {set round 0} {$round < $sram_pad_rounds} {incr round} {
     set padded 0
     dict for {iterm tap} $sram_gate_taps {
         set gate [$iterm getInst]
-        if {[dict get $tap_latest $tap] - [pin_arrival [sram_clock_pin $gate]] - $sram_pad_delay < $sram_pad_gap} continue
+        if {[tap_target $tap] - [pin_arrival [sram_clock_pin $gate]] - $sram_pad_delay < $sram_pad_gap} continue
         set pad [insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $sram_pad_cell \
             -buffer_name sram_clock_pad -net_name sram_clock_pad]
         set pad [$block findInst [get_full_name $pad]]
@@ -744,7 +753,7 @@ for {set round 0} {$round < $sram_pad_rounds} {incr round} {
 }
 dict for {iterm tap} $sram_gate_taps {
     set pin [sram_clock_pin [$iterm getInst]]
-    puts [format "cts: %s at %.3f ns, its tap's latest register at %.3f ns" [pin_name $pin] [pin_arrival $pin] [dict get $tap_latest $tap]]
+    puts [format "cts: %s at %.3f ns, its tap's latest register at %.3f ns" [pin_name $pin] [pin_arrival $pin] [tap_target $tap]]
 }
 
 # The cells of the trunk, the balanced tree and the delay cells stay as built through the repairs,

@@ -121,8 +121,13 @@ set clock_leaf_slew 0.15
 # and with 32 the tree builder eased its slew aim 2.6 times.
 set clock_leaf_fanout 16
 set clock_leaf_root_cell ""
-set clock_leaf_pin_slew 0.0
-set clock_leaf_retry_sizes {}
+# Leaves whose register pins read more than 0.21 ns at ss on estimates take a larger cell, as F's do.
+set clock_leaf_pin_slew 0.21
+# The guard's settings leaves take the largest leaf cell for the B stepping's registers.
+set clock_guard_leaves_largest 1
+# One tap's leaf tree came out 0.3 ns behind the middle tap's on the placement of the mended RTL, as
+# F's had, so late taps are built again here too.
+set clock_leaf_retry_sizes {12 16}
 set clock_leaf_retry_excess 0.15
 set clock_buffer_distance 800
 set clock_gate_pattern {dlclkp_\d+$}
@@ -133,15 +138,22 @@ set sram_pad_cell sky130_fd_sc_hd__clkbuf_4
 set sram_pad_rounds 6
 set sram_pad_gap 0.15
 set sram_pad_delay 0.20
-set clock_gate_fanout 8
+# A gate copy of eight registers reached 157 ps of pin slew at tt on the placement of the mended RTL.
+set clock_gate_fanout 7
 set clock_gate_reach 120.0
 set clock_gate_slew 0.16
 set clock_gate_rounds 5
 set clock_node_slew 0.40
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_16
-set clock_pad_tolerance 0.14
+# Whole clkbuf_16 steps only while a tap is a step short, then the tap's own inverter sized to the
+# rest of the gap. On the placement of the mended RTL whole steps took three taps 0.03 to 0.09 ns past
+# the latest tap.
+set clock_pad_tolerance 0.24
 set clock_pad_rounds 8
-set clock_pad_fine_cells {}
+set clock_pad_fine_cells {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkinv_1
+}
 set clock_pad_fine_floor 0.03
 set clock_pad_fine_over 0.01
 
@@ -152,7 +164,7 @@ set setup_margin 0.0
 # routing
 set pnr_hooks tools/pnr_hooks.tcl
 set metal_change_nets {u_scaler.dv_a* u_scaler.dv_b* spare_g*_lo}
-set metal_change_registers {u_ring.u_active.set_dither$* u_scaler.dither_column?10?*}
+set metal_change_registers {u_scaler.stage_dither?10?$* u_scaler.dither_column?10?*}
 set metal_change_layers met1-met3
 set metal_change_drive 4
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}

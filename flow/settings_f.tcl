@@ -44,6 +44,9 @@ set clock_gate_fanout 7
 # The leaf tree of a tap that comes out late is built again at these sink cluster sizes. Trees kept
 # at 20 reached 155 ps of pin slew at tt on F's first placement.
 set clock_leaf_retry_sizes {12 16}
+# F has no B stepping to take on the guard's settings leaves. Their largest cells loaded the guard's
+# tap until it came 0.13 ns after the others on the placement of the mended RTL.
+set clock_guard_leaves_largest 0
 # Whole clkbuf_16 steps only while a tap is a step short, then the tap's own inverter sized to the
 # rest of the gap
 set clock_pad_tolerance 0.24

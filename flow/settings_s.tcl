@@ -23,6 +23,10 @@ set guard_density 0.60
 set spare_groups 40
 set spare_register_reach 270.0
 
+# clock tree
+# S has no B stepping to take on the guard's settings leaves, so they keep the builder's cells.
+set clock_guard_leaves_largest 0
+
 # routing
 set metal_change_nets {}
 set metal_change_registers {}
