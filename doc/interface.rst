@@ -104,14 +104,14 @@ In the table space byte address ``base + 4w + k`` is byte ``k`` (bits ``8k+7:8k`
 Registers
 ---------
 
-Multi-byte registers are little endian. "Reset" is the value of the active copy after a pixel reset; staging registers have no reset and read back what was last written (after power-up, an unknown value until written). The staging register of ``GUARD_MARGIN`` is the exception in the B stepping: it reads 0 after every ring reset, so a host that never writes it commits a margin of 0.
+Multi-byte registers are little endian. "Reset" is the value of the active copy after a pixel reset; staging registers have no reset and read back what was last written (after power-up, an unknown value until written). The staging register of ``GUARD_MARGIN`` is the exception in the B stepping: it reads 0 after every ring reset, so a host that never writes it commits a margin of 0. Bits above a field read 0 and ignore writes: bits 7:3 of ``CONTROL``, 15:10 of ``H_ACTIVE``, 15:11 of ``V_ACTIVE``, 7:3 of ``APL_SHIFT``, 7:1 of ``GUARD_ENABLE``, 7:4 of ``GUARD_STEP`` and 7:4 of ``GUARD_MARGIN``.
 
 ======= ================ ==== ============ ====================================================================
 Address Name             Type Reset        Function
 ======= ================ ==== ============ ====================================================================
 0x00    ``ID``           RO   0x4D         block identity
-0x01    ``CONTROL``      RW   0x00         bit 0 ``RUN``: scale and run the controller (0 after reset: black output, table window open); bit 1 ``DITHER``: ordered dither of the output, its matrix read transposed in the C stepping; bit 2 ``VS_LOW`` (S-A1): frame start on the falling edge of ``vin_vs``, reads 0 and ignores writes in the other levels; bits 7:3 read 0 and ignore writes
-0x02    ``COMMIT``       RW   --           write: commit the staging registers; read: bit 0 commit pending, bit 1 last commit refused, bit 2 pixel domain in reset
+0x01    ``CONTROL``      RW   0x00         bit 0 ``RUN``: scale and run the controller (0 after reset: black output, table window open); bit 1 ``DITHER``: ordered dither of the output, its matrix read transposed in the C stepping; bit 2 ``VS_LOW`` (S-A1): frame start on the falling edge of ``vin_vs``, reads 0 and ignores writes in the other levels
+0x02    ``COMMIT``       RW   --           write: commit the staging registers; read: bit 0 commit pending, bit 1 last commit refused (0 after a ring reset), bit 2 pixel domain in reset, bits 7:3 0
 0x04-05 ``H_ACTIVE``     RW   960          pairs per line, bits 9:0
 0x06-07 ``V_ACTIVE``     RW   1080         rows per frame, bits 10:0
 0x08    ``ZONE_W``       RW   60           zone width in pairs
@@ -127,9 +127,9 @@ Address Name             Type Reset        Function
 0x23    ``GUARD_MARGIN`` RW   0            bits 3:0: hysteresis margin (B stepping) in units of 2^30 of running load; staging reads 0 after a ring reset. Reads 0 and ignores writes in the base release
 0x40-41 ``FRAME_COUNT``  RO   --           snapshot: frame count
 0x42-43 ``FRAME_GAIN``   RO   --           snapshot: frame gain applied from this frame start
-0x44-48 ``FRAME_TOTAL``  RO   --           snapshot: frame total ``T`` of the last controller run, 40 bits
-0x4A-4B ``MIN_GAIN``     RO   --           snapshot: lowest guard gain of the frame just ended
-0x4C    ``STATUS``       RO   --           snapshot: bit 0 last controller run cut short (overrun), bit 1 gain set in use (0 A, 1 B)
+0x44-48 ``FRAME_TOTAL``  RO   --           snapshot: frame total ``T`` of the last completed controller run, 40 bits; 0 until the first completed run after a pixel reset
+0x4A-4B ``MIN_GAIN``     RO   --           snapshot: lowest guard gain applied to a pair of the frame just ended, or the frame gain if it had none
+0x4C    ``STATUS``       RO   --           snapshot: bit 0 overrun, set when a frame start cuts a controller run short and cleared when a run completes; bit 1 gain set in use (0 A, 1 B)
 ======= ================ ==== ============ ====================================================================
 
 All RW registers except ``COMMIT`` are staging registers. Address 0x49 is not mapped, so a read of the status registers is two packets (0x40-0x48 and 0x4A-0x4C). The status registers (0x40-0x4C) are the ring domain's copy of the last snapshot; they read zero until the first snapshot after a ring reset.
@@ -144,7 +144,7 @@ A write of any value to ``COMMIT`` asks for the staging registers to be applied 
 3. The ring domain sees the acknowledge and drops the request.
 4. The pixel domain sees the request low and drops the acknowledge. When the ring domain sees that, ``COMMIT`` bit 0 reads 0 and staging writes are accepted again.
 
-A ``COMMIT`` write while bit 0 is set gets "retry". Whether a commit written close to a frame start is applied at that frame start or the next is free: it depends on the synchronizers. The new settings apply from that frame start on: raster and zone counters, reciprocals and the guard take them in the same clock.
+A ``COMMIT`` write while bit 0 is set gets "retry". Whether a commit written close to a frame start is applied at that frame start or the next is free: it depends on the synchronizers. The new settings apply to the pairs from that frame start on, and the controller's settings from its next run (specification, frame controller).
 
 Tables
 ------
@@ -153,7 +153,7 @@ Table accesses are accepted only inside the table window (specification, tables 
 
 A table write packet carries any number of bytes. Each byte becomes one entry of an eight-entry asynchronous FIFO into the pixel domain, where it is written with the SRAM's byte mask if the window is open, and refused otherwise. The status byte reports the pixel domain's result: "done" once every entry of the packet has been written, "retry" if any was refused or the FIFO had not drained in time. A byte written to the zone or band sums, or to 0x7C00-0x7FFF, is "bad address" and is not queued.
 
-A table read packet carries one to four data bytes within one 32-bit word. The node reads the word through a handshake into the pixel domain and fills the data bytes from it. If the word is not back before the first data byte leaves the node, or the window is closed in the pixel domain, the status is "retry" and the data bytes are zero. A read packet arriving while an earlier read handshake is still returning gets "retry".
+A table read packet carries one to four data bytes within one 32-bit word. The node reads the word through a handshake into the pixel domain and fills the data bytes from it. If the word is not back before the first data byte leaves the node, or the window is closed in the pixel domain, the status is "retry" and the data bytes are zero. A table read packet gets "retry" while the handshake of an earlier table read is still returning. That handshake keeps the next table read from being served for 6 ring clocks from the earlier packet's first data byte, and for up to 4 more while a read of ``u_band_mem`` waits for the scaler.
 
 Statistics
 ----------
@@ -169,7 +169,9 @@ Case                                               Outcome
 Table write or read against video reads             Cannot meet while ``RUN`` is high: outside the window the access gets "retry" and nothing is written, and inside it no pair is in stages 1 to 9. While ``RUN`` is low the output is black and a table access may take a port from the pixel path.
 Table write entry reaching the pixel domain after   The entry is refused, not written, and the packet's status is "retry".
 the window closed
-Commit against frame start                          Applied at this frame start or the next; the order is free. All settings change in one clock.
+Table read after a table write whose entries are    The read is served only once the FIFO is empty, so it returns the written bytes.
+still in the FIFO
+Commit against frame start                          Applied at this frame start or the next, as the synchronizers fall, and always as a whole.
 Staging write while a commit is pending             "retry", nothing written.
 Snapshot against a status read                      The snapshot waits for the end of the packet; the read sees one snapshot.
 Ring read of ``u_band_mem`` against the scaler's    The scaler goes first; the ring read waits for a free clock of the port, and gets "retry" if the scaler's reads hold the port past its deadline (possible only while ``RUN`` is low and video runs).

@@ -50,7 +50,7 @@ The raster size is set by ``H_ACTIVE`` (pairs per line, 1 to 960) and ``V_ACTIVE
 
 The input register (stage 1) counts positions:
 
-- A frame starts on the rising edge of ``vin_vs`` (frame start), or in S-A1 on the falling edge if the host selects it (S-A1 stepping). Row, band and zone row counters clear there. After a pixel reset ``vin_vs`` counts as low, so a ``vin_vs`` already high when the reset ends gives a frame start.
+- A frame starts on the rising edge of ``vin_vs`` (frame start), or in S-A1 on the falling edge if the host selects it (S-A1 stepping). Row, band and zone row counters clear there. After a pixel reset ``vin_vs`` counts as low, so a ``vin_vs`` that is high at the first ``pix_clk`` edge after the synchronized reset releases gives a frame start. The synchronizer releases at the second or third rising edge after ``pix_rst_n`` rises, so that edge is the third or fourth, or in test mode the first. A sync pulse that ends before it gives no frame start.
 - A pair with ``vin_de`` high is counted. Its pair index within the line counts from 0 at the rising edge of ``vin_de``. The row index counts the lines with ``vin_de`` high since frame start.
 - A pair is *in the raster* when its pair index is below ``H_ACTIVE`` and its row index below ``V_ACTIVE``. Only pairs in the raster are summed, run through the guard and scaled. A pair with ``vin_de`` high outside the raster leaves with data zero.
 - The last pair of a line is the pair with index ``H_ACTIVE - 1``, or the last pair before ``vin_de`` falls in a line shorter than that. The last pair of the frame is the last pair of row ``V_ACTIVE - 1``, and it marks frame end.
@@ -87,7 +87,7 @@ The video timing must also give the block time for its blanking work. These are 
 - at least 1,100 clocks from frame end to the next frame start, for the frame controller
 - at least 100 clocks from frame start to the first active line, for the reciprocals and the first row's gains
 
-The full-size raster meets all three with a wide margin (80 clocks, about 137,000 and 2,000 clocks at 72 Hz with the usual porches). A frame start that comes early is handled (frame controller, overrun) but the other two rules are assumed.
+The full-size raster meets all three with a wide margin. At 72 Hz its horizontal blanking is 80 clocks and its vertical blanking 31 lines (32,240 clocks), so with the frame start 2,000 clocks before the first line there are about 30,300 clocks from frame end to frame start. A frame start that comes early, or soon after a frame cut short, is handled: the pairs still in the pipeline finish with their own frame's gains, settings and sums, and a controller run is cut short (overrun). The other two rules are assumed.
 
 Pipeline
 ========
@@ -126,11 +126,11 @@ where ``gbz`` is the pixel's band-zone gain (scaler). For a pair outside the ras
 Load accumulators
 =================
 
-Zone sums and band sums are double-buffered by frame. Bank ``k`` of a memory is address bit 8 equal to ``k``. At each frame start the write bank toggles, and after a pixel reset it is 0. Between frame end and the next frame start the write bank holds the frame just ended, and that is the bank the frame controller reads; the other bank holds the frame before. The ring reads either bank by its address.
+Zone sums and band sums are double-buffered by frame. Bank ``k`` of a memory is address bit 8 equal to ``k``. The write bank toggles when a frame start reaches stage 7, behind the last pairs of the ending frame, so that those pairs write their own bank. After a pixel reset it is 0. Between frame end and the next frame start the write bank holds the frame just ended, and that is the bank the frame controller reads; the other bank holds the frame before. The ring reads either bank by its address.
 
 Zone sums (``u_zone_mem``) add the raw pair load of every pair in the raster. Zone ``z = 16 r + c`` is at word ``bank * 256 + z``. Within a segment the loads add in a register; at the end of the segment the sum of the segment is added to the word read at its start (port 1) and written back (port 0). The first segment of a zone in a frame is written without a read, which clears the old contents. ``ZONE_W`` >= 4 leaves room for the read, the add and the write of one segment to overlap the next.
 
-Band sums (``u_band_mem``) add the guard-gained load (in-frame guard) of every pair in the raster. Band ``b`` is at word ``bank * 256 + b``. The sum runs in a register over the whole band and is written once at its last pair (the last pair of row ``8b + 7``, or of the last row of the frame).
+Band sums (``u_band_mem``) add the guard-gained load (in-frame guard) of every pair in the raster. Band ``b`` is at word ``bank * 256 + b``. The sum runs in a register over the whole band, is written once at its last pair (the last pair of row ``8b + 7``, or of the last row of the frame) and clears there and when a frame start reaches stage 7.
 
 In-frame guard
 ==============
@@ -150,13 +150,13 @@ Steps. The step is ``2^s`` with ``s = min(GUARD_STEP, G - 1)``. The floor is ``F
 
 so the guard gain is always the frame gain less a whole number of steps, never below the floor and never below zero. With ``GUARD_ENABLE`` low every step is a hold and ``g`` stays at ``fg``; ``D`` still runs.
 
-Frame start. ``D`` clears, ``g`` is set to the frame gain, the delayed gain (below) is set to the frame gain and both step records are cleared to "hold". The frame gain and ``S`` are taken at frame start and held for the frame.
+Frame start. The guard switches to the new frame when the frame start reaches stage 6, five clocks after stage 1, once the last pair of the ending frame has passed the loop. There ``D`` clears, ``g`` and the delayed gain (below) are set to the frame gain, both step records are cleared to "hold", and the floor, the ceiling, the minimum gain and the guard's own settings (``GUARD_ENABLE``, ``GUARD_STEP``, ``GUARD_FLOOR``, and in the B stepping ``GUARD_MARGIN``) change to the new frame's. The frame gain and ``S`` that it takes are those of the frame-start clock at stage 1, before a commit applied there, and they hold for the frame.
 
 Gaps. In blanking, and in any clock without a pair in the raster at stage 7, ``D`` and ``g`` hold.
 
 Guard-gained load. The guard passes ``(L(n) * g(n)) >> G`` (19 bits) to the band sums, and ``g(n)`` to the scaler as the pair's guard gain.
 
-Minimum gain. The guard keeps the lowest ``g`` of the frame (reset to the frame gain at frame start) for the statistics snapshot.
+Minimum gain. The guard keeps the lowest guard gain applied to a pair of the frame, or the frame gain if the frame had none, for the statistics snapshot.
 
 Retimed loop
 ------------
@@ -207,7 +207,7 @@ Frame controller
 
 The frame controller runs once a frame in vertical blanking. It starts 16 clocks after frame end, so that the last zone and band sums are written, and completes exactly 1,024 clocks after frame end at any raster size: its results are visible from that clock, and a frame start in an earlier clock cuts the run. It reads the bank of the frame just ended. While ``RUN`` is low it does not run.
 
-The controller's settings (``APL_SHIFT``, the three scales and ``BUDGET``) are used by its next run, so a change committed at a frame start acts on the gains from the frame after. ``S`` is ``BUDGET`` as latched at the last completed run, or as set while ``RUN`` is low.
+The controller's settings (``APL_SHIFT``, the three scales and ``BUDGET``) are used by its next run, so a change committed at a frame start acts on the gains from the frame after. At each frame start the guard takes ``S`` as it stands in that clock, before a commit applied there: ``BUDGET`` as latched at the last completed run, or, while ``RUN`` is low, the active ``BUDGET``. A ``BUDGET`` committed at a frame start therefore reaches the guard at a later frame start.
 
 Zones and frame total. For each zone ``z`` in order, with ``Sz`` its sum::
 
@@ -244,7 +244,7 @@ Gains are written zero-extended, and readers ignore bits 15:G of a gain field. S
 
 Completion. At completion, 1,024 clocks after frame end, the frame gain becomes ``fg_next``, the set in use switches, and the table window opens (below). The guard takes the new frame gain at the next frame start.
 
-Overrun. If frame start comes while the controller runs, it stops at once, writes nothing more, keeps the frame gain and the set in use, and the overrun bit of the statistics is set for that frame. The ports it shares are free again from the next clock.
+Overrun. If frame start comes while the controller runs, it stops at once, writes nothing more and keeps the frame gain and the set in use. The overrun bit of the statistics is set when a frame start cuts a run short and cleared when a run completes. The ports the controller shares are free again from the next clock.
 
 Pixel scaler
 ============
@@ -323,7 +323,7 @@ Pixel reset. Every pixel-domain register with a reset returns to its reset value
 
 Ring reset. The ring node's packet state, its side of every handshake and the FIFO are cleared; ``ring_out_valid`` is low. Staging registers are data behind a crossing and have no reset, so they keep their contents. In the B stepping the staged margin is the one exception (B stepping: hysteresis). The video keeps running on its last applied settings.
 
-FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries. Entries still in the FIFO when either reset is asserted are dropped, so a byte is written only if the pixel side had taken it before the reset. After the release the ring side takes entries from the second rising edge of ``ring_clk`` and the pixel side from the second rising edge of ``pix_clk``, or at once in test mode. Both sides are then ready well before the first data byte of a packet can enter the FIFO, which is at the fifth ``ring_clk`` edge after the one that samples its header.
+FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries, and a ring reset alone issues no table command on the pixel side. Entries still in the FIFO when either reset is asserted are dropped, so a byte is written only if the pixel side had taken it before the reset. After the release the ring side takes entries from the second rising edge of ``ring_clk`` and the pixel side from the second rising edge of ``pix_clk``, or at once in test mode. Both sides are then ready well before the first data byte of a packet can enter the FIFO, which is at the fifth ``ring_clk`` edge after the one that samples its header.
 
 Minimum lengths. ``pix_rst_n`` must be held low for at least 4 ``pix_clk`` and 4 ``ring_clk`` cycles (200 ns), and ``ring_rst_n`` for at least 4 cycles of each clock (200 ns). That covers the two-flop synchronizers of both domains and the FIFO's shared reset. After either reset ends, the first access may come at once. Counting the rising edges of ``ring_clk`` from the first one after the reset pin rises (edge 0), a packet whose header is sampled at edge 0 or later is served in full, without "not ready" after a pixel reset, and a table write among them is taken whole. A header sampled at edge -1 is lost to a ring reset, and after a pixel reset the packet gets "not ready" if it needs the pixel domain. In test mode the pins reach the flops directly, so the first packet served is the one whose header is sampled at edge -2.
 
@@ -332,7 +332,7 @@ Data registers behind a crossing (staging, table requests and their read data, t
 Frame statistics
 ================
 
-At each frame start the pixel domain captures a snapshot. The lowest guard gain of the frame just ended is taken in the frame-start clock; the frame count (already counting the frame now starting), the frame gain now applied, the frame total ``T`` of the last completed controller run, the overrun bit (set when this frame start cut the run short) and the gain set in use are taken one clock later. It is carried to the ring domain by a four-phase handshake and read there as status registers. A snapshot taken while the previous one is still crossing is dropped, which cannot happen with both clocks running.
+At each frame start the pixel domain captures a snapshot. The frame count (already counting the frame now starting), the frame gain now applied, the frame total ``T`` of the last completed controller run, the overrun bit (set when a frame start cuts a run short and cleared when a run completes) and the gain set in use are taken one clock after the frame start. The lowest guard gain of the frame just ended is taken when the frame start reaches stage 6, behind the last pair of that frame, and the snapshot is then carried to the ring domain by a four-phase handshake and read there as status registers. A snapshot is dropped when a frame start comes before the previous snapshot has crossed, which takes up to about 0.37 us from its frame start, and longer while a read packet for us holds the copy back (interface specification, statistics). This happens, for example, at a ``VS_LOW`` change while video runs (S-A1 stepping). The status registers then keep the earlier snapshot until the snapshot of the next frame start arrives.
 
 Floorplan
 =========
@@ -451,7 +451,7 @@ For example, a source with an active-low sync holds ``vin_vs`` high through the 
 Changing VS_LOW while video runs
 --------------------------------
 
-The commit that changes ``VS_LOW`` is applied at a frame start, which is an edge of the old polarity. The active bit takes its new value in the clock after the frame-start register is set, so the new polarity judges ``vin_vs`` from the second sample after that edge. ``vin_vs`` is then still at the level that the old polarity calls active, so with a sync pulse of two clocks or more the next frame start is the very next edge of ``vin_vs``, at the end of the sync pulse that applied the commit. The frame that the applying frame start opened is therefore cut short after the width of the sync pulse, just as any frame start cuts the frame that is running. The raster counters, the frame controller, the guard, the statistics and the snapshot behave as for any frame start that arrives before the frame is complete, and the frame count advances once for each of the two frame starts.
+The commit that changes ``VS_LOW`` is applied at a frame start, which is an edge of the old polarity. The active bit takes its new value in the clock after the frame-start register is set, so the new polarity judges ``vin_vs`` from the second sample after that edge. ``vin_vs`` is then still at the level that the old polarity calls active, so with a sync pulse of two clocks or more the next frame start is the very next edge of ``vin_vs``, at the end of the sync pulse that applied the commit. The frame that the applying frame start opened is therefore cut short after the width of the sync pulse, just as any frame start cuts the frame that is running. The raster counters, the frame controller and the guard behave as for any frame start that arrives before the frame is complete, and the frame count advances once for each of the two frame starts. The snapshot of the second frame start is dropped (frame statistics).
 
 For example, take a source whose sync pulse is high for 4 clocks, read with ``VS_LOW`` at 0, and a commit that sets the bit. The rising edge at the start of a pulse applies the commit, and the falling edge 4 clocks later starts the next frame, so the frame between them lasts 4 clocks. From then on frames start at the falling edges, where the pulses end. A commit that clears the bit acts the same way with the levels swapped.
 
