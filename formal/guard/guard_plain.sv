@@ -73,6 +73,40 @@ module guard_plain
     end
   end
 
+  // frame start, acting on the loop at stage 6
+  logic [6:2] frame_start_stage;
+  logic       frame_start6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start_stage <= '0;
+    end else begin
+      frame_start_stage <= {frame_start_stage[5:2], s1_frame_start};
+    end
+  end
+
+  assign frame_start6 = frame_start_stage[6];
+
+  // settings taken with a commit, applied at stage 6
+  logic       taken_enable;
+  logic [3:0] taken_step;
+  logic [7:0] taken_floor;
+  logic [3:0] taken_margin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_enable <= 1'b0;
+      taken_step <= 4'd4;
+      taken_floor <= 8'd16;
+      taken_margin <= 4'd0;
+    end else if (settings_load) begin
+      taken_enable <= staged_enable;
+      taken_step <= staged_step;
+      taken_floor <= staged_floor;
+      taken_margin <= staged_margin;
+    end
+  end
+
   logic       guard_enable;
   logic [3:0] step_setting;
   logic [7:0] floor_steps;
@@ -85,27 +119,36 @@ module guard_plain
       step_setting <= 4'd4;
       floor_steps <= 8'd16;
       margin_setting <= 4'd0;
-    end else if (settings_load) begin
-      guard_enable <= staged_enable;
-      step_setting <= staged_step;
-      floor_steps <= staged_floor;
-      margin_setting <= staged_margin;
+    end else if (frame_start6) begin
+      guard_enable <= taken_enable;
+      step_setting <= taken_step;
+      floor_steps <= taken_floor;
+      margin_setting <= taken_margin;
     end
   end
 
   assign margin = HYSTERESIS ? margin_setting : 4'd0;
 
   // frame values
+  // S is taken while the frame start is in stage 1, because a commit there
+  // can change it before stage 6. The frame gain is read at stage 6.
+  logic [31:0]  slope_taken;
   logic [G-1:0] frame_gain_held;
   logic [31:0]  slope;
+
+  always_ff @(posedge clk) begin
+    if (s1_frame_start) begin
+      slope_taken <= frame_slope;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_gain_held <= '1;
       slope <= '0;
-    end else if (s1_frame_start) begin
+    end else if (frame_start6) begin
       frame_gain_held <= frame_gain;
-      slope <= frame_slope;
+      slope <= slope_taken;
     end
   end
 
@@ -165,7 +208,7 @@ module guard_plain
     if (!rst_n) begin
       running_load <= '0;
       gain <= '1;
-    end else if (s1_frame_start) begin
+    end else if (frame_start6) begin
       running_load <= '0;
       gain <= frame_gain;
     end else if (valid6) begin
@@ -192,7 +235,7 @@ module guard_plain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       min_gain <= '1;
-    end else if (s1_frame_start) begin
+    end else if (frame_start6) begin
       min_gain <= frame_gain;
     end else if (valid6 && gain < min_gain) begin
       min_gain <= gain;

@@ -38,7 +38,7 @@ module guard_proof
   logic [G-1:0]              plain_min_gain;
 
   // The ring clock is tied to the pixel clock here. The staging registers
-  // only have to be stable when the active copies load them, which holds
+  // only have to be stable when the taken copies load them, which holds
   // trivially on one clock.
   inframe_guard dut (
     .clk            (clk),
@@ -87,9 +87,11 @@ module guard_proof
   );
 
   // environment
-  // Every input is free in every clock. The staging registers have no reset,
-  // so both copies start from one arbitrary value. Settings load only at
-  // frame start, and frame start finds stage 6 empty.
+  // Every input is free in every clock. The staging registers and the taken
+  // S have no reset, so both copies start from one arbitrary value. No pair
+  // follows a frame start in the next clock, so stage 5 is empty when the
+  // frame start reaches stage 6. Pairs of the ending frame may still be in
+  // stages 2 to 6.
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -106,11 +108,9 @@ module guard_proof
       assume (dut.u_settings.staged_margin == plain.staged_margin);
       assume (dut.u_settings.ring_reset_last == plain.ring_reset_last);
 `endif
+      assume (dut.slope_taken == plain.slope_taken);
     end
-    if (settings_load) begin
-      assume (s1_frame_start);
-    end
-    if (s1_frame_start) begin
+    if (plain.frame_start6) begin
       assume (!s5_valid);
     end
   end
@@ -146,19 +146,25 @@ module guard_proof
   assign recent_change = CHANGE_BITS'(signed'(dut.step_sum)) << shift;
   assign recent_change_wide = W'(signed'(dut.step_sum)) << shift;
 
-  // settings and frame values
+  // frame start, settings and frame values
   always_comb begin
+    assert (dut.frame_start_pipe == plain.frame_start_stage);
     assert (dut.u_settings.staged_enable == plain.staged_enable);
     assert (dut.u_settings.staged_step == plain.staged_step);
     assert (dut.u_settings.staged_floor == plain.staged_floor);
+    assert (dut.u_settings.taken_enable == plain.taken_enable);
+    assert (dut.u_settings.taken_step == plain.taken_step);
+    assert (dut.u_settings.taken_floor == plain.taken_floor);
     assert (dut.u_settings.guard_enable == plain.guard_enable);
     assert (dut.u_settings.step_setting == plain.step_setting);
     assert (dut.u_settings.floor_steps == plain.floor_steps);
 `ifdef GUARD_HYSTERESIS
     assert (dut.u_settings.staged_margin == plain.staged_margin);
     assert (dut.u_settings.ring_reset_last == plain.ring_reset_last);
+    assert (dut.u_settings.taken_margin == plain.taken_margin);
     assert (dut.u_settings.margin_setting == plain.margin_setting);
 `endif
+    assert (dut.slope_taken == plain.slope_taken);
     assert (dut.frame_gain_held == plain.frame_gain_held);
     assert (dut.slope_negated == -W'(plain.slope));
   end
