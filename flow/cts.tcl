@@ -448,7 +448,17 @@ if {[llength $clock_leaf_retry_sizes]} {
         if {$best_size eq ""} {
             set best_size $clock_leaf_fanout
         }
-        set latest_now [build_leaf_tree $tap $best_size]
+        # The last try stays where it was the best. Elsewhere the builder need not give the same tree
+        # twice (F's tap 3 came out 0.24 ns later than its try), so a rebuild that comes out later
+        # than its try is built again, a few times at most.
+        if {$best_size == [lindex $clock_leaf_retry_sizes end] && $best < $latest} {
+            set latest_now $best
+        } else {
+            set latest_now [build_leaf_tree $tap $best_size]
+            for {set again 0} {$again < $clock_leaf_rebuilds && $latest_now > $best + $clock_leaf_rebuild_tolerance} {incr again} {
+                set latest_now [build_leaf_tree $tap $best_size]
+            }
+        }
         puts [format "cts: %s leaf tree kept at %d sinks a cluster, latest %.3f ns (first build %.3f, middle tap %.3f)" \
             [$tap getName] $best_size $latest_now $latest $middle]
     }

@@ -24,14 +24,15 @@ set block [ord::get_db_block]
 
 # The guard's submodules keep their gates as synthesized, under dont_touch, so that their ports
 # stay whole nets in the routed layout for the B stepping's ECO. Repair would otherwise rebuild
-# logic across those ports.
-foreach inst [$block getInsts] {
+# logic across those ports. A level with no such ECO to come may let them go.
+foreach inst [expr {$guard_borders_kept ? [$block getInsts] : {}}] {
     if {[regexp {^u_guard/u_[a-z_]+/} [$inst getName]] && ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
     }
 }
 
-# The kept dither value nets get no buffers, so their loads stay on the net that synthesis named.
+# The kept nets (the base's dither values, S's register read select) get no buffers, so their loads
+# stay on the net that synthesis named.
 foreach net [$block getNets] {
     foreach pattern $kept_nets {
         if {[string match $pattern [$net getName]]} {

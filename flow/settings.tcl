@@ -83,6 +83,8 @@ set supply_pin_length 10.0
 
 # placement
 set place_density 0.60
+# The guard's submodules under dont_touch, for the B stepping's ECO
+set guard_borders_kept 1
 set place_seed 1
 set sram_read_rows 8
 set sram_read_buffer sky130_fd_sc_hd__buf_6
@@ -128,6 +130,8 @@ set clock_guard_leaves_largest 1
 # One tap's leaf tree came out 0.3 ns behind the middle tap's on the placement of the mended RTL, as
 # F's had, so late taps are built again here too.
 set clock_leaf_retry_sizes {12 16}
+set clock_leaf_rebuilds 4
+set clock_leaf_rebuild_tolerance 0.05
 set clock_leaf_retry_excess 0.15
 set clock_buffer_distance 800
 set clock_gate_pattern {dlclkp_\d+$}

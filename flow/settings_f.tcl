@@ -21,6 +21,12 @@ set metal_change_registers {}
 # The base's outline, with F's own starting utilization, which the floorplan and targets checks hold
 set utilization 0.465
 
+# placement
+# F has no B stepping to come, so repair may work inside the guard's submodules. On F's placement of
+# the mended RTL the guard's loop ended 23 ps short through gates of its step decision that repair
+# could not touch.
+set guard_borders_kept 0
+
 # spare cells: S's rule, so that every register lies within 300 um of a group's centre
 set spare_groups 40
 set spare_register_reach 270.0

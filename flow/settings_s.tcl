@@ -4,11 +4,13 @@
 set build build/flow_s
 
 # synthesis
-# S is the C stepping's RTL as one netlist, so the dither nets need no keeping.
+# S is the C stepping's RTL as one netlist, so the dither nets need no keeping. The register read
+# select stays a net of its own for S-A1's read-back of CONTROL bit 2, which synthesis otherwise
+# folds into the data bits' next-state gates.
 set rtl_folder build/eco_c/rtl
 set rtl_files [concat $rtl_folder/morlaix_pkg.sv \
     [lsort [lsearch -all -inline -not [glob -nocomplain $rtl_folder/*.sv] $rtl_folder/morlaix_pkg.sv]]]
-set kept_nets {}
+set kept_nets {u_ring.u_packet.register_fill}
 
 # floorplan
 # The base's width and a spine of 480.8 um. The north row's top edge then lies 38 macro row pitches
