@@ -53,10 +53,20 @@ xcheck-c: $(ECO_C_RTL)/done $(ECO_XCHECK)/done
 
 eco-c: $(ECO_C_BUILD)/$(FLOW_TOP).gds
 
+# A spare group whose pin the router finds shut in by the wiring around it is left out, and the change
+# planned again from the B stepping, three tries at most.
 $(ECO_C_BUILD)/$(FLOW_TOP).odb: $(ECO_BUILD)/$(FLOW_TOP).odb flow/eco_c.tcl flow/wiring.tcl tools/tools.mk $(FLOW_SETTINGS)
 	@mkdir -p $(ECO_C_BUILD)/reports
-	$(call pnr_run,flow/eco_c.tcl) > $(ECO_C_BUILD)/eco_c.log 2>&1 || { tail -30 $(ECO_C_BUILD)/eco_c.log; rm -f $@; exit 1; }
-	@grep "^eco_c: " $(ECO_C_BUILD)/eco_c.log
+	@shut=""; for try in 1 2 3; do \
+	    if ECO_C_SHUT_GROUPS="$$shut" $(call pnr_run,flow/eco_c.tcl) > $(ECO_C_BUILD)/eco_c.log 2>&1; then \
+	        grep "^eco_c: " $(ECO_C_BUILD)/eco_c.log; exit 0; fi; \
+	    group=$$(sed -n 's/.*No access point for \(spare_g[0-9]*\)_.*/\1/p' $(ECO_C_BUILD)/eco_c.log | head -n 1); \
+	    [ -n "$$group" ] || break; \
+	    echo "eco-c: try $$try: $$group has a pin with no access, planned again without it"; \
+	    cp $(ECO_C_BUILD)/eco_c.log $(ECO_C_BUILD)/eco_c_try$$try.log; \
+	    shut="$$shut $$group"; \
+	done; \
+	tail -30 $(ECO_C_BUILD)/eco_c.log; rm -f $@; exit 1
 
 $(ECO_C_BUILD)/$(FLOW_TOP).def $(ECO_C_BUILD)/$(FLOW_TOP).v: $(ECO_C_BUILD)/$(FLOW_TOP).odb ;
 

@@ -70,6 +70,10 @@ set target_loads [concat {*}[lmap net [dict values $targets] { loads $net }]]
 lassign [centre $target_loads] patch_x patch_y
 puts [format "eco_c: %d adder inputs around (%.1f, %.1f) um" [llength $target_loads] [expr {$patch_x / $dbu}] [expr {$patch_y / $dbu}]]
 
+# Groups whose cells the router found shut in by the wiring around them, on an earlier try of this
+# change (eco/stepping_c.mk)
+set shut_groups [expr {[info exists ::env(ECO_C_SHUT_GROUPS)] ? $::env(ECO_C_SHUT_GROUPS) : {}}]
+
 # Spare groups: a cell is free while every input is on its group's tie net.
 proc group_of {name} {
     regexp {^(spare_g\d+)_} $name -> group
@@ -136,6 +140,10 @@ dict for {group cells} $free {
     if {!$enough} continue
     if {[llength [upper_layers [$block findNet ${group}_lo]]]} {
         puts "eco_c: $group left out, its tie net runs on met4"
+        continue
+    }
+    if {$group in $shut_groups} {
+        puts "eco_c: $group left out, a pin of it had no access in an earlier try"
         continue
     }
     lassign [centre [concat {*}[lmap cell $cells { [lindex $cell 1] getITerms }]]] x y
