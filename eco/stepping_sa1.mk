@@ -108,7 +108,7 @@ xcheck-sa1-selftest: $(SA1_RTL)/done $(SA1_SYNTH_NETLIST) tests/xcheck/xcheck_tb
 	    echo "xcheck-sa1-selftest: the check fails on $(SA1_VS_LOW), as expected"; \
 	else echo "xcheck-sa1-selftest: the check failed, but not on $(SA1_VS_LOW)"; status=1; fi; \
 	printf '# register\tinstance\n$(SA1_VS_LOW)\tu_ring.u_active.set_vs_low$$_DFF_P_\n' > $(SA1_SELFTEST)/good_map.tsv; \
-	printf '# register\tinstance\nu_ring.u_settings.stage_vs_low\tspare_g32_flop\n' > $(SA1_SELFTEST)/no_entry_map.tsv; \
+	printf '# register\tinstance\nu_ring.u_settings.stage_vs_low\tspare_g10_flop\n' > $(SA1_SELFTEST)/no_entry_map.tsv; \
 	$(call sa1_map_expect,map_good,$(SA1_SELFTEST)/good_map.tsv,pass,) \
 	$(call sa1_map_expect,map_no_entry,$(SA1_SELFTEST)/no_entry_map.tsv,fail,register $(SA1_VS_LOW) is not in the register map) \
 	$(call sa1_map_expect,map_missing,$(SA1_SELFTEST)/missing_map.tsv,fail,register map: .*No such file) \
@@ -118,7 +118,8 @@ xcheck-sa1-selftest: $(SA1_RTL)/done $(SA1_SYNTH_NETLIST) tests/xcheck/xcheck_tb
 # and writes the net edits; the lost pins' branches are trimmed from S's DEF, the new nets and the
 # touched nets' branches are routed with every other wire held, and the wiring is spliced back.
 # Where the router moved a touched net's own wiring, the plan is made again without that net where
-# another copy of its signal serves, up to SA1_ROUNDS times. Then the rules are checked on the
+# another copy of its signal serves, and where a rejoined tie net breaks a spacing rule, without that
+# spare group, up to SA1_ROUNDS times. Then the rules are checked on the
 # spliced layout, and database, netlist and GDS are written.
 .PHONY: eco-sa1 clocks-sa1 leaves-sa1
 
@@ -155,10 +156,12 @@ $(SA1_BUILD)/$(FLOW_TOP).odb: $(SA1_START) $(SA1_BUILD)/leaves_s_tt_025C_1v80.ts
 	    python3 flow/def_branch.py trim --def $(SA1_START) --edits $(SA1_BUILD)/edits.tsv \
 	        --out $(SA1_BUILD)/trimmed.def --joins $(SA1_BUILD)/reconnect.tsv >> $(SA1_BUILD)/eco_sa1.log 2>&1 || \
 	        { tail -20 $(SA1_BUILD)/eco_sa1.log; exit 1; }; \
-	    rm -f $(SA1_BUILD)/moved.txt; \
+	    rm -f $(SA1_BUILD)/moved.txt $(SA1_BUILD)/reports/route_drc.rpt; \
 	    if $(call SA1_PNR,flow/eco_sa1_route.tcl); then break; fi; \
+	    if [ -f $(SA1_BUILD)/reports/route_drc.rpt ]; then \
+	        sed -n 's/.*net:\(spare_g[0-9]*\)_lo.*/\1/p' $(SA1_BUILD)/reports/route_drc.rpt | sort -u >> $(SA1_BUILD)/moved.txt; fi; \
 	    if [ ! -s $(SA1_BUILD)/moved.txt ] || [ $$round -ge $(SA1_ROUNDS) ]; then tail -20 $(SA1_BUILD)/eco_sa1.log; exit 1; fi; \
-	    echo "eco-sa1: the router moved the wiring of $$(tr '\n' ' ' < $(SA1_BUILD)/moved.txt)"; \
+	    echo "eco-sa1: planned again without $$(tr "\n" " " < $(SA1_BUILD)/moved.txt)"; \
 	    cat $(SA1_BUILD)/moved.txt >> $(SA1_BUILD)/avoid.txt; \
 	    round=$$((round + 1)); \
 	done

@@ -153,9 +153,8 @@ foreach iterm [$sync_registered getITerms] {
         set sync_inverted [pin_net $inst Y]
     }
 }
-if {$sync_inverted eq ""} {
-    error "eco_sa1: no inverted copy of the registered sync"
-}
+# Where synthesis left no inverter on the registered sync, a spare inverter of the frame group makes one.
+set sync_inverter ""
 
 # CONTROL's select and write data: the net that both CONTROL bits' next-state gates read is low
 # when the address is 0x01, and an inverter of it gives the address decode.
@@ -172,25 +171,31 @@ foreach register [list $control_run $control_dither] {
     }
     lappend common [dict keys $read]
 }
-set control_select {}
+set shared {}
 foreach net [lindex $common 0] {
     if {$net in [lindex $common 1]} {
-        lappend control_select $net
+        lappend shared $net
     }
 }
-if {[llength $control_select] != 1} {
-    error "eco_sa1: [llength $control_select] nets common to CONTROL's next-state gates"
-}
-set control_select [lindex $control_select 0]
-set control_address ""
-foreach iterm [$control_select getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(clk)?inv_\d+$} [master_of [$iterm getInst]]]} {
-        set control_address [pin_net [$iterm getInst] Y]
+# Each shared net with an inverter on it, and that inverter's output. Where the gates read both the
+# select and its inverted copy, the pair whose output is shared too is the one.
+set inverted_pairs {}
+foreach net $shared {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(clk)?inv_\d+$} [master_of [$iterm getInst]]]} {
+            lappend inverted_pairs [list $net [pin_net [$iterm getInst] Y]]
+        }
     }
 }
-if {$control_address eq ""} {
-    error "eco_sa1: no inverted copy of CONTROL's select"
+if {[llength $shared] > 1} {
+    set inverted_pairs [lsearch -all -inline -not [lmap pair $inverted_pairs {
+        expr {[lindex $pair 1] in $shared ? $pair : ""}
+    }] ""]
 }
+if {[llength $shared] == 0 || [llength $shared] > 2 || [llength [lsort -unique [lmap pair $inverted_pairs { lindex $pair 0 }]]] != 1} {
+    error "eco_sa1: [llength $shared] nets common to CONTROL's next-state gates, [llength $inverted_pairs] inverted"
+}
+lassign [lindex $inverted_pairs 0] control_select control_address
 # Copies of a net's value behind buffers and pairs of inverters
 proc value_copies {net} {
     set found {}
@@ -220,30 +225,18 @@ proc value_copies {net} {
 set write_data [value_copies [named_net {u_ring.u_packet.data_1[2]}]]
 
 # Read-back: the stage 2 data register's bit 2 takes the read data while the register read select
-# is high. That select is the net behind the inverter on pin B1 of bit 2's next-state gate, which
-# bit 0's next-state logic reads as well.
+# is high. S keeps that select as a net of its own, and a spare inverter gives its inverted copy
+# where synthesis left none.
 set read_register [instance {u_ring.u_packet.data\[2\]\[2\]$*}]
 set read_next [pin_net $read_register D]
-set read_gate [[driver $read_next] getInst]
-if {![string match o2bb2ai_* [master_of $read_gate]]} {
-    error "eco_sa1: bit 2's next-state gate is [master_of $read_gate]"
-}
-set read_select_inverted [pin_net $read_gate B1]
-set read_select [pin_net [[driver $read_select_inverted] getInst] A]
-set bit_0_gate [[driver [pin_net [instance {u_ring.u_packet.data\[2\]\[0\]$*}] D]] getInst]
-set bit_0_reads {}
-foreach iterm [$bit_0_gate getITerms] {
-    if {[$iterm isInputSignal]} {
-        foreach inner [[[driver [$iterm getNet]] getInst] getITerms] {
-            if {[$inner isInputSignal]} {
-                lappend bit_0_reads [$inner getNet]
-            }
-        }
+set read_select [named_net u_ring.u_packet.register_fill]
+set read_select_inverted ""
+foreach iterm [$read_select getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(clk)?inv_\d+$} [master_of [$iterm getInst]]]} {
+        set read_select_inverted [pin_net [$iterm getInst] Y]
     }
 }
-if {$read_select ni $bit_0_reads} {
-    error "eco_sa1: bit 0's next state does not read [plain [$read_select getName]]"
-}
+set read_inverter ""
 
 set active_registers [lmap name [lsearch -all -inline -glob [dict keys $instances] {u_ring.u_active.set_*$*}] {
     dict get $instances $name
@@ -260,7 +253,8 @@ if {[file exists $sa1_build/avoid.txt]} {
     close $file
 }
 
-# Spare groups: a cell is free while every input is on its group's tie net.
+# Spare groups: a cell is free while every input is on its group's tie net. A group whose rejoined tie
+# net broke a spacing rule in an earlier round is left out.
 proc group_of {name} {
     regexp {^(spare_g\d+)_} $name -> group
     return $group
@@ -268,7 +262,7 @@ proc group_of {name} {
 set free {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_g* $name] || [string match *_tie $name]} continue
+    if {![string match spare_g* $name] || [string match *_tie $name] || [group_of $name] in $avoided} continue
     set tie [$block findNet "[group_of $name]_lo"]
     set used 0
     foreach iterm [$inst getITerms] {
@@ -325,27 +319,32 @@ proc nearest_group {target kinds {excluded {}}} {
     return $best
 }
 
-# The patch, by function, in three places:
+# The patch, by function, in four places:
 #   ring node      staging bit: flop D = at 0x01 ? write data : bit (mux2)
-#                  read-back:   bit 2 next = next | (read select & at 0x01 & bit) (nand2, nor2, or2)
+#   read-back      bit 2 next = next | (read select & at 0x01 & bit) (nand2, nor2, or2), beside the
+#                  stage 2 data register, since its next-state gate may be too weak to reach further
 #   active         active bit:  flop D = staging bit & pixel reset (and2), on the settings' gated clock
 #   frame start    flop D = polarity ? ~vin_vs & s1_vs : vin_vs & ~s1_vs (and2, nor2, mux2). The
 #                  nor2b that formed the rising term is left with no load, since its drive does not
 #                  reach the group.
-set ring_group [nearest_group [centre $control_registers] {sdfxtp mux2 nand2 nor2 or2}]
+set ring_group [nearest_group [centre $control_registers] {sdfxtp mux2}]
 set active_group [nearest_group [centre $active_registers] {sdfxtp and2} [list $ring_group]]
-set frame_group [nearest_group [inst_place $frame_start] {and2 nor2 mux2}]
+set read_group [nearest_group [inst_place $read_register] [expr {$read_select_inverted eq "" ? {nand2 nor2 or2 inv} : {nand2 nor2 or2}}]]
 
+foreach {role group} [list ring $ring_group active $active_group read $read_group] {
+    lassign [group_centre $group] x y
+    puts [format "eco_sa1: %s cells from %s at (%.1f, %.1f) um" $role $group $x $y]
+}
 set staging [take $ring_group sdfxtp]
 set hold_mux [take $ring_group mux2]
-set read_nand [take $ring_group nand2]
-set read_nor [take $ring_group nor2]
-set read_or [take $ring_group or2]
+set read_nand [take $read_group nand2]
+set read_nor [take $read_group nor2]
+set read_or [take $read_group or2]
+if {$read_select_inverted eq ""} {
+    set read_inverter [take $read_group inv]
+}
 set active [take $active_group sdfxtp]
 set reset_and [take $active_group and2]
-set rise_and [take $frame_group and2]
-set fall_nor [take $frame_group nor2]
-set sync_mux [take $frame_group mux2]
 
 # The pixel reset that clears the active settings, from the active register nearest the gate
 proc nearest {insts target} {
@@ -455,6 +454,9 @@ proc choose_leaf {register flop} {
         }
     }
     if {$best eq ""} {
+        foreach entry [lsort -real -index 5 $::leaf_table] {
+            puts [format "eco_sa1: leaf %s, %d sinks, latest %.3f ns, slew %.3f ns, with the flop %.3f ns, %.0f um" {*}$entry]
+        }
         error "eco_sa1: no leaf with room for [plain [$flop getName]]"
     }
     return $best
@@ -597,6 +599,42 @@ proc load_of {source sinks} {
 # within 80 um of the driver stay on it, and the others are reached through the free buffer that
 # comes nearest them while the leg to it stays within reach, as often as needed.
 set near_radius 80.0
+# Relay cells, each with its output pin and whether it inverts. A group has one buffer, so its delay
+# cell and its two inverters relay too: every leg of the patch has room for their delay, and a chain
+# keeps its polarity by an even count of inverters. On S's placement of the mended RTL the active bit
+# reached the frame start's group only through an inverter's longer reach.
+set relay_kinds {buf X 0 dlygate4sd3 X 0 inv Y 1}
+
+# The chains of free relay cells from a source, by the fewest hops, every leg within its driver's
+# reach: a dict from each reached driver, with the parity of its chain, to the chain's hops
+proc relay_chains {source near} {
+    set chains [dict create [list $source 0] {}]
+    set frontier [list [list $source 0 {}]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry current parity hops
+            lassign [source_driver $current] inst pin
+            set legs [expr {[llength $hops] ? {} : $near}]
+            foreach {relay_kind output inverting} $::relay_kinds {
+                dict for {group cells} $::free {
+                    foreach cell $cells {
+                        lassign $cell kind relay
+                        if {$kind ne $relay_kind || [lsearch -exact -index 2 $hops $relay] >= 0} continue
+                        set state [list [list $relay $output] [expr {$parity ^ $inverting}]]
+                        if {[dict exists $chains $state]} continue
+                        if {[load_of $current [concat $legs [list [list $relay A]]]] > [reach $inst $pin]} continue
+                        set chain [concat $hops [list [list $group $kind $relay $output]]]
+                        dict set chains $state $chain
+                        lappend next [list {*}$state $chain]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $chains
+}
 set signals {}
 set buffers {}
 proc signal {name source sinks} {
@@ -619,43 +657,97 @@ proc signal {name source sinks} {
         set far $near
         set near {}
     }
-    set target [centre [lmap pair $far { lindex $pair 0 }]]
-    set current $source
-    set current_name $name
-    for {set step 1} {1} {incr step} {
+    # The shortest chain of an even count of inverters whose last driver reaches the far sinks
+    set chain ""
+    set found 0
+    set shortest 1e9
+    dict for {state hops} [relay_chains $source $near] {
+        lassign $state current parity
+        if {$parity || ![llength $hops] || [llength $hops] >= $shortest} continue
         lassign [source_driver $current] inst pin
-        set best ""
-        set best_remaining 1e9
-        dict for {group cells} $::free {
-            foreach cell $cells {
-                lassign $cell kind buffer
-                if {$kind ne "buf"} continue
-                if {[load_of $current [concat $near [list [list $buffer A]]]] > [reach $inst $pin]} continue
-                set remaining [distance [inst_place $buffer] $target]
-                if {$remaining < $best_remaining} {
-                    set best $group
-                    set best_remaining $remaining
-                }
-            }
-        }
-        if {$best eq ""} {
-            error [format "eco_sa1: %s is beyond reach (%.4f pF direct, %.4f pF before the patch, %.4f pF reach) and no free buffer is within reach of its driver" \
-                $name [load_of $source $sinks] [expr {[is_existing $source] ? [net_cap $source] : 0.0}] [reach $inst $pin]]
-        }
-        set buffer [take $best buf]
-        lappend ::buffers [list $buffer "relay $step of $name"]
-        lappend ::signals [list $current_name $current [concat $near [list [list $buffer A]]]]
-        set current [list $buffer X]
-        set current_name "eco_sa1_[string map {. _} [lindex [split $name .] end]]_relay$step"
-        set near {}
-        if {[load_of $current $far] <= [reach $buffer X]} {
-            lappend ::signals [list $current_name $current $far]
-            return
+        if {[load_of $current $far] <= [reach $inst $pin]} {
+            set chain $hops
+            set found 1
+            set shortest [llength $hops]
         }
     }
+    if {!$found} {
+        error [format "eco_sa1: %s is beyond reach (%.4f pF direct, %.4f pF before the patch, %.4f pF reach) and no chain of free relay cells reaches its sinks" \
+            $name [load_of $source $sinks] [expr {[is_existing $source] ? [net_cap $source] : 0.0}] [reach $inst $pin]]
+    }
+    set current $source
+    set current_name $name
+    set step 0
+    foreach hop $chain {
+        lassign $hop group kind buffer output
+        incr step
+        set cells [dict get $::free $group]
+        set index [lsearch -exact -index 1 $cells $buffer]
+        dict set ::free $group [lreplace $cells $index $index]
+        lassign [inst_place $buffer] bx by
+        puts [format "eco_sa1: %s relayed through %s at (%.1f, %.1f) um" $name [$buffer getName] $bx $by]
+        lappend ::buffers [list $buffer "relay $step of $name"]
+        lappend ::signals [list $current_name $current [concat $near [list [list $buffer A]]]]
+        set current [list $buffer $output]
+        set current_name "eco_sa1_[string map {. _} [lindex [split $name .] end]]_relay$step"
+        set near {}
+    }
+    lappend ::signals [list $current_name $current $far]
 }
 
-foreach cell [list $staging $hold_mux $read_nand $read_nor $read_or $active $reset_and $rise_and $fall_nor $sync_mux] {
+# The frame start's group: the one nearest the frame-start register whose polarity mux the active bit
+# reaches, directly or through relays. On S's placement of the mended RTL the nearest group lay 312
+# um beyond the last relay that the active bit could reach.
+set frame_kinds [expr {$sync_inverted eq "" ? {and2 nor2 mux2 inv} : {and2 nor2 mux2}}]
+set active_drivers {}
+dict for {state hops} [relay_chains [list $active Q] [list [list $active_next SCD]]] {
+    if {![lindex $state 1]} {
+        lappend active_drivers [lindex $state 0]
+    }
+}
+set frame_group ""
+set frame_distance 1e9
+dict for {group cells} $free {
+    set have [lmap cell $cells { lindex $cell 0 }]
+    set enough 1
+    foreach kind $frame_kinds {
+        set index [lsearch $have $kind]
+        if {$index < 0} {
+            set enough 0
+            break
+        }
+        set have [lreplace $have $index $index]
+    }
+    if {!$enough} continue
+    set mux [lindex [lsearch -inline -index 0 $cells mux2] 1]
+    set reached 0
+    foreach driver $active_drivers {
+        lassign [source_driver $driver] inst pin
+        if {[load_of $driver [list [list $mux S]]] <= [reach $inst $pin]} {
+            set reached 1
+            break
+        }
+    }
+    if {!$reached} continue
+    set d [distance [group_centre $group] [inst_place $frame_start]]
+    if {$d < $frame_distance} {
+        set frame_group $group
+        set frame_distance $d
+    }
+}
+if {$frame_group eq ""} {
+    error "eco_sa1: no group for the frame start that the active bit reaches"
+}
+lassign [group_centre $frame_group] x y
+puts [format "eco_sa1: frame cells from %s at (%.1f, %.1f) um, %.1f um from the frame-start register" $frame_group $x $y $frame_distance]
+set rise_and [take $frame_group and2]
+set fall_nor [take $frame_group nor2]
+set sync_mux [take $frame_group mux2]
+if {$sync_inverted eq ""} {
+    set sync_inverter [take $frame_group inv]
+}
+
+foreach cell [concat [list $staging $hold_mux $read_nand $read_nor $read_or $active $reset_and $rise_and $fall_nor $sync_mux] $sync_inverter $read_inverter] {
     foreach iterm [$cell getITerms] {
         if {[$iterm isInputSignal]} {
             lose $cell [[$iterm getMTerm] getName]
@@ -667,6 +759,14 @@ lose $active_next SCD
 lose $read_register D
 lose $frame_start D
 
+# active bit, first, since its long leg to the frame start needs the buffer of its own group
+signal active_scan_enable [pin_net $active_next SCE] [list [list $active SCE]]
+signal active_scan_in [pin_net $active_next SCD] [list [list $active SCD]]
+signal active_clock $active_leaf [list [list $active CLK]]
+signal active_reset $reset_net [list [list $reset_and B]]
+signal eco_sa1_set_vs_low_next [list $reset_and X] [list [list $active D]]
+signal u_ring.u_active.set_vs_low [list $active Q] [list [list $sync_mux S] [list $active_next SCD]]
+
 # ring node
 signal staging_scan_enable [pin_net $staging_next SCE] [list [list $staging SCE]]
 signal staging_scan_in [pin_net $staging_next SCD] [list [list $staging SCD]]
@@ -676,23 +776,25 @@ signal u_ring.u_settings.stage_vs_low [list $staging Q] [list [list $hold_mux A0
 signal eco_sa1_stage_vs_low_next [list $hold_mux X] [list [list $staging D]]
 signal control_address $control_address [list [list $hold_mux S] [list $read_nand A]]
 signal write_data $write_bit [list [list $hold_mux A1]]
-signal read_select_inverted $read_select_inverted [list [list $read_nor B]]
+if {$read_inverter eq ""} {
+    signal read_select_inverted $read_select_inverted [list [list $read_nor B]]
+} else {
+    signal read_select $read_select [list [list $read_inverter A]]
+    signal eco_sa1_read_select_n [list $read_inverter Y] [list [list $read_nor B]]
+}
 signal eco_sa1_read_vs_low_n [list $read_nand Y] [list [list $read_nor A]]
 signal eco_sa1_read_vs_low [list $read_nor Y] [list [list $read_or B]]
 signal read_next $read_next [list [list $read_or A]]
 signal eco_sa1_read_next [list $read_or X] [list [list $read_register D]]
 
-# active bit
-signal active_scan_enable [pin_net $active_next SCE] [list [list $active SCE]]
-signal active_scan_in [pin_net $active_next SCD] [list [list $active SCD]]
-signal active_clock $active_leaf [list [list $active CLK]]
-signal active_reset $reset_net [list [list $reset_and B]]
-signal eco_sa1_set_vs_low_next [list $reset_and X] [list [list $active D]]
-signal u_ring.u_active.set_vs_low [list $active Q] [list [list $sync_mux S] [list $active_next SCD]]
-
 # frame start: rising and falling terms beside the register, the polarity selecting
 signal sync_in $sync_in [list [list $rise_and A] [list $fall_nor A]]
-signal sync_registered_inverted $sync_inverted [list [list $rise_and B] [list $fall_nor B]]
+if {$sync_inverter eq ""} {
+    signal sync_registered_inverted $sync_inverted [list [list $rise_and B] [list $fall_nor B]]
+} else {
+    signal sync_registered $sync_registered [list [list $sync_inverter A]]
+    signal eco_sa1_sync_registered_n [list $sync_inverter Y] [list [list $rise_and B] [list $fall_nor B]]
+}
 signal eco_sa1_sync_rise [list $rise_and X] [list [list $sync_mux A0]]
 signal eco_sa1_sync_fall [list $fall_nor Y] [list [list $sync_mux A1]]
 signal eco_sa1_frame_start_next [list $sync_mux X] [list [list $frame_start D]]
@@ -723,6 +825,12 @@ set functions [list $staging "VS_LOW staging bit" $hold_mux "staging hold mux" \
     $read_nand "read-back, select and bit" $read_nor "read-back, at 0x01" $read_or "read-back into bit 2" \
     $active "VS_LOW active bit" $reset_and "active bit's reset gate" \
     $rise_and "rising edge of vin_vs" $fall_nor "falling edge of vin_vs" $sync_mux "frame start by polarity"]
+if {$sync_inverter ne ""} {
+    lappend functions $sync_inverter "registered sync inverted"
+}
+if {$read_inverter ne ""} {
+    lappend functions $read_inverter "register read select inverted"
+}
 foreach entry $buffers {
     lappend functions {*}$entry
 }
