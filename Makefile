@@ -41,15 +41,14 @@ coverage:
 early: spares
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_spares/$(FLOW_TOP).def --out $(SIGNOFF_OUT)/early
 
-# what runs on every landing, S and F through their spare cells with their own floorplan rules, S-A1's
-# bench and faults, and F's fast arithmetic proofs
-ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check spares equivalence early s-spares bench-sa1 faults-sa1 f-spares f-proofs-fast
+# what runs on every landing, the table FIFO under a skewed ring reset, S and F through their spare
+# cells with their own floorplan rules, S-A1's bench and faults, and F's fast arithmetic proofs
+ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check fifo-reset spares equivalence early s-spares bench-sa1 faults-sa1 f-spares f-proofs-fast
 
 # Everything from a clean checkout: the base to GDS with its spare cells, the B stepping as an ECO on
 # it, the C stepping as a metal-only change on B, S as a layout of its own, S-A1 as a metal-only
 # change on S, and the F grade as a layout of its own; the whole sign-off of all six, our own checks
-# on each final layout, the hand-off views, and the base, B, C, S and S-A1 against release 1.4's
-# recorded layouts. Three sign-offs run side by side, four cores each, started at least five minutes
+# on each final layout, the hand-off views, and all six against release 1.6's recorded layouts. Three sign-offs run side by side, four cores each, started at least five minutes
 # apart, the next as soon as one ends, the longest first (F, C, B, the base, S, S-A1): four started
 # together reach their routing checks, about 10 GB each, in the same minutes, and one of them was
 # killed for lack of memory. Our own checks run beside them on the other cores. The equivalence
@@ -67,7 +66,7 @@ signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP
 	status=0; \
 	SIGNOFF=$(SIGNOFF) bash flow/signoff_queue.sh $(SIGNOFF_SIDE) $(SIGNOFF_GAP) $(SIGNOFF_CORES) $(SIGNOFF_OUT) \
 	    '$(SIGNOFF_FLAGS)' $(SIGNOFF_RUNS) > $(SIGNOFF_OUT)/queue.log 2>&1 & queue=$$!; \
-	for check in clocks clocks-b clocks-c xcheck formal-b xcheck-b xcheck-c eco-checks eco-c-checks s-checks sa1-own-checks \
+	for check in clocks clocks-b clocks-c xcheck formal-b fifo-reset xcheck-b xcheck-c eco-checks eco-c-checks s-checks sa1-own-checks \
 	    f-checks views spare-checks-selftest mask-xor-selftest spare-reach spare-reach-selftest targets-selftest \
 	    floorplan-selftest release-compare release-compare-selftest; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \

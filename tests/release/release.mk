@@ -1,20 +1,21 @@
-# Today's layouts against release 1.4's digests: make release-compare, release-compare-selftest and
+# Today's layouts against release 1.6's digests: make release-compare, release-compare-selftest and
 # release-digests. Release 1.2 rebuilt from its commit: make release-build
 
 RELEASE_TOP := morlaix
 RELEASE_LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 RELEASE_DIGEST = $(PYTHON_EXE) tests/release/layout_digest.py
-# Release 1.3's digests of four levels stay committed for the record, and no rule reads them.
-RELEASE_DIGESTS := tests/release/release14.digests
-RELEASE_OUT := build/release14
+# Release 1.3's and 1.4's digests stay committed for the record, and no rule reads them.
+RELEASE_DIGESTS := tests/release/release16.digests
+RELEASE_OUT := build/release16
 
 # each level's DEF and GDS inside a build folder, without the extension
-RELEASE_LEVELS := base b c s sa1
+RELEASE_LEVELS := base b c s sa1 f
 RELEASE_PATH_base := flow/8_final/$(RELEASE_TOP)
 RELEASE_PATH_b := eco/$(RELEASE_TOP)
 RELEASE_PATH_c := eco_c/$(RELEASE_TOP)
 RELEASE_PATH_s := flow_s/8_final/$(RELEASE_TOP)
 RELEASE_PATH_sa1 := eco_sa1/$(RELEASE_TOP)
+RELEASE_PATH_f := flow_f/8_final/$(RELEASE_TOP)
 
 .PHONY: release-digests release-compare release-compare-selftest release-build
 
