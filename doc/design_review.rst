@@ -592,3 +592,63 @@ The plan of the F grade, as first drawn, was read against the requirements, the 
      - serious
      - ``make signoff`` runs three sign-offs side by side, at least five minutes apart, the longest first, the next as one ends (``flow/signoff_queue.sh``). The layouts and checks are unchanged. The lowest free memory in the next run was 7.4 GB.
      - Runs records signoff-release7 and signoff-release8 (all six SIGNOFF PASS, exit 0).
+
+Release 1.6 review
+==================
+
+Three faults of the RTL that every level shares were found by reading the RTL against the specification and by simulation, and the documents were read against the RTL for places where a reader has to guess. The rebuilt layouts then showed where the flow's scripts had relied on the old netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - A frame start one to four clocks behind a frame's last pair (after a frame cut short, or after a frame end) cleared the guard's loop, floor, ceiling, minimum gain and settings while that frame's pairs were still in stages 2 to 6, so they were scaled with the frame gain and their loads went into the new frame's running load. The active RUN and DITHER changed under pairs in stages 2 to 10, the band sum cleared and the sum banks swapped under pairs before stage 7, and the snapshot took the minimum gain before those pairs had passed the guard.
+     - serious
+     - The guard switches to the new frame when the frame start reaches stage 6, with S taken at stage 1, and its settings are copied at stage 1 and applied at stage 6. RUN and DITHER travel with each pair. The band sum clears and the banks swap at stage 7. The snapshot takes the minimum gain at stage 6 and is sent then (specification, in-frame guard, load accumulators and frame statistics).
+     - Bench ``guard`` (``early_frame_start_guard``) and ``commit`` (``early_frame_start_settings``), which failed on the RTL before the mend with 343 and 125 errors, on the base, B, C and S-A1. The guard proof on the mended guard (``make formal``, ``make formal-b``).
+   * - W2
+     - A packet of four bytes for node 1 with a table address started a table read, since the read starts while its first data byte is in stage 0, and a table read one or two idle clocks behind it got "retry".
+     - moderate
+     - The read starts only when another byte follows the first data byte on the ring input, so a real read keeps the time it had to fetch its word.
+     - Bench ``raster`` (``short_packet_before_table_read``), which failed four times before the mend; ``table_read_tb`` unchanged.
+   * - W3
+     - A ring reset alone clears the pixel side's FIFO read pointer and write-pointer synchronizer bit by bit. With 0.3 ns of skew between them, a pixel clock edge 0.05 to 0.3 ns after the reset issued a table write of a stale entry, or a read.
+     - serious
+     - The table port takes no FIFO entry and issues no table read while the pixel side's FIFO reset is asserted.
+     - ``make fifo-reset`` (in CI and ``make signoff``): the FIFO and table port with 0.3 ns of wire delay on the pointer reset, 13 of 16 trials failing before the mend and none after. The bench's ``reset_ring`` run has the sequence at the ports (``ring_reset_after_table_writes``), but it has no wire delay and passes on either RTL. Sign-off's crossing check follows a reset pin only to the first flops it reaches and does not judge the reset's assertion, so it passes before and after the mend; its two entries now name the flops that their reasons cover.
+   * - W4
+     - The specification said a snapshot is never dropped with both clocks running, gave 137,000 clocks of vertical blanking where the raster has 32,240, and left open which ``BUDGET`` the guard takes at a committing frame start, what ``MIN_GAIN`` and ``STATUS`` bit 0 count, unused register bits, ``COMMIT`` and ``FRAME_TOTAL`` after a reset, a table read behind writes in the FIFO, how long a table read holds off the next, and which clock samples ``vin_vs`` after a reset.
+     - minor
+     - Each is stated where a reader looks (specification and interface specification). The figures (0.37 us for a snapshot to cross, six ring clocks a table read's handshake holds off the next and up to four more behind the scaler's fetches) were taken from simulations of the RTL.
+     - Read against the RTL; the simulations were probes and are not kept as tests.
+   * - W5
+     - A frame start in the same clock as a pair in the raster (``vin_vs`` rising with ``vin_de`` high) leaves that pair in the ending frame, but its band load reaches stage 7 in the clock the band sum clears, and its gain is left out of the minimum gain.
+     - minor
+     - None. The raster rules put a frame start after the line's last pair, so such a source is outside them.
+     - Found in a probe simulation; listed in the README.
+   * - W6
+     - The tree stage stopped on the base's new placement, where one tap was left with SRAM gates alone and no register to pad it against. On the new placements of the base, S and F the leaf trees of one or two taps came out 0.3 to 0.5 ns behind the rest, the base's whole ``clkbuf_16`` pads then took three taps past the latest, a gate copy of eight registers reached 157 ps of pin slew at tt, and F's guard tap came 0.13 ns late under the guard settings' largest leaves, which only the base's B stepping needs. A rebuilt leaf tree at its best size came out 0.24 ns later than its try on F.
+     - serious
+     - A tap with SRAM gates alone is padded against the clock's latest register. The base and S take F's tree rules (late leaf trees built again, the last pad sizing the tap's inverter, gate copies of seven, larger leaves for slow pins). A rebuilt tree that comes out later than its try is built again, and the last try is kept where it was the best. The guard settings' leaves take the largest cell on the base alone.
+     - Our own clock check on each final layout (``make clocks``, ``s-clocks``, ``f-clocks``, ``clocks-b``, ``clocks-c``, ``clocks-sa1``), and sign-off's clock slew limits.
+   * - W7
+     - S-A1's metal change, planned again on S's new layout, found none of the gate shapes it had matched in S's old netlist (an inverter on the registered sync, one select net shared by the CONTROL bits, the read-back's ``o2bb2ai``), and its spare cells could not carry the active bit's output over the 600 um between the ring node and the frame-start register with buffers alone.
+     - serious
+     - S keeps the register read select as a net of its own (``kept_nets``), a preparation for S-A1 as the base's kept dither nets are for C. The plan takes a spare inverter where synthesis left no inverted copy, takes the select whose inverter output the CONTROL gates read too, puts the read-back gates beside the stage 2 data register, and relays a long leg through the shortest chain of free buffers, delay cells and inverter pairs whose every leg is within reach, choosing the frame start's group among those that the active bit reaches.
+     - ``make eco-sa1`` and S-A1's own checks and sign-off.
+   * - W8
+     - On F's new layout the guard's one-clock loop ended 23 ps short through the step decision's gates, which F kept under ``dont_touch`` for a B stepping that F never gets, so repair could not size them.
+     - serious
+     - F lets its guard's submodules go (``guard_borders_kept``), and the base and S keep them.
+     - F's route stage (setup +0.410 ns at ss on extracted wires) and F's sign-off.
+   * - W9
+     - The C change on the base's new layout chose spare group g08, whose inverter's output pin the router found shut in by the wiring around it.
+     - minor
+     - ``make eco-c`` plans the change again without a group whose pin has no access, three tries at most; it took g28 on the second try.
+     - ``make eco-c``, C's own checks and sign-off.
