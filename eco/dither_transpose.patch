@@ -1,6 +1,6 @@
 --- a/rtl/pixel_scaler.sv
 +++ b/rtl/pixel_scaler.sv
-@@ -260,8 +260,9 @@
+@@ -254,8 +254,9 @@
    logic [3:0]  dv_b;
    logic [79:0] scaled;
  

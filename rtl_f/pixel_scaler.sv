@@ -200,23 +200,17 @@ module pixel_scaler
   end
 
   // RUN and DITHER of each pair's own frame, so that a frame start close behind it changes
-  // neither
-  logic stage_run [2:10];
-  logic stage_dither [2:10];
+  // neither. Packed, so that every tool names bit n of stage n alike.
+  logic [10:2] stage_run;
+  logic [10:2] stage_dither;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 2; n <= 10; n++) begin
-        stage_run[n] <= 1'b0;
-        stage_dither[n] <= 1'b0;
-      end
+      stage_run <= '0;
+      stage_dither <= '0;
     end else begin
-      stage_run[2] <= set_run;
-      stage_dither[2] <= set_dither;
-      for (int n = 3; n <= 10; n++) begin
-        stage_run[n] <= stage_run[n - 1];
-        stage_dither[n] <= stage_dither[n - 1];
-      end
+      stage_run <= {stage_run[9:2], set_run};
+      stage_dither <= {stage_dither[9:2], set_dither};
     end
   end
 
