@@ -860,7 +860,7 @@ proc chain_of {flop} {
         set cell [$driver getInst]
         if {[$cell findITerm SCD] ne "NULL"} {
             set net [[$cell findITerm SCD] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} {
+        } elseif {[regexp {__(clk)?(buf|inv|bufinv|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} {
             set net [[$cell findITerm A] getNet]
         } else {
             break
@@ -895,7 +895,7 @@ proc chain_end {flop} {
                     if {[[$iterm getMTerm] getName] eq "SCD"} {
                         set found $cell
                     } elseif {[$iterm isInputSignal] &&
-                        [regexp {__(clk)?(buf|inv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} {
+                        [regexp {__(clk)?(buf|inv|bufinv|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} {
                         lappend next [[$cell getFirstOutput] getNet]
                     }
                 }
@@ -919,6 +919,10 @@ foreach flop $new_flops {
         continue
     }
     dict incr chain_length $chain
+}
+# The lengths go to the scan shift simulation, so a flop left uncounted stops the ECO here.
+if {$unknown} {
+    error "eco: $unknown new flops on no chain that this script can follow"
 }
 set chain_total 0
 dict for {chain length} $chain_length {
