@@ -140,8 +140,12 @@ proc net_cap {net} {
 set frame_start [instance {u_video_in.s1_frame_start$*}]
 set frame_term [driver [pin_net $frame_start D]]
 set frame_gate [$frame_term getInst]
-if {![string match nor2b_* [master_of $frame_gate]] ||
-    [plain [[pin_net $frame_gate A] getName]] ne "u_video_in.s1_vs"} {
+# The term may read the registered sync through repair's buffers.
+set sync_source [pin_net $frame_gate A]
+while {[regexp {^(clk)?buf_\d+$} [master_of [[driver $sync_source] getInst]]]} {
+    set sync_source [pin_net [[driver $sync_source] getInst] A]
+}
+if {![string match nor2b_* [master_of $frame_gate]] || [plain [$sync_source getName]] ne "u_video_in.s1_vs"} {
     error "eco_sa1: the frame-start term is no nor2b of the registered sync"
 }
 set sync_registered [pin_net $frame_gate A]
@@ -767,6 +771,10 @@ signal active_reset $reset_net [list [list $reset_and B]]
 signal eco_sa1_set_vs_low_next [list $reset_and X] [list [list $active D]]
 signal u_ring.u_active.set_vs_low [list $active Q] [list [list $sync_mux S] [list $active_next SCD]]
 
+# the read-back's input first after the active bit, since a next-state gate of drive 1 reaches
+# least far
+signal read_next $read_next [list [list $read_or A]]
+
 # ring node
 signal staging_scan_enable [pin_net $staging_next SCE] [list [list $staging SCE]]
 signal staging_scan_in [pin_net $staging_next SCD] [list [list $staging SCD]]
@@ -784,7 +792,6 @@ if {$read_inverter eq ""} {
 }
 signal eco_sa1_read_vs_low_n [list $read_nand Y] [list [list $read_nor A]]
 signal eco_sa1_read_vs_low [list $read_nor Y] [list [list $read_or B]]
-signal read_next $read_next [list [list $read_or A]]
 signal eco_sa1_read_next [list $read_or X] [list [list $read_register D]]
 
 # frame start: rising and falling terms beside the register, the polarity selecting
