@@ -9,7 +9,8 @@ RELEASE_DIGESTS := tests/release/release16.digests
 RELEASE_OUT := build/release16
 
 # each level's DEF and GDS inside a build folder, without the extension
-RELEASE_LEVELS := base b c s sa1 f
+# S-A1 has no layout in release 1.6 (README).
+RELEASE_LEVELS := base b c s f
 RELEASE_PATH_base := flow/8_final/$(RELEASE_TOP)
 RELEASE_PATH_b := eco/$(RELEASE_TOP)
 RELEASE_PATH_c := eco_c/$(RELEASE_TOP)
