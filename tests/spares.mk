@@ -80,7 +80,7 @@ spare-checks-selftest: flow/spare_rule.tcl flow/ci_gates.tcl flow/check_floorpla
 # Spare reach: make spare-reach, spare-reach-selftest
 # Each register's distance to the nearest spare group, centre to centre (tests/spares/spare_reach.py),
 # with a report and every distance in SPARE_REACH_OUT for each level. The base and the B and C
-# steppings are reported; S and S-A1 are held to SPARE_REACH_LIMIT. The layouts are not prerequisites, so that
+# steppings are reported; S is held to SPARE_REACH_LIMIT. The layouts are not prerequisites, so that
 # neither target starts a flow or an ECO; a missing one fails.
 SPARE_REACH_LIMIT := 300
 SPARE_REACH_BASE_DEF ?= build/flow/8_final/morlaix.def
