@@ -221,6 +221,7 @@ module stage10_scaler_proof
                   && dut.s8_frac_a == reference.s8_frac_a && dut.s8_frac_b == reference.s8_frac_b
                   && dut.s8_valid == reference.s8_valid && dut.s9_valid == reference.s9_valid
                   && dut.s10_valid == reference.s10_valid
+                  && dut.stage_run == reference.stage_run && dut.stage_dither == reference.stage_dither
                   && dut.vout_de == reference.vout_de && dut.vout_hs == reference.vout_hs
                   && dut.vout_vs == reference.vout_vs && dut.vout_data == reference.vout_data
                   && dut.tbl_read == reference.tbl_read && dut.tbl_rvalid == reference.tbl_rvalid;
