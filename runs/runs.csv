@@ -97,3 +97,8 @@ signoff-release6g-faults,2026-12-27,257665b,faults,,,,,,,,"same clone, signoff r
 signoff-release7,2026-12-27,3c2f405,signoff,0.402,0.000,0.058,0,0,483646,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 3c2f405: SIGNOFF PASS morlaix, morlaix_b, morlaix_s, morlaix_sa1, morlaix_f (31/31/31/32/31 checks); morlaix_c failed routing, its router killed for lack of memory with four routing checks at once; figures are F's"
 signoff-release8,2026-12-27,0772e05,signoff,0.402,0.000,0.058,0,0,483646,32631,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 0772e05, build empty, 106 min, exit 0: SIGNOFF PASS morlaix (31), morlaix_b (31), morlaix_c (32), morlaix_s (31), morlaix_sa1 (32), morlaix_f (31); five DEFs release 1.4's, F f7a535717dec414c; every own check, view and proof passed; F insertion 3.328 ns at ss; figures are F's"
 ci-7,2026-12-27,774a26a,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 11 min 57 s (make ci unchanged by the sign-off scheduling of 0772e05)"
+layout-t1,2026-12-28,3b8b48d-dirty,route,0.336,,0.083,0,,,31371,"guard, scaler, sums and snapshot mends alone on the base's flow: placed -0.366 ns; tree stage stopped on a tap with SRAM gates alone (3.676 ns estimated); with the tap held to the clock's latest register, late leaf trees built again and the last pad by the tap's inverter: 3.377 ns insertion, 0.288 ns skew at ss, 157 ps pin slew at tt on a gate copy of eight (runs record layout-r16)"
+layout-r1,2026-12-28,3903a35,route,-0.023,-0.032,0.109,0,,,,"all six on the mended RTL: base 3.350/0.354 ns and S 3.380/0.563 ns insertion/skew at ss; F 3.508 ns (a rebuilt leaf tree 0.24 ns after its try), then 23 ps short on the guard loop behind dont_touch borders; C's first group shut in; S-A1's plan matched none of S's old gate shapes (runs record layout-r16)"
+layout-r2,2026-12-28,100b6c4,route,0.380,0.000,0.103,0,0,,,"second layouts, sign-off stopped (F rtl check paired the unpacked RUN/DITHER bits wrongly, C equiv undecided on the stage 8 products, B scan log three flops short): base +0.412/+0.104 ns, 3.390/0.414 ns; B 234 cells added, 121 removed; C g28 on the second try, 11 nets; S +0.380/+0.108, 3.269/0.528 ns; S-A1 19 spare cells, 40 nets, second round; F +0.410/+0.109 ns at 10.818, 3.233/0.317 ns, placed -1.431 ns (stage 4 load), +0.433 at global route (runs record layout-r16)"
+layout-r3,2026-12-28,6ba5ad4,route,0.116,0.000,0.092,0,0,,,"final layouts with packed RUN/DITHER pipes: base +0.182/+0.094 ns, 3.342/0.337 ns; B 226 cells added, 123 removed; C g19; S +0.116/+0.092 ns, 3.369/0.428 ns, placed -0.778; F +0.218/+0.092 ns at 10.818, 3.475/0.433 ns (over F's 3.4); S-A1 not made: the read-back's o22ai_1 reaches 0.014 pF, the nearest spare cell 80 um away (runs record layout-r16)"
+signoff-r16,2026-12-28,6ba5ad4,signoff,0.357,0.000,0.088,0,0,,31402,"flow/signoff_queue.sh --record on the release 1.6 build: SIGNOFF PASS morlaix (30), morlaix_b (30), morlaix_c (31), morlaix_s (30); morlaix_f FAIL on electrical (trunk end 0.514 ns at ss on 2 pins against 0.5) and over its own 3.4 ns insertion (3.475); S-A1 not made; own checks, proofs and power splits pass; lowest free memory 2.9 GB (runs record signoff-r16)"

@@ -1,84 +1,84 @@
 name,figure,value
 morlaix,bench_latency_clocks,11
 morlaix,bench_pixels_per_clock,2
-morlaix,cell_area_um2,454099
+morlaix,cell_area_um2,465942
 morlaix,core_area_um2,5.61495e+06
 morlaix,die_area_um2,5.65004e+06
-morlaix,excepted_endpoints,6650
+morlaix,excepted_endpoints,7076
 morlaix,exceptions,12
-morlaix,hold_slack_ns,0.09505
+morlaix,hold_slack_ns,0.095832
 morlaix,latency_spread_clocks,0
 morlaix,max_delays_ns,12
 morlaix,period_ns,12.019
-morlaix,power_mw,102.54
-morlaix,setup_slack_ns,0.421534
-morlaix,synth_cells,31103
-morlaix,timed_endpoints,34194
-morlaix,wire_length_um,2.38233e+06
+morlaix,power_mw,104.894
+morlaix,setup_slack_ns,0.496659
+morlaix,synth_cells,31402
+morlaix,timed_endpoints,34963
+morlaix,wire_length_um,2.41684e+06
 morlaix_b,bench_latency_clocks,11
 morlaix_b,bench_pixels_per_clock,2
-morlaix_b,cell_area_um2,454852
+morlaix_b,cell_area_um2,466929
 morlaix_b,core_area_um2,5.61495e+06
 morlaix_b,die_area_um2,5.65004e+06
-morlaix_b,excepted_endpoints,6710
+morlaix_b,excepted_endpoints,7152
 morlaix_b,exceptions,12
-morlaix_b,hold_slack_ns,0.09505
+morlaix_b,hold_slack_ns,0.095832
 morlaix_b,latency_spread_clocks,0
 morlaix_b,max_delays_ns,12
 morlaix_b,period_ns,12.019
-morlaix_b,power_mw,102.586
-morlaix_b,setup_slack_ns,0.34205
-morlaix_b,synth_cells,31235
-morlaix_b,timed_endpoints,34260
-morlaix_b,wire_length_um,2.38746e+06
+morlaix_b,power_mw,104.963
+morlaix_b,setup_slack_ns,0.496225
+morlaix_b,synth_cells,31413
+morlaix_b,timed_endpoints,35065
+morlaix_b,wire_length_um,2.42584e+06
 morlaix_c,bench_latency_clocks,11
 morlaix_c,bench_pixels_per_clock,2
-morlaix_c,cell_area_um2,454852
+morlaix_c,cell_area_um2,466929
 morlaix_c,core_area_um2,5.61495e+06
 morlaix_c,die_area_um2,5.65004e+06
-morlaix_c,excepted_endpoints,6710
+morlaix_c,excepted_endpoints,7152
 morlaix_c,exceptions,12
-morlaix_c,hold_slack_ns,0.09505
+morlaix_c,hold_slack_ns,0.095832
 morlaix_c,latency_spread_clocks,0
 morlaix_c,max_delays_ns,12
 morlaix_c,period_ns,12.019
-morlaix_c,power_mw,102.653
-morlaix_c,setup_slack_ns,0.34206
-morlaix_c,synth_cells,31338
-morlaix_c,timed_endpoints,34260
-morlaix_c,wire_length_um,2.389e+06
+morlaix_c,power_mw,105.011
+morlaix_c,setup_slack_ns,0.496214
+morlaix_c,synth_cells,31586
+morlaix_c,timed_endpoints,35065
+morlaix_c,wire_length_um,2.42637e+06
 morlaix_f,bench_latency_clocks,11
 morlaix_f,bench_pixels_per_clock,2
-morlaix_f,cell_area_um2,483646
+morlaix_f,cell_area_um2,489228
 morlaix_f,core_area_um2,5.61495e+06
 morlaix_f,die_area_um2,5.65004e+06
-morlaix_f,excepted_endpoints,6822
+morlaix_f,excepted_endpoints,7182
 morlaix_f,exceptions,12
-morlaix_f,hold_slack_ns,0.057934
+morlaix_f,hold_slack_ns,0.10006
 morlaix_f,latency_spread_clocks,0
 morlaix_f,max_delays_ns,12
 morlaix_f,period_ns,10.818
-morlaix_f,power_mw,118.855
-morlaix_f,setup_slack_ns,0.401526
-morlaix_f,synth_cells,32631
-morlaix_f,timed_endpoints,36103
-morlaix_f,wire_length_um,2.57646e+06
+morlaix_f,power_mw,121.929
+morlaix_f,setup_slack_ns,0.390693
+morlaix_f,synth_cells,33007
+morlaix_f,timed_endpoints,36775
+morlaix_f,wire_length_um,2.5696e+06
 morlaix_s,bench_latency_clocks,11
 morlaix_s,bench_pixels_per_clock,2
-morlaix_s,cell_area_um2,450377
+morlaix_s,cell_area_um2,463437
 morlaix_s,core_area_um2,4.72934e+06
 morlaix_s,die_area_um2,4.76333e+06
-morlaix_s,excepted_endpoints,6728
+morlaix_s,excepted_endpoints,7144
 morlaix_s,exceptions,12
-morlaix_s,hold_slack_ns,0.090068
+morlaix_s,hold_slack_ns,0.088239
 morlaix_s,latency_spread_clocks,0
 morlaix_s,max_delays_ns,12
 morlaix_s,period_ns,12.019
-morlaix_s,power_mw,102.11
-morlaix_s,setup_slack_ns,0.574171
-morlaix_s,synth_cells,31214
-morlaix_s,timed_endpoints,34254
-morlaix_s,wire_length_um,2.26803e+06
+morlaix_s,power_mw,104.95
+morlaix_s,setup_slack_ns,0.35732
+morlaix_s,synth_cells,31604
+morlaix_s,timed_endpoints,35032
+morlaix_s,wire_length_um,2.4326e+06
 morlaix_sa1,bench_latency_clocks,11
 morlaix_sa1,bench_pixels_per_clock,2
 morlaix_sa1,cell_area_um2,450377
