@@ -641,14 +641,24 @@ Three faults of the RTL that every level shares were found by reading the RTL ag
      - S-A1's metal change, planned again on S's new layout, found none of the gate shapes it had matched in S's old netlist (an inverter on the registered sync, one select net shared by the CONTROL bits, the read-back's ``o2bb2ai``), and its spare cells could not carry the active bit's output over the 600 um between the ring node and the frame-start register with buffers alone.
      - serious
      - S keeps the register read select as a net of its own (``kept_nets``), a preparation for S-A1 as the base's kept dither nets are for C. The plan takes a spare inverter where synthesis left no inverted copy, takes the select whose inverter output the CONTROL gates read too, puts the read-back gates beside the stage 2 data register, and relays a long leg through the shortest chain of free buffers, delay cells and inverter pairs whose every leg is within reach, choosing the frame start's group among those that the active bit reaches.
-     - ``make eco-sa1`` and S-A1's own checks and sign-off.
+     - ``make eco-sa1`` went through on S's second layout of release 1.6 (19 spare cells, 40 nets). On S's final layout, after the RUN and DITHER pipes became packed vectors (W10), it stops at the read-back: the stage 2 data register's next-state gate is an ``o22ai_1`` that reaches 0.014 pF, and no spare cell lies within its reach. S-A1 is left out of release 1.6 (README, open items; runs record layout-r16).
    * - W8
      - On F's new layout the guard's one-clock loop ended 23 ps short through the step decision's gates, which F kept under ``dont_touch`` for a B stepping that F never gets, so repair could not size them.
      - serious
      - F lets its guard's submodules go (``guard_borders_kept``), and the base and S keep them.
-     - F's route stage (setup +0.410 ns at ss on extracted wires) and F's sign-off.
+     - F's route stage (setup +0.410 ns, and +0.218 ns on F's final layout, at ss on extracted wires) and F's sign-off.
    * - W9
      - The C change on the base's new layout chose spare group g08, whose inverter's output pin the router found shut in by the wiring around it.
      - minor
      - ``make eco-c`` plans the change again without a group whose pin has no access, three tries at most; it took g28 on the second try.
      - ``make eco-c``, C's own checks and sign-off.
+   * - W10
+     - Sign-off's ``rtl`` check reads an unpacked array of single bits with a reset (``logic stage_run [2:10]``) as one vector numbered from 0, and synthesis names the bits by their declared index, so F's check paired stage n with stage n-2: 98 registers differed and four had no partner.
+     - serious
+     - The RUN and DITHER pipes are packed vectors ``[10:2]``, which both read alike. Every level was laid out again.
+     - Sign-off's ``rtl`` check on each level (runs record signoff-r16).
+   * - W11
+     - B's ECO lost the scan chain of three new flops behind an inverting buffer (``bufinv_8``) that its chain walk did not count as a buffer, and logged chain 8 three flops short, which our scan shift check then refused (302 traced, 299 logged).
+     - moderate
+     - The walk takes ``bufinv`` and ``bufbuf``, and a new flop on no chain stops the ECO.
+     - ``make eco-checks`` on the final B layout.
