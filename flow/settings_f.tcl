@@ -32,12 +32,14 @@ set spare_groups 40
 set spare_register_reach 270.0
 
 # clock tree
-# One trunk segment, its cell 450 um from the pin. With the base's three, every tap came 0.15 ns
+# One trunk segment, its cell 700 um from the pin, where the pin's wire has climbed the west side on
+# met4 and the cell drives only the run along the spine. With the base's three, every tap came 0.15 ns
 # later on F's trial placement, since each repeater's delay cost more than the wire it split. With the
-# cell at the pin the routed trunk's far end broke the 0.5 ns slew limit (0.56 ns at ss), and at
-# 150 um sign-off still read 0.514 ns there on F's final layout, 0.05 ns more than our own check.
+# cell 450 um from the pin, sign-off read 0.514 ns of slew at the trunk's far end at ss (limit 0.5;
+# our own check 0.467), and the cell drove 294 um of the climb besides the run; at 700 um our check
+# read 0.397 ns there on a trial of F's layout.
 set trunk_repeater_spacing 3400.0
-set trunk_start 450.0
+set trunk_start 700.0
 # A clkinv_8 at the root of the deepest leaf tree took 0.35 ns.
 set clock_leaf_root_cell sky130_fd_sc_hd__clkinv_16
 # Leaves built to the base's 0.15 ns aim reached 155 to 157 ps of pin slew at tt on F's layouts.
