@@ -24,8 +24,15 @@ set guard_density 0.60
 # spare cells
 set spare_groups 40
 set spare_register_reach 270.0
+# S-A1 reads VS_LOW back through bit 2 of the ring's stage 2 data register. Its next-state gate, an
+# o22ai_1 on S's layout of the mended RTL, reached 0.014 pF within the slew limit, and the nearest
+# group stood 65 um away, so that the metal change found no cell: a group stands at that register.
+set spare_anchor_registers [list {u_ring.u_packet.data\[2\]\[2\]$*}]
 
 # clock tree
+# With the read-back's group in place, a gate copy of seven registers of the snapshot's capture gate
+# reached 152 ps of pin slew at tt (limit 150) on a trial of S's layout; copies of six reached 124 ps.
+set clock_gate_fanout 6
 # S has no B stepping to take on the guard's settings leaves, so they keep the builder's cells.
 set clock_guard_leaves_largest 0
 

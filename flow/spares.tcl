@@ -89,6 +89,28 @@ foreach {unit prefixes} $spare_units {
     lappend places {*}[shares $cells $spare_unit_groups]
 }
 
+# Anchors, where a level sets them (S): a group stands on each register that a planned metal change
+# feeds through a gate too weak to reach a group elsewhere.
+if {[info exists spare_anchor_registers]} {
+    foreach pattern $spare_anchor_registers {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "spares: [llength $found] instances match the anchor $pattern"
+        }
+        set inst [lindex $found 0]
+        set box [$inst getBBox]
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [unit_of [$inst getName]]]
+        puts [format "spares: a group at %s (%.1f, %.1f) um" [$inst getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    }
+}
+
 # Register reach, where a level sets it (S): while a register lies beyond spare_register_reach of
 # every place, the one farthest out gets a group at the register nearest the middle of the uncovered
 # registers around it. A place on a register keeps the group out of the macros.
