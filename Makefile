@@ -46,10 +46,9 @@ early: spares
 ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-check formal-identity formal-identity-fault-check fifo-reset spares equivalence early s-spares bench-sa1 faults-sa1 f-spares f-proofs-fast
 
 # Everything from a clean checkout: the base to GDS with its spare cells, the B stepping as an ECO on
-# it, the C stepping as a metal-only change on B, S as a layout of its own, and the F grade as a
-# layout of its own; the whole sign-off of these five, our own checks on each final layout, the
-# hand-off views, and the five against release 1.6's recorded layouts. S-A1's metal-only change
-# (make eco-sa1) does not go through on release 1.6's S, so it is left out here (README). Three sign-offs run side by side, four cores each, started at least five minutes
+# it, the C stepping as a metal-only change on B, S as a layout of its own, S-A1 as a metal-only
+# change on S, and the F grade as a layout of its own; the whole sign-off of all six, our own checks
+# on each final layout, the hand-off views, and all six against release 1.6's recorded layouts. Three sign-offs run side by side, four cores each, started at least five minutes
 # apart, the next as soon as one ends, the longest first (F, C, B, the base, S, S-A1): four started
 # together reach their routing checks, about 10 GB each, in the same minutes, and one of them was
 # killed for lack of memory. Our own checks run beside them on the other cores. The equivalence
@@ -61,13 +60,13 @@ SIGNOFF_CORES := 4
 SIGNOFF_SIDE := 3
 SIGNOFF_GAP := 300
 SIGNOFF_RUNS := full_f=signoff/morlaix_f.toml full_c=signoff/morlaix_c.toml full_b=signoff/morlaix_b.toml \
-    full=$(CONFIG) full_s=signoff/morlaix_s.toml
-signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP).v s-gds eco-sa1-sources f-gds
+    full=$(CONFIG) full_s=signoff/morlaix_s.toml full_sa1=signoff/morlaix_sa1.toml
+signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP).v s-gds eco-sa1 eco-sa1-sources $(SA1_SYNTH_NETLIST) f-gds
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	SIGNOFF=$(SIGNOFF) bash flow/signoff_queue.sh $(SIGNOFF_SIDE) $(SIGNOFF_GAP) $(SIGNOFF_CORES) $(SIGNOFF_OUT) \
 	    '$(SIGNOFF_FLAGS)' $(SIGNOFF_RUNS) > $(SIGNOFF_OUT)/queue.log 2>&1 & queue=$$!; \
-	for check in clocks clocks-b clocks-c xcheck formal-b fifo-reset xcheck-b xcheck-c eco-checks eco-c-checks s-checks \
+	for check in clocks clocks-b clocks-c xcheck formal-b fifo-reset xcheck-b xcheck-c eco-checks eco-c-checks s-checks sa1-own-checks \
 	    f-checks views spare-checks-selftest mask-xor-selftest spare-reach spare-reach-selftest targets-selftest \
 	    floorplan-selftest release-compare release-compare-selftest; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
@@ -76,13 +75,14 @@ signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP
 	$(MAKE) --no-print-directory targets LAYOUT_DEF=$(FINAL)/$(FLOW_TOP).def || status=1; \
 	wait $$queue || status=1; \
 	cat $(SIGNOFF_OUT)/queue.log; \
-	for check in eco-equivalence eco-c-equivalence s-equivalence f-equivalence f-proofs; do \
+	for check in eco-equivalence eco-c-equivalence s-equivalence sa1-equivalence f-equivalence f-proofs; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for run in full full_b full_c; do \
 	    $(MAKE) --no-print-directory power-split POWER_RUN=$(SIGNOFF_OUT)/$$run || status=1; \
 	done; \
 	$(MAKE) --no-print-directory s-power-split || status=1; \
+	$(MAKE) --no-print-directory sa1-power-split || status=1; \
 	$(MAKE) --no-print-directory f-power-split || status=1; \
 	exit $$status
 

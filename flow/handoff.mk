@@ -15,8 +15,7 @@ VIEWS_INPUTS := flow/handoff.tcl flow/handoff_check.tcl flow/handoff.mk flow/set
 
 .PHONY: views
 
-# S-A1 has no layout in release 1.6 (README); $(VIEWS_BUILD)/sa1/done still makes its views where it has.
-views: $(VIEWS_BUILD)/base/done $(VIEWS_BUILD)/b/done $(VIEWS_BUILD)/c/done $(VIEWS_BUILD)/s/done $(VIEWS_BUILD)/f/done
+views: $(VIEWS_BUILD)/base/done $(VIEWS_BUILD)/b/done $(VIEWS_BUILD)/c/done $(VIEWS_BUILD)/s/done $(VIEWS_BUILD)/sa1/done $(VIEWS_BUILD)/f/done
 
 # each revision from its final database and GDS
 $(VIEWS_BUILD)/base/done: $(VIEWS_BASE_FLOW)/7_route/$(FLOW_TOP).odb $(VIEWS_BASE_FLOW)/8_final/$(FLOW_TOP).gds

@@ -87,6 +87,7 @@ SPARE_REACH_BASE_DEF ?= build/flow/8_final/morlaix.def
 SPARE_REACH_B_DEF ?= build/eco/morlaix.def
 SPARE_REACH_C_DEF ?= build/eco_c/morlaix.def
 SPARE_REACH_S_DEF ?= build/flow_s/8_final/morlaix.def
+SPARE_REACH_SA1_DEF ?= build/eco_sa1/morlaix.def
 SPARE_REACH_OUT ?= build/spare_reach
 SPARE_REACH_SELFTEST ?= $(SPARE_REACH_OUT)/selftest
 SPARE_REACH = python3 tests/spares/spare_reach.py --lef $(CELL_LEF) \
@@ -111,6 +112,7 @@ spare-reach: tests/spares/spare_reach.py | $(SRAM_VIEWS)/done
 	$(call spare_reach_level,b,$(SPARE_REACH_B_DEF),) \
 	$(call spare_reach_level,c,$(SPARE_REACH_C_DEF),) \
 	$(call spare_reach_level,s,$(SPARE_REACH_S_DEF),$(SPARE_REACH_LIMIT)) \
+	$(call spare_reach_level,sa1,$(SPARE_REACH_SA1_DEF),$(SPARE_REACH_LIMIT)) \
 	echo "spare-reach:$$summary"; exit $$status
 
 # The base's layout held to SPARE_REACH_LIMIT must fail, and only as a layout with registers out of

@@ -9,8 +9,7 @@ RELEASE_DIGESTS := tests/release/release16.digests
 RELEASE_OUT := build/release16
 
 # each level's DEF and GDS inside a build folder, without the extension
-# S-A1 has no layout in release 1.6 (README).
-RELEASE_LEVELS := base b c s f
+RELEASE_LEVELS := base b c s sa1 f
 RELEASE_PATH_base := flow/8_final/$(RELEASE_TOP)
 RELEASE_PATH_b := eco/$(RELEASE_TOP)
 RELEASE_PATH_c := eco_c/$(RELEASE_TOP)
