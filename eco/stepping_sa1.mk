@@ -142,8 +142,9 @@ eco-sa1:
 sa1_leaves = LEAF_CORNER=$(3) LEAF_LAYOUT=$(1) LEAF_SPEF=$(2)/$(3).spef LEAF_GATES="$(SA1_LEAF_GATES)" LEAF_REPORT=$(4) \
     FLOW_LEVEL_SETTINGS=flow/settings_s.tcl $(call pnr_run,flow/leaf_report.tcl) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 
-# S's leaves of the two gates, at the typical and slow corners, from S's own clock check
-$(SA1_BUILD)/leaves_s_%.tsv: flow/leaf_report.tcl
+# S's leaves of the two gates, at the typical and slow corners, from S's own clock check, made again
+# with each new layout of S
+$(SA1_BUILD)/leaves_s_%.tsv: flow/leaf_report.tcl $(SA1_START) $(S_FINAL)/clocks/done
 	@mkdir -p $(@D)
 	$(call sa1_leaves,$(SA1_START),$(S_FINAL)/clocks,$*,$@)
 
