@@ -65,8 +65,10 @@ set clock_pad_fine_cells {
 
 # timing repair
 # On F's first layout the route stage's extraction left the worst path 0.01 ns short with 57
-# endpoints inside 0.3 ns, so repair aims 0.1 ns past the period's edge.
-set setup_margin 0.10
+# endpoints inside 0.3 ns, so repair aims past the period's edge. At 0.1 ns, F's layout with the
+# trunk cell at 700 um routed at +0.261 ns and sign-off read 122.18 mW (goal 122); at 0.05 ns it
+# routed at +0.130 ns and sign-off's power check read 121.81 mW on a trial of the same layout.
+set setup_margin 0.05
 
 # clock check: 0.1 ns kept below the block's 3.5 ns for a later metal change
 set clock_insertion_limit 3.4
