@@ -115,13 +115,16 @@ set wire_cap [expr {(1.72375e-04 + 1.36233e-04 + 2.14962e-04) / 3.0}]
 set detour 1.25
 set reach_slew 0.3
 set reach_limit 0.5
+# A leg may load its driver to 85% of that reach. Sign-off read 0.574 ns of slew on a leg planned at
+# 91% of its reach on S's layout of release 1.7, and passed legs at 88% and less.
+set reach_fraction 0.85
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set reaches {}
 proc reach {inst pin} {
     set output "[[$inst getMaster] getName]/$pin"
     if {![dict exists $::reaches $output]} {
         set line [exec $::python flow/drive_reach.py --liberty $::slow_lib --slew $::reach_slew --limit $::reach_limit $output]
-        dict set ::reaches $output [lindex [split $line "\t"] 1]
+        dict set ::reaches $output [expr {$::reach_fraction * [lindex [split $line "\t"] 1]}]
     }
     dict get $::reaches $output
 }
