@@ -47,12 +47,12 @@ sa1-names-selftest: tests/eco/sa1_names.py $(SA1_NAMES_CONFIG)
 	rm -rf $(SA1_NAMES_BUILD)
 	mkdir -p $(SA1_NAMES_BUILD)
 	@test -f $(SA1_CHECK_MAP) || { echo "sa1-names-selftest: no map $(SA1_CHECK_MAP)"; exit 1; }
-	sed 's/^except = \["spare_g10_flop"/except = ["spare_g09_flop"/' $(SA1_NAMES_CONFIG) > $(SA1_NAMES_BUILD)/except_renamed.toml
-	sed '/^from = .*"spare_g10_flop"/s/"spare_g10_flop"/"spare_g11_flop"/' $(SA1_NAMES_CONFIG) \
+	sed -E 's/^except = \["spare_g[0-9]+_flop"/except = ["spare_g99_flop"/' $(SA1_NAMES_CONFIG) > $(SA1_NAMES_BUILD)/except_renamed.toml
+	sed -E '/^from = /s/"spare_g[0-9]+_flop"/"spare_g99_flop"/' $(SA1_NAMES_CONFIG) \
 	    > $(SA1_NAMES_BUILD)/crossing_renamed.toml
 	awk -F '\t' -v OFS='\t' '/^#/ || !NF { print; next } { register[++n] = $$1; instance[n] = $$2 } \
 	    END { for (k = 1; k <= n; k++) print register[k], instance[n + 1 - k] }' $(SA1_CHECK_MAP) > $(SA1_NAMES_BUILD)/swapped.tsv
-	sed 's/\tspare_g34_flop$$//' $(SA1_CHECK_MAP) > $(SA1_NAMES_BUILD)/cut.tsv
+	sed -E '0,/\tspare_g[0-9]+_flop$$/s/\tspare_g[0-9]+_flop$$//' $(SA1_CHECK_MAP) > $(SA1_NAMES_BUILD)/cut.tsv
 	@for copy in except_renamed.toml:$(SA1_NAMES_CONFIG) crossing_renamed.toml:$(SA1_NAMES_CONFIG) \
 	    swapped.tsv:$(SA1_CHECK_MAP) cut.tsv:$(SA1_CHECK_MAP); do \
 	    ! cmp -s $(SA1_NAMES_BUILD)/$${copy%%:*} $${copy#*:} || { echo "sa1-names-selftest: $${copy%%:*} was not changed"; exit 1; }; \
