@@ -641,7 +641,7 @@ Three faults of the RTL that every level shares were found by reading the RTL ag
      - S-A1's metal change, planned again on S's new layout, found none of the gate shapes it had matched in S's old netlist (an inverter on the registered sync, one select net shared by the CONTROL bits, the read-back's ``o2bb2ai``), and its spare cells could not carry the active bit's output over the 600 um between the ring node and the frame-start register with buffers alone.
      - serious
      - S keeps the register read select as a net of its own (``kept_nets``), a preparation for S-A1 as the base's kept dither nets are for C. The plan takes a spare inverter where synthesis left no inverted copy, takes the select whose inverter output the CONTROL gates read too, puts the read-back gates beside the stage 2 data register, and relays a long leg through the shortest chain of free buffers, delay cells and inverter pairs whose every leg is within reach, choosing the frame start's group among those that the active bit reaches.
-     - ``make eco-sa1`` went through on S's second layout of release 1.6 (19 spare cells, 40 nets). On S's final layout, after the RUN and DITHER pipes became packed vectors (W10), it stops at the read-back: the stage 2 data register's next-state gate is an ``o22ai_1`` that reaches 0.014 pF, and no spare cell lies within its reach. S-A1 is left out of release 1.6 (README, open items; runs record layout-r16).
+     - ``make eco-sa1`` went through on S's second layout of release 1.6 (19 spare cells, 40 nets). On S's final layout, after the RUN and DITHER pipes became packed vectors (W10), it stops at the read-back: the stage 2 data register's next-state gate is an ``o22ai_1`` that reaches 0.014 pF, and no spare cell lies within its reach. S-A1 was left out of release 1.6 (runs record layout-r16); release 1.7 gives S a spare group at that register (W13).
    * - W8
      - On F's new layout the guard's one-clock loop ended 23 ps short through the step decision's gates, which F kept under ``dont_touch`` for a B stepping that F never gets, so repair could not size them.
      - serious
@@ -662,3 +662,23 @@ Three faults of the RTL that every level shares were found by reading the RTL ag
      - moderate
      - The walk takes ``bufinv`` and ``bufbuf``, and a new flop on no chain stops the ECO.
      - ``make eco-checks`` on the final B layout.
+   * - W12
+     - Sign-off of release 1.6's F read 0.514 ns of slew at the far end of F's one trunk segment at ss (limit 0.5 ns), where our own clock check read 0.467 ns. The trunk cell stood 450 um from the pin and drove 294 um of the climb on met4 as well as the 1.65 mm run along the spine on met3. With the cell moved, repair after the tree took more cells and sign-off read 122.18 mW against F's 122 mW goal.
+     - serious
+     - F's trunk cell stands 700 um from the pin, at the top of the climb, so that the pin's wire takes the climb and the cell drives only the run. F's repair aims 0.05 ns past the period's edge in place of 0.1 ns.
+     - F's own clock check (0.397 ns at the trunk's far end at ss, insertion 3.429 ns) and F's sign-off (runs record signoff-r17).
+   * - W13
+     - S-A1's metal-only change stopped on release 1.6's S: the read-back's next-state gate, an ``o22ai_1`` reaching 0.014 pF, had no spare group within reach, since S's spare placement knew nothing of the change to come.
+     - serious
+     - S's spare stage puts a group on the stage 2 data register's bit 2 (``spare_anchor_registers``). With that group in place one gate copy of seven registers reached 152 ps of pin slew at tt, so S's gate copies take six registers. S was laid out again and S-A1 made on it.
+     - ``make eco-sa1`` on S's new layout (one round, no route check violation) and S's sign-off, SIGNOFF PASS (runs record signoff-r17). S-A1's sign-off fails (W15).
+   * - W14
+     - S-A1's plan read the clock leaves of S's earlier layout, since the leaf reports that it reads depended on their script alone, and stopped on a leaf that S's new layout no longer has.
+     - minor
+     - The leaf reports depend on S's final layout and S's clock check.
+     - ``make eco-sa1`` after S's new layout.
+   * - W15
+     - S-A1's sign-off on S's new layout read 0.574 ns of slew at ss (limit 0.5) on the staging bit's leg, which the plan had counted at 91% of its driver's reach. With every leg held to 85%, the inverted register read select went through three spare buffers from its inverter 200 um off, and sign-off read 0.616 ns on the longest leg, about 235 um, which the plan had counted at 97% of the derated reach. The plan's wire model counts mean capacitance and no resistance.
+     - serious
+     - The plan holds each leg to 85% of its driver's reach. Open: the long relay legs. A trial that took the read group's own inverter from the select found the select's driver loaded to 95% of its derated reach and relayed the select through three groups as well; it was not kept.
+     - S-A1's two sign-offs in runs record signoff-r17, both failing ``electrical``; README, open items.

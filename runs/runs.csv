@@ -102,3 +102,5 @@ layout-r1,2026-12-28,3903a35,route,-0.023,-0.032,0.109,0,,,,"all six on the mend
 layout-r2,2026-12-28,100b6c4,route,0.380,0.000,0.103,0,0,,,"second layouts, sign-off stopped (F rtl check paired the unpacked RUN/DITHER bits wrongly, C equiv undecided on the stage 8 products, B scan log three flops short): base +0.412/+0.104 ns, 3.390/0.414 ns; B 234 cells added, 121 removed; C g28 on the second try, 11 nets; S +0.380/+0.108, 3.269/0.528 ns; S-A1 19 spare cells, 40 nets, second round; F +0.410/+0.109 ns at 10.818, 3.233/0.317 ns, placed -1.431 ns (stage 4 load), +0.433 at global route (runs record layout-r16)"
 layout-r3,2026-12-28,6ba5ad4,route,0.116,0.000,0.092,0,0,,,"final layouts with packed RUN/DITHER pipes: base +0.182/+0.094 ns, 3.342/0.337 ns; B 226 cells added, 123 removed; C g19; S +0.116/+0.092 ns, 3.369/0.428 ns, placed -0.778; F +0.218/+0.092 ns at 10.818, 3.475/0.433 ns (over F's 3.4); S-A1 not made: the read-back's o22ai_1 reaches 0.014 pF, the nearest spare cell 80 um away (runs record layout-r16)"
 signoff-r16,2026-12-28,6ba5ad4,signoff,0.357,0.000,0.088,0,0,,31402,"flow/signoff_queue.sh --record on the release 1.6 build: SIGNOFF PASS morlaix (30), morlaix_b (30), morlaix_c (31), morlaix_s (30); morlaix_f FAIL on electrical (trunk end 0.514 ns at ss on 2 pins against 0.5) and over its own 3.4 ns insertion (3.475); S-A1 not made; own checks, proofs and power splits pass; lowest free memory 2.9 GB (runs record signoff-r16)"
+layout-r4,2026-12-28,ad79585,route,0.130,0.000,,0,0,,,"F with its trunk cell at 700 um and repair 0.05 ns past the edge: 3.430/0.419 ns at ss, far-end slew 0.396 ns by our check; S with a spare group at the read-back's register and gate copies of six: +0.287 ns, 3.310/0.371 ns; S-A1 16 spare cells, 36 nets in one round (runs record signoff-r17)"
+signoff-r17,2026-12-28,ad79585,signoff,0.322,0.000,0.094,0,0,,33007,"signoff run --record of S (3623ea9), F (ad79585) and S-A1 (80d4d31): SIGNOFF PASS morlaix_s (30) and morlaix_f (30; 121.8 mW, goal 122); morlaix_sa1 FAIL electrical, 0.616 ns on a relay leg of the inverted read select; base rebuilt byte for byte, B and C not rebuilt (runs record signoff-r17)"

@@ -49,36 +49,36 @@ morlaix_c,timed_endpoints,35065
 morlaix_c,wire_length_um,2.42637e+06
 morlaix_f,bench_latency_clocks,11
 morlaix_f,bench_pixels_per_clock,2
-morlaix_f,cell_area_um2,489228
+morlaix_f,cell_area_um2,486319
 morlaix_f,core_area_um2,5.61495e+06
 morlaix_f,die_area_um2,5.65004e+06
 morlaix_f,excepted_endpoints,7182
 morlaix_f,exceptions,12
-morlaix_f,hold_slack_ns,0.10006
+morlaix_f,hold_slack_ns,0.102962
 morlaix_f,latency_spread_clocks,0
 morlaix_f,max_delays_ns,12
 morlaix_f,period_ns,10.818
-morlaix_f,power_mw,121.929
-morlaix_f,setup_slack_ns,0.390693
+morlaix_f,power_mw,121.807
+morlaix_f,setup_slack_ns,0.322349
 morlaix_f,synth_cells,33007
 morlaix_f,timed_endpoints,36775
-morlaix_f,wire_length_um,2.5696e+06
+morlaix_f,wire_length_um,2.58215e+06
 morlaix_s,bench_latency_clocks,11
 morlaix_s,bench_pixels_per_clock,2
-morlaix_s,cell_area_um2,463437
+morlaix_s,cell_area_um2,470501
 morlaix_s,core_area_um2,4.72934e+06
 morlaix_s,die_area_um2,4.76333e+06
-morlaix_s,excepted_endpoints,7144
+morlaix_s,excepted_endpoints,7180
 morlaix_s,exceptions,12
-morlaix_s,hold_slack_ns,0.088239
+morlaix_s,hold_slack_ns,0.094052
 morlaix_s,latency_spread_clocks,0
 morlaix_s,max_delays_ns,12
 morlaix_s,period_ns,12.019
-morlaix_s,power_mw,104.95
-morlaix_s,setup_slack_ns,0.35732
+morlaix_s,power_mw,104.842
+morlaix_s,setup_slack_ns,0.419315
 morlaix_s,synth_cells,31604
-morlaix_s,timed_endpoints,35032
-morlaix_s,wire_length_um,2.4326e+06
+morlaix_s,timed_endpoints,35158
+morlaix_s,wire_length_um,2.36664e+06
 morlaix_sa1,bench_latency_clocks,11
 morlaix_sa1,bench_pixels_per_clock,2
 morlaix_sa1,cell_area_um2,450377
