@@ -85,5 +85,6 @@ again.
 
 Own checks, all on the final layouts and passing unless named: ``s-checks``, ``sa1-own-checks``
 (on S-A1's layout from commit 80d4d31's plan), ``s-equivalence``, ``sa1-equivalence``,
-``f-equivalence``, ``spare-reach``; ``f-checks`` fails on F's 3.4 ns alone. Not run: a release run
-from a clean checkout, CI on this commit, and the hand-off views of S, S-A1 and F.
+``f-equivalence``, ``spare-reach``; ``f-checks`` fails on F's 3.4 ns alone. ``make views``
+made and checked the hand-off views of all six layouts. Not run: a release run from a clean
+checkout and CI on this commit.
