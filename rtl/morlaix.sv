@@ -104,6 +104,7 @@ module morlaix
   logic [31:0]           frame_slope;
   logic                  gain_set;
   logic                  table_window;
+  logic                  pipeline_run;
   logic                  overrun;
   logic [39:0]           frame_total;
   logic [G-1:0]          guard_min_gain;
@@ -263,6 +264,7 @@ module morlaix
     .s1_frame_end    (s1_frame_end),
     .zone_started    (zone_started),
     .set_run         (set_run),
+    .pipeline_run    (pipeline_run),
     .set_v_active    (set_v_active),
     .set_apl_scale   (set_apl_scale),
     .set_apl_shift   (set_apl_shift),
@@ -315,6 +317,7 @@ module morlaix
     .recip_y         (recip_y),
     .set_run         (set_run),
     .set_dither      (set_dither),
+    .pipeline_run    (pipeline_run),
     .set_v_active    (set_v_active),
     .gain_set        (gain_set),
     .seta_rd_en      (gain_a_rd_en),

@@ -28,6 +28,7 @@ module pixel_scaler
 
   input  logic                   set_run,
   input  logic                   set_dither,
+  output logic                   pipeline_run,
   input  logic [ROW_BITS-1:0]    set_v_active,
   input  logic                   gain_set,
 
@@ -184,6 +185,9 @@ module pixel_scaler
       stage_dither <= {stage_dither[9:2], set_dither};
     end
   end
+
+  // The table window stays shut while a pair with RUN high is still in stages 2 to 9.
+  assign pipeline_run = |stage_run[9:2];
 
   // stage 8: total gain tg addresses the code curve, pixel A on port 0 and pixel B on port 1
   logic [G-1:0]  tg_a;

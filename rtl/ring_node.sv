@@ -324,6 +324,7 @@ module ring_node
     .word         (read_data),
     .pix_clk      (pix_clk),
     .pix_rst_n    (pix_rst_n),
+    .pix_fifo_rst_n (pix_fifo_rst_n),
     .issue        (read_issue),
     .closed       (read_closed),
     .tbl_rvalid   (tbl_rvalid),
@@ -335,7 +336,6 @@ module ring_node
 
   ring_table_port u_table_port (
     .clk            (pix_clk),
-    .rst_n          (pix_rst_n),
     .scan_en        (scan_en),
     .table_window   (table_window),
     .pix_fifo_rst_n (pix_fifo_rst_n),

@@ -92,13 +92,15 @@ module ring_table_fifo (
 
   // A refusal count crosses on its own synchronizer and can arrive one ring clock after the
   // read pointer of the same entry, so a packet's result is complete only once the FIFO has
-  // been seen empty for two clocks in a row.
+  // been seen empty for two clocks in a row. The FIFO reset reaches the write pointer and the
+  // read pointer's synchronizer with skew, and between them the FIFO can look drained. The
+  // second flag clears with that reset, so settled never reads high in that skew.
   assign drained = write_gray == read_gray_sync;
   assign settled = drained & drained_last;
 
   always_ff @(posedge ring_clk or negedge ring_fifo_rst_n) begin
     if (!ring_fifo_rst_n) begin
-      drained_last <= 1'b1;
+      drained_last <= 1'b0;
     end else begin
       drained_last <= drained;
     end

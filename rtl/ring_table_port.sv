@@ -1,7 +1,6 @@
 // table command port in the pixel domain: FIFO writes first, one read at a time
 module ring_table_port (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        table_window,
 
@@ -32,18 +31,20 @@ module ring_table_port (
   logic tbl_addr_clk;
   logic tbl_wdata_clk;
 
-  // No write goes out while a read is waiting for its word. The FIFO reset clears the read
-  // pointer and the write pointer's synchronizer with skew, and an entry taken between the two
-  // would be a stale one, so neither a write nor a read goes out while that reset is asserted.
-  assign fifo_pop = fifo_not_empty & pix_fifo_rst_n & ~read_wait;
+  // No write goes out while a read is waiting for its word.
+  assign fifo_pop = fifo_not_empty & ~read_wait;
   assign fifo_refuse = ~table_window;
 
-  assign read_turn = read_pending & ~fifo_not_empty & pix_fifo_rst_n;
+  assign read_turn = read_pending & ~fifo_not_empty;
   assign read_issue = read_turn & table_window;
   assign read_closed = read_turn & ~table_window;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The FIFO reset reaches the read pointer, the write pointer's synchronizer and this command
+  // flop with skew, and between them the FIFO can show a stale entry. The command flop and the
+  // read's wait flag take the same reset, so a command taken at an edge inside that skew is
+  // cleared again before the next edge, whatever the order of arrival.
+  always_ff @(posedge clk or negedge pix_fifo_rst_n) begin
+    if (!pix_fifo_rst_n) begin
       tbl_valid <= 1'b0;
       tbl_write <= 1'b0;
     end else begin

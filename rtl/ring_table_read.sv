@@ -16,6 +16,7 @@ module ring_table_read (
   // pixel side
   input  logic        pix_clk,
   input  logic        pix_rst_n,
+  input  logic        pix_fifo_rst_n,
   input  logic        issue,
   input  logic        closed,
   input  logic        tbl_rvalid,
@@ -79,8 +80,9 @@ module ring_table_read (
   assign read_pending = pending & ~read_wait;
   assign take = closed | (read_wait & tbl_rvalid);
 
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+  // on the FIFO reset, as the table port's command flop
+  always_ff @(posedge pix_clk or negedge pix_fifo_rst_n) begin
+    if (!pix_fifo_rst_n) begin
       read_wait <= 1'b0;
     end else if (issue) begin
       read_wait <= 1'b1;

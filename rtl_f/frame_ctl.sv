@@ -16,6 +16,7 @@ module frame_ctl
   input  logic [ZONES-1:0]     zone_started,
 
   input  logic                 set_run,
+  input  logic                 pipeline_run,
   input  logic [ROW_BITS-1:0]  set_v_active,
   input  logic [15:0]          set_apl_scale,
   input  logic [2:0]           set_apl_shift,
@@ -554,7 +555,7 @@ module frame_ctl
     end
   end
 
-  assign table_window = ~set_run | window_open;
+  assign table_window = (~set_run & ~pipeline_run) | window_open;
 
   // ring table access, only while the controller is idle
   logic       table_access;
