@@ -138,7 +138,7 @@
        video_pattern = PATTERN_RANDOM;
        video_code_min = 0;
        video_short_pairs = 0;
-@@ -2882,6 +2903,370 @@
+@@ -3116,6 +3137,370 @@
        end
      endtask
  
@@ -509,7 +509,7 @@
    endclass
  
    // ------------------------------------------------------------------
-@@ -2890,6 +3275,8 @@
+@@ -3124,6 +3509,8 @@
    initial begin
      realtime watchdog_ns;
      bench tests;
@@ -518,7 +518,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      rng_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) << 20) ^ longint'(seed);
-@@ -2923,6 +3310,7 @@
+@@ -3157,6 +3544,7 @@
      pixel_reset_change_time = 0;
      last_frame_start_time = 0;
      frame_starts = 0;
@@ -526,7 +526,7 @@
      output_checksum = 64'hCBF2_9CE4_8422_2325;
      output_pairs = 0;
      snapshot_due = 0;
-@@ -2955,6 +3343,10 @@
+@@ -3189,6 +3577,10 @@
      video_hblank = 48;
      video_front = 120;
      video_back = 1300;
@@ -537,7 +537,7 @@
      next_frame_start_time = 0;
      next_frame_end_time = 0;
      foreach (control_history[i]) control_history[i] = '0;
-@@ -2963,7 +3355,15 @@
+@@ -3197,7 +3589,15 @@
      $display("test %s seed %0d pix_clk %0.3f ns ring phase %0.2f ns", test_name, seed, pix_period,
               ring_phase);
  
@@ -554,7 +554,7 @@
      fork
        video_loop();
        begin
-@@ -2973,43 +3373,55 @@
+@@ -3207,48 +3607,60 @@
        end
      join_none
  
@@ -565,7 +565,11 @@
 -        tests.start_over();
 -        tests.test_early_frame_start_guard();
 -      end
--      "window": tests.test_window();
+-      "window": begin
+-        tests.test_window();
+-        tests.start_over();
+-        tests.test_table_write_behind_run_low();
+-      end
 -      "controller": tests.test_controller();
 -      "raster": begin
 -        tests.test_raster();
@@ -593,6 +597,7 @@
 -      "early_frame_start_settings": tests.test_early_frame_start_settings();
 -      "short_packet_before_table_read": tests.test_short_packet_before_table_read();
 -      "ring_reset_after_table_writes": tests.test_ring_reset_after_table_writes();
+-      "table_write_behind_run_low": tests.test_table_write_behind_run_low();
 -      default: error($sformatf("unknown test %s", test_name));
 -    endcase
 +    foreach (test_names[t]) begin
@@ -604,7 +609,11 @@
 +          tests.start_over();
 +          tests.test_early_frame_start_guard();
 +        end
-+        "window": tests.test_window();
++        "window": begin
++          tests.test_window();
++          tests.start_over();
++          tests.test_table_write_behind_run_low();
++        end
 +        "controller": tests.test_controller();
 +        "raster": begin
 +          tests.test_raster();
@@ -632,6 +641,7 @@
 +        "early_frame_start_settings": tests.test_early_frame_start_settings();
 +        "short_packet_before_table_read": tests.test_short_packet_before_table_read();
 +        "ring_reset_after_table_writes": tests.test_ring_reset_after_table_writes();
++        "table_write_behind_run_low": tests.test_table_write_behind_run_low();
 +        "vs_low_edges": tests.test_vs_low_edges();
 +        "vs_low_change_idle": tests.test_vs_low_change_idle();
 +        "vs_low_change_run": tests.test_vs_low_change_run();

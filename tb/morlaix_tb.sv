@@ -2542,6 +2542,240 @@ module morlaix_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // table writes behind a frame start that applies RUN low
+
+    typedef struct packed {
+      int rows;
+      int last_pairs;
+      int gap;
+      int phase;
+      int lead;
+    } run_low_trial;
+
+    realtime clock_period;
+    realtime ring_rise;
+
+    // point below unity, so that few outputs clamp
+    function logic [31:0] random_code_word(int index);
+      int point = int'(mix(1600, index) % 32768);
+      int slope = int'(mix(1601, index) % 8193) - 4096;
+      return {16'(slope), 16'(point)};
+    endfunction
+
+    // Current tables as load_steep_tables, a code curve of random words, a limit curve of 16,000
+    // at even points and 6,000 at odd points and a flat compensation curve of 15,000. Gain set A
+    // has what the controller makes of zone sums one limit point apart: zone gains of 16,000 and
+    // 6,000 in alternate columns, so that every pair reads another code-curve word than the pair
+    // before it.
+    task load_uneven_tables();
+      logic [31:0] words [$];
+      for (int color = 0; color < 4; color++) begin
+        words = {};
+        for (int w = 384; w < 512; w++)
+          words.push_back({16'(power_current(2 * w + 1)), 16'(power_current(2 * w))});
+        load_word_list('h4000 + 'h800 * color + 4 * 384, words);
+      end
+      words = {};
+      for (int w = 0; w < 256; w++) words.push_back(random_code_word(w));
+      load_word_list('h7000, words);
+      words = {};
+      for (int w = 0; w < 256; w++)
+        words.push_back(w >= 128 ? 32'd15000 : w % 2 == 0 ? 32'd16000 : 32'd6000);
+      load_word_list('h7400, words);
+      words = {};
+      for (int item = 0; item < 207; item++)
+        words.push_back(item < 135 ? 32'd15000 : {16'd6000, 16'd16000});
+      load_word_list('h7800, words);
+    endtask
+
+    // The simulator rounds each half period to the time precision, so the period is measured.
+    task measure_clocks();
+      realtime start;
+      @(posedge pix_clk);
+      start = $realtime;
+      repeat (1000) @(posedge pix_clk);
+      clock_period = ($realtime - start) / 1000.0;
+      @(posedge ring_clk);
+      ring_rise = $realtime;
+    endtask
+
+    function realtime ring_offset(realtime t);
+      realtime since = t - ring_rise;
+      return since - RING_PERIOD * $floor(since / RING_PERIOD);
+    endfunction
+
+    function realtime phase_offset(int phase);
+      return ring_offset(ring_rise + 3.0 + real'(phase) * clock_period);
+    endfunction
+
+    // Clocks from a frame's vs rise to the next, full rows ahead of the last. The next vs rise
+    // comes `back` clocks after the last pair.
+    function int frame_clocks(int rows, int last_pairs, int back);
+      return video_front + (rows - 1) * (video_pairs + video_hblank) + last_pairs + back - 1;
+    endfunction
+
+    function int trial_clocks(run_low_trial trial);
+      return frame_clocks(trial.rows, trial.last_pairs, trial.gap);
+    endfunction
+
+    // Back porch, from `shortest` up, of a frame whose vs rise is driven at `start` after which
+    // `clocks` clocks come ahead of the back porch. It puts the frame start `after` clocks past
+    // the next one at `offset` ns after a rising edge of ring_clk: each clock of porch moves that
+    // edge by a pixel clock, and 40 of them reach every offset to within 1 ns.
+    function int phased_back(realtime start, int clocks, int after, int shortest, realtime offset);
+      int best = shortest;
+      realtime best_error = RING_PERIOD;
+      for (int back = shortest; back < shortest + 40; back++) begin
+        realtime sample = start + (real'(clocks + back + after) + 0.5) * clock_period;
+        realtime error = ring_offset(sample - offset);
+        if (error > RING_PERIOD / 2.0) error = RING_PERIOD - error;
+        if (error < best_error) begin
+          best = back;
+          best_error = error;
+        end
+      end
+      return best;
+    endfunction
+
+    // RUN low applied by a frame start 1 to 6 clocks after the last pair of a frame with RUN
+    // high, while a table write packet of 64 bytes rewrites code-curve words 88 to 103 with
+    // their own bytes. The frame is cut after row 11 of 49 or 64 pairs, or is full with 49 pairs
+    // in its last row, and every pair of it must leave with its own code-curve words. The frame
+    // after has RUN low and four rows, and its back porch places the next frame start at one of
+    // five phases of ring_clk a pixel clock apart, so that over the five some byte reaches the
+    // pixel side in each clock after the frame start. Gain set A stays in use, because no
+    // controller run completes until the end.
+    task test_table_write_behind_run_low();
+      settings_t s = small_raster();
+      settings_t idle;
+      run_low_trial trials [$];
+      int short_rows = 4;
+      int short_back = 150;
+      byte_queue packet;
+      byte_queue values;
+      logic [7:0] status;
+      realtime start;
+      int retries = 0;
+      s.run = 1;
+      s.zone_scale = 16'hFFFF;
+      s.budget = 32'h8000_0000;
+      idle = s;
+      idle.run = 0;
+
+      power_up(RESET_MIN);
+      check_register(REG_ID, 1);
+      video_code_min = 768;
+      start_video(s.h_active, s.v_active, 48, 120, 1300, PATTERN_RANDOM, 1023);
+      load_uneven_tables();
+      write_settings(idle);
+      wait_quiet(2000.0);
+      commit();
+      wait_applied();
+      measure_clocks();
+      for (int w = 88; w < 104; w++) packet = {packet, word_bytes(random_code_word(w))};
+
+      // Packets 33 clocks ahead of the frame start have bytes refused ahead of it, and those 25
+      // clocks ahead may have. Packets 5 clocks ahead come after the window has opened.
+      for (int gap = 1; gap <= 6; gap++)
+        for (int phase = 0; phase < 5; phase++)
+          trials.push_back('{12, 49, gap, phase, phase % 2 == 0 ? 33 : 25});
+      for (int gap = 1; gap <= 6; gap++) begin
+        for (int k = 0; k < 2; k++)
+          trials.push_back('{18, 49, gap, (gap + 2 * k) % 5, k == 1 ? 33 : 25});
+        trials.push_back('{12, 64, gap, gap % 5, 25});
+      end
+      trials.push_back('{12, 49, 1, 0, 5});
+      trials.push_back('{18, 49, 3, 0, 5});
+
+      // RUN high from a short frame, whose back porch sets the first phase
+      write_settings(s);
+      wait_frame_start();
+      start = $realtime;
+      #(2000.0);
+      commit();
+      video_rows = short_rows;
+      start += real'(frame_clocks(s.v_active, s.h_active, 1300)) * clock_period;
+      video_back = phased_back(start, frame_clocks(short_rows, s.h_active, 0),
+                               trial_clocks(trials[0]), short_back, phase_offset(trials[0].phase));
+      wait_frame_start();
+      video_rows = trials[0].rows;
+      video_cut_pairs = trials[0].last_pairs;
+      video_back = trials[0].gap;
+      #(1500.0);
+      if (model.commit_pending || !model.active.run) error("testbench: RUN high was not applied");
+      wait_frame_start();
+
+      foreach (trials[t]) begin
+        run_low_trial trial = trials[t];
+        realtime frame_start;
+        realtime entry;
+        int accept;
+        int mark = frames_begun;
+        start = $realtime;
+        frame_start = start + (real'(trial_clocks(trial)) + 0.5) * clock_period;
+        note($sformatf("RUN low in clock %0d after pair %0d of row %0d, packet %0d clocks ahead, phase %0d",
+                       trial.gap, trial.last_pairs - 1, trial.rows - 1, trial.lead, trial.phase));
+
+        // the frame after, with RUN low
+        video_rows = short_rows;
+        video_cut_pairs = 0;
+        video_back = short_back;
+        if (t + 1 < trials.size())
+          video_back = phased_back(start + real'(trial_clocks(trial)) * clock_period,
+                                   frame_clocks(short_rows, s.h_active, 0),
+                                   trial_clocks(trials[t + 1]), short_back,
+                                   phase_offset(trials[t + 1].phase));
+
+        #(real'(random_range(500, 700)) * pix_period);
+        reg_write_byte(REG_CONTROL, 8'h00);
+        commit();
+
+        // The first data byte enters the FIFO at the fifth ring_clk edge after the header's and
+        // crosses in up to 3 clocks, and the window opens at most 9 clocks after the frame start.
+        if ($realtime > frame_start - real'(trial.lead + 2) * clock_period - RING_PERIOD)
+          error("testbench: the commit of RUN low ended too late for the packet");
+        else #(frame_start - real'(trial.lead) * clock_period - RING_PERIOD / 2.0 - $realtime);
+        @(negedge ring_clk);
+        entry = $realtime + 5.5 * RING_PERIOD;
+        accept = ACCEPT_DONE | ACCEPT_RETRY;
+        if (entry + 6.0 * clock_period < frame_start) accept = ACCEPT_RETRY;
+        if (entry > frame_start + 12.0 * clock_period) accept = ACCEPT_DONE;
+        if (frames_begun != mark || !model.commit_pending)
+          error("testbench: RUN low was not pending when the packet started");
+        table_write('h7160, packet, status, accept, 1);
+        if (status == STATUS_RETRY) retries++;
+        if (frames_begun != mark + 1 || model.active.run)
+          error("testbench: the packet did not end in the frame with RUN low");
+        if (last_frame_start_time < frame_start - 1.0 || last_frame_start_time > frame_start + 1.0)
+          error($sformatf("testbench: frame start at %0.3f ns, planned at %0.3f ns",
+                          last_frame_start_time, frame_start));
+
+        // the next trial's frame, or a full frame with a long blanking after the last
+        if (t + 1 < trials.size()) begin
+          video_rows = trials[t + 1].rows;
+          video_cut_pairs = trials[t + 1].last_pairs;
+          video_back = trials[t + 1].gap;
+        end else begin
+          video_rows = s.v_active;
+          video_back = clocks_for(30000.0);
+        end
+        table_read('h7160 + 4 * random_range(0, 15), 4, values, status, ACCEPT_DONE);
+        reg_write_byte(REG_CONTROL, 8'h01);
+        commit();
+        wait_frame_start();
+      end
+      note($sformatf("%0d of %0d packets got retry", retries, trials.size()));
+
+      // the packet's words, read back in the window after a controller run
+      wait_frame_end();
+      #((CONTROLLER_LENGTH + 20) * pix_period + 300.0);
+      for (int w = 0; w < 16; w++) table_read('h7160 + 4 * w, 4, values, status, ACCEPT_DONE);
+      video_back = 1300;
+      wait_frames(1);
+      check_snapshot();
+    endtask
+
+    // ------------------------------------------------------------------
     // short packets ahead of a table read
 
     // A packet for this node shorter than five bytes passes unchanged and does nothing, so a
@@ -2738,7 +2972,11 @@ module morlaix_tb;
         tests.start_over();
         tests.test_early_frame_start_guard();
       end
-      "window": tests.test_window();
+      "window": begin
+        tests.test_window();
+        tests.start_over();
+        tests.test_table_write_behind_run_low();
+      end
       "controller": tests.test_controller();
       "raster": begin
         tests.test_raster();
@@ -2764,6 +3002,7 @@ module morlaix_tb;
       "early_frame_start_settings": tests.test_early_frame_start_settings();
       "short_packet_before_table_read": tests.test_short_packet_before_table_read();
       "ring_reset_after_table_writes": tests.test_ring_reset_after_table_writes();
+      "table_write_behind_run_low": tests.test_table_write_behind_run_low();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
