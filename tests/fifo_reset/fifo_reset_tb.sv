@@ -1,62 +1,53 @@
-// Table FIFO and table port under a ring reset alone, with skew on the pixel side's pointer reset
+// Table FIFO, port and read under a ring reset alone and a pixel reset alone, with the FIFO
+// reset skewed at one flop group at a time
 `timescale 1ns/1ps
 module fifo_reset_tb;
+
+  import fifo_reset_skew::*;
 
   localparam realtime PIX_HALF = 6.009;
   localparam realtime RING_HALF = 25.0;
   localparam realtime RING_PHASE = 3.7;
   localparam realtime RESET_LENGTH = 300.0;
   localparam realtime WATCH_AFTER = 1000.0;
-  localparam realtime SKEW = 0.3;
   localparam int SETTLE_CLOCKS = 40;
+  localparam int RELEASE_CLOCKS = 6;
+  localparam int READ_CLOCKS = 20;
+  localparam realtime TIME_LIMIT = 1.0e6;
 
-  // The skew sits on the reset pin of the write pointer's synchronizer (fifo_reset.sdf).
+  // The packet engine puts out the status byte six ring clocks after the clock that took the
+  // packet's last data byte.
+  localparam int STATUS_EDGE = 6;
+
+  // Every case instance gets its skew from this file, at the reset pins of its flop groups.
   localparam string SDF_FILE = "tests/fifo_reset/fifo_reset.sdf";
 
-  // time from the ring reset's fall to the next rising edge of pix_clk
+  // time from the reset's fall to the next rising edge of the clock it is placed against
   localparam realtime LEADS [8] = '{0.05, 0.1, 0.2, 0.25, 0.3, 0.35, 0.5, 1.0};
 
-  // code-curve word 0 (byte address 0x7000), as the FIFO carries it
-  localparam logic [13:0] WORD_ADDR = 14'h3000;
-  localparam logic [7:0] FIRST_WORD [4] = '{8'hA0, 8'hA1, 8'hA2, 8'hA3};
-  localparam logic [7:0] SECOND_BYTE = 8'hB0;
+  // code-curve words 0 and 1 as the FIFO carries them (byte addresses 0x7000 and 0x7004)
+  localparam logic [13:0] WORD_0 = 14'h3000;
+  localparam logic [13:0] WORD_1 = 14'h3004;
+  localparam logic [11:0] WORD_0_INDEX = 12'hC00;
 
-  // pins and resets
-  logic pix_clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic pix_rst_pin_n;
-  logic ring_rst_pin_n;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic fifo_rst_async_n;
-  logic pix_rst_n;
-  logic ring_fifo_rst_n;
-  logic pix_fifo_rst_n;
-
-  // ring side of the FIFO
+  // pins, and the ring side as the packet engine drives it
+  logic        pix_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        pix_rst_pin_n;
+  logic        ring_rst_pin_n;
   logic        push;
   logic [13:0] push_addr;
   logic [7:0]  push_data;
-  logic        full;
-  logic        settled;
-  logic        refusal;
+  logic        read_attempt;
+  logic [11:0] read_start_word;
 
-  // pixel side
-  logic        pop;
-  logic        refuse;
-  logic        not_empty;
-  logic [13:0] entry_addr;
-  logic [7:0]  entry_data;
-  logic        table_window;
-  logic        read_pending;
-  logic        read_wait;
-  logic [11:0] read_word;
-  logic        read_issue;
-  logic        read_closed;
-  logic        tbl_valid;
-  logic        tbl_write;
-  logic [13:0] tbl_addr;
-  logic [7:0]  tbl_wdata;
+  // trial control, shared by every case
+  logic        trial_clear;
+  logic        hold_pops;
+  logic        packet_start;
+  logic        status_take;
+  logic        status_watch;
+  logic        command_watch;
 
   always #(PIX_HALF) pix_clk = ~pix_clk;
 
@@ -65,96 +56,34 @@ module fifo_reset_tb;
     forever #(RING_HALF) ring_clk = ~ring_clk;
   end
 
-  // resets as the ring node takes them
-  assign fifo_rst_async_n = pix_rst_pin_n & ring_rst_pin_n;
+  realtime last_pix_rise;
+  int      ring_edges = 0;
 
-  reset_sync u_pix_rst_sync (
-    .clk         (pix_clk),
-    .async_rst_n (pix_rst_pin_n),
-    .test_mode   (test_mode),
-    .rst_n       (pix_rst_n)
-  );
+  always @(posedge pix_clk) last_pix_rise = $realtime;
+  always @(posedge ring_clk) ring_edges++;
 
-  reset_sync u_sync_fifo_ring_reset (
-    .clk         (ring_clk),
-    .async_rst_n (fifo_rst_async_n),
-    .test_mode   (test_mode),
-    .rst_n       (ring_fifo_rst_n)
-  );
+  // judgement, case by case
+  event    judge;
+  bit      judged [CASES];
+  string   problems [CASES];
+  bit      pixel_reset;
+  realtime pin_fall;
+  logic [7:0]  expected_table [16];
+  string       expected_statuses;
+  bit          read_back;
+  logic [31:0] expected_word;
 
-  reset_sync u_sync_fifo_pix_reset (
-    .clk         (pix_clk),
-    .async_rst_n (fifo_rst_async_n),
-    .test_mode   (test_mode),
-    .rst_n       (pix_fifo_rst_n)
-  );
+  for (genvar i = 0; i < CASES; i++) begin : g_case
+    fifo_reset_case #(
+      .CASE_INDEX (i)
+    ) u_case (.*);
 
-  // Ports connect by name, so the bench follows the port lists as they are.
-  ring_table_fifo u_table_fifo (.*);
-
-  ring_table_port u_table_port (
-    .clk            (pix_clk),
-    .rst_n          (pix_rst_n),
-    .fifo_not_empty (not_empty),
-    .fifo_addr      (entry_addr),
-    .fifo_data      (entry_data),
-    .fifo_pop       (pop),
-    .fifo_refuse    (refuse),
-    .*
-  );
-
-  // Stand-in for the table read's pixel side: a request seen in the pixel domain, and a word
-  // two clocks after the read goes out.
-  logic request_seen;
-  logic [1:0] read_return;
-
-  assign read_pending = request_seen & ~read_wait;
-
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
-      read_wait <= 1'b0;
-      read_return <= 2'b00;
-    end else begin
-      read_return <= {read_return[0], tbl_valid & ~tbl_write};
-      if (read_issue) begin
-        read_wait <= 1'b1;
-      end else if (read_return[1]) begin
-        read_wait <= 1'b0;
-      end
+    always @(judge) begin
+      problems[i] = u_case.problems(pixel_reset, pin_fall, expected_table, expected_statuses, read_back,
+                                    expected_word);
+      judged[i] = 1'b1;
     end
   end
-
-  // code-curve bytes written by the port
-  logic [7:0] table_bytes [4];
-
-  always @(posedge pix_clk) begin
-    if (tbl_valid === 1'b1 && tbl_write === 1'b1 && tbl_addr[13:2] == WORD_ADDR[13:2])
-      table_bytes[tbl_addr[1:0]] <= tbl_wdata;
-  end
-
-  // commands, pops and read hand-offs from the reset on
-  bit      watching;
-  int      leaks;
-  string   first_leak;
-
-  always @(posedge pix_clk) begin
-    if (watching) begin
-      if (tbl_valid !== 1'b0 || pop !== 1'b0 || read_issue !== 1'b0 || read_closed !== 1'b0) begin
-        if (leaks == 0)
-          first_leak = $sformatf("at %0.3f ns: tbl_valid %b tbl_write %b tbl_addr %h tbl_wdata %h pop %b read_issue %b read_closed %b",
-                                 $realtime, tbl_valid, tbl_write, tbl_addr, tbl_wdata, pop, read_issue,
-                                 read_closed);
-        leaks++;
-      end
-    end
-  end
-
-  // arrival of the pointer reset at the read pointer and at the write pointer's synchronizer
-  realtime pointer_reset_time;
-  realtime sync_reset_time;
-
-  always @(negedge pix_fifo_rst_n) pointer_reset_time = $realtime;
-  always @(negedge u_table_fifo.u_sync_write_pointer.rst_n) sync_reset_time = $realtime;
 
   // sequence
   task automatic ring_clocks(int count);
@@ -169,8 +98,16 @@ module fifo_reset_tb;
     pix_rst_pin_n = 1'b0;
     ring_rst_pin_n = 1'b0;
     push = 1'b0;
-    request_seen = 1'b0;
+    read_attempt = 1'b0;
+    read_start_word = 12'h000;
+    hold_pops = 1'b0;
+    packet_start = 1'b0;
+    status_take = 1'b0;
+    status_watch = 1'b0;
+    command_watch = 1'b0;
+    trial_clear = 1'b1;
     #(RESET_LENGTH);
+    trial_clear = 1'b0;
     @(negedge ring_clk);
     ring_rst_pin_n = 1'b1;
     #(17.0);
@@ -178,118 +115,183 @@ module fifo_reset_tb;
     ring_clocks(4);
   endtask
 
-  // one packet's bytes into the FIFO, then wait until it has drained as its status byte would
-  task automatic packet(logic [13:0] address, logic [7:0] bytes [$], output bit done);
-    bit refused = 0;
-    int wait_clocks = 0;
+  // a table write packet's header and data bytes; last_edge is the ring edge that took the last byte
+  task automatic send(logic [13:0] address, logic [7:0] bytes [$], output int last_edge);
+    @(negedge ring_clk);
+    packet_start = 1'b1;
+    @(negedge ring_clk);
+    packet_start = 1'b0;
     foreach (bytes[i]) begin
       push = 1'b1;
       push_addr = address + 14'(i);
       push_data = bytes[i];
-      @(posedge ring_clk);
-      refused |= refusal;
       @(negedge ring_clk);
     end
     push = 1'b0;
-    do begin
-      @(posedge ring_clk);
-      refused |= refusal;
-      wait_clocks++;
-    end while (!settled && wait_clocks < 50);
-    done = settled && !refused;
+    last_edge = ring_edges;
   endtask
 
-  // Load word 0 and then byte 0, drain, and let ring_rst_n fall alone lead ns before a rising
-  // edge of pix_clk. With a read, a request reaches the pixel side just before the reset.
-  task automatic trial(realtime lead, bit with_read, output bit pass, output string why);
-    bit first_done;
-    bit second_done;
+  task automatic take_status(int last_edge);
+    while (ring_edges < last_edge + STATUS_EDGE - 1) @(negedge ring_clk);
+    status_take = 1'b1;
+    @(negedge ring_clk);
+    status_take = 1'b0;
+  endtask
+
+  task automatic packet(logic [13:0] address, logic [7:0] bytes [$]);
+    int last_edge;
+    send(address, bytes, last_edge);
+    take_status(last_edge);
+  endtask
+
+  task automatic read(logic [11:0] word);
+    @(negedge ring_clk);
+    read_attempt = 1'b1;
+    read_start_word = word;
+    @(negedge ring_clk);
+    read_attempt = 1'b0;
+  endtask
+
+  // Ring reset alone. Word 0 gets A0 A1 A2 A3 and then B0 in its byte 0, the FIFO drains, and
+  // ring_rst_n falls lead ns before a rising edge of pix_clk. With a read, the request reaches
+  // the pixel side at the edge before, so the table port issues the read at the edge that the
+  // reset reaches with skew. After the reset a byte goes to word 1 and word 0 is read back.
+  task automatic ring_reset_trial(realtime lead, bit with_read);
     realtime rise_time;
-    logic [7:0] expected [4];
-    logic [7:0] word [$];
-
     power_up();
-    foreach (table_bytes[i]) table_bytes[i] = 8'h00;
-    word = '{FIRST_WORD[0], FIRST_WORD[1], FIRST_WORD[2], FIRST_WORD[3]};
-    packet(WORD_ADDR, word, first_done);
-    word = '{SECOND_BYTE};
-    packet(WORD_ADDR, word, second_done);
+    packet(WORD_0, '{8'hA0, 8'hA1, 8'hA2, 8'hA3});
+    packet(WORD_0, '{8'hB0});
     pix_clocks(SETTLE_CLOCKS);
-    expected = '{SECOND_BYTE, FIRST_WORD[1], FIRST_WORD[2], FIRST_WORD[3]};
 
-    pass = 0;
-    if (!first_done || !second_done) begin
-      why = $sformatf("packets not done (%b, %b)", first_done, second_done);
-      return;
-    end
-    if (u_table_fifo.write_bin != 4'd5 || u_table_fifo.read_bin != 4'd5) begin
-      why = $sformatf("pointers at %0d and %0d, not 5", u_table_fifo.write_bin, u_table_fifo.read_bin);
-      return;
-    end
-    if (table_bytes != expected) begin
-      why = $sformatf("word 0 holds %h %h %h %h before the reset", table_bytes[0], table_bytes[1],
-                      table_bytes[2], table_bytes[3]);
-      return;
-    end
-
-    // the reset, placed against the pixel clock
-    @(posedge pix_clk);
-    if (with_read) request_seen <= 1'b1;
-    rise_time = $realtime + 2.0 * PIX_HALF;
-    #(rise_time - lead - $realtime);
-    leaks = 0;
-    watching = 1;
-    ring_rst_pin_n = 1'b0;
+    // No skew reaches the handshake, so every case sees the request at the same pixel edge. The
+    // attempt drops at the next falling ring edge, which may come after the reset.
     if (with_read) begin
-      repeat (3) @(posedge pix_clk);
-      request_seen <= 1'b0;
+      @(negedge ring_clk);
+      read_attempt = 1'b1;
+      read_start_word = WORD_0_INDEX;
+      fork
+        begin
+          @(negedge ring_clk);
+          read_attempt = 1'b0;
+        end
+      join_none
+      @(posedge g_case[0].u_case.read_pending);
+      rise_time = last_pix_rise + 2.0 * PIX_HALF;
+    end else begin
+      @(posedge pix_clk);
+      rise_time = $realtime + 2.0 * PIX_HALF;
     end
+    #(rise_time - lead - $realtime);
+    command_watch = 1'b1;
+    pin_fall = $realtime;
+    ring_rst_pin_n = 1'b0;
     #(RESET_LENGTH);
     ring_rst_pin_n = 1'b1;
     #(WATCH_AFTER);
-    watching = 0;
+    command_watch = 1'b0;
 
-    if (sync_reset_time - pointer_reset_time < SKEW - 0.001 || sync_reset_time - pointer_reset_time > SKEW + 0.001) begin
-      why = $sformatf("the synchronizer's reset came %0.3f ns after the read pointer's, not %0.1f",
-                      sync_reset_time - pointer_reset_time, SKEW);
-    end else if (leaks != 0) begin
-      why = $sformatf("%0d commands left the pixel side, the first %s; word 0 then holds %h %h %h %h",
-                      leaks, first_leak, table_bytes[0], table_bytes[1], table_bytes[2], table_bytes[3]);
-    end else if (table_bytes != expected) begin
-      why = $sformatf("word 0 holds %h %h %h %h after the reset", table_bytes[0], table_bytes[1],
-                      table_bytes[2], table_bytes[3]);
-    end else begin
-      why = $sformatf("reset skew %0.3f ns, no command", sync_reset_time - pointer_reset_time);
-      pass = 1;
+    packet(WORD_1, '{8'hD0});
+    if (with_read) begin
+      read(WORD_0_INDEX);
+      ring_clocks(READ_CLOCKS);
+    end
+    pix_clocks(SETTLE_CLOCKS);
+
+    pixel_reset = 1'b0;
+    expected_table = '{8'hB0, 8'hA1, 8'hA2, 8'hA3, 8'hD0, 8'h00, 8'h00, 8'h00,
+                       8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    expected_statuses = "done, done, done";
+    read_back = with_read;
+    expected_word = 32'hA3A2A1B0;
+  endtask
+
+  // Pixel reset alone. With popped, word 0 first gets A0 A1 A2 A3 through the FIFO. The table
+  // port then stops popping, C0 C1 C2 C3 for word 0 stay queued, and pix_rst_n falls lead ns
+  // before the second ring edge after the packet's last byte. The packet result is watched at
+  // every ring edge after that byte until the FIFO is out of reset. After the reset B0 goes to
+  // word 0.
+  task automatic pixel_reset_trial(realtime lead, bit popped);
+    int last_edge;
+    power_up();
+    if (popped) packet(WORD_0, '{8'hA0, 8'hA1, 8'hA2, 8'hA3});
+    hold_pops = 1'b1;
+
+    send(WORD_0, '{8'hC0, 8'hC1, 8'hC2, 8'hC3}, last_edge);
+    status_watch = 1'b1;
+    @(posedge ring_clk);
+    #(2.0 * RING_HALF - lead);
+    pin_fall = $realtime;
+    pix_rst_pin_n = 1'b0;
+    take_status(last_edge);
+    #(RESET_LENGTH - ($realtime - pin_fall));
+    pix_rst_pin_n = 1'b1;
+    ring_clocks(RELEASE_CLOCKS);
+    status_watch = 1'b0;
+    hold_pops = 1'b0;
+
+    packet(WORD_0, '{8'hB0});
+    pix_clocks(SETTLE_CLOCKS);
+
+    pixel_reset = 1'b1;
+    expected_table = '{8'hB0, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                       8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    if (popped) begin
+      expected_table[1] = 8'hA1;
+      expected_table[2] = 8'hA2;
+      expected_table[3] = 8'hA3;
+    end
+    expected_statuses = popped ? "done, not ready, done" : "not ready, done";
+    read_back = 1'b0;
+  endtask
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic report(string trial_name, string pass_text);
+    foreach (judged[i]) judged[i] = 1'b0;
+    -> judge;
+    wait (judged.and() == 1'b1);
+    // a ring reset is judged in the cases skewed on the pixel side, a pixel reset in the others
+    for (int i = 0; i < CASES; i++) begin
+      string name;
+      if (i != 0 && pixel_side(skewed_group(i)) == pixel_reset) continue;
+      name = $sformatf("%s, %s", trial_name, case_name(i));
+      if (problems[i] == "") begin
+        $display("%s: %s", name, pass_text);
+        passed++;
+      end else begin
+        $error("%s: %s", name, problems[i]);
+        failed++;
+      end
     end
   endtask
 
   initial begin
-    int passed;
-    int failed;
-    passed = 0;
-    failed = 0;
+    #(TIME_LIMIT);
+    $fatal(1, "the trials did not end within %0.0f ns", TIME_LIMIT);
+  end
+
+  initial begin
     $sdf_annotate(SDF_FILE, fifo_reset_tb);
-    watching = 0;
-    table_window = 1'b1;
-    read_word = 12'h000;
+
     for (int with_read = 0; with_read < 2; with_read++) begin
       foreach (LEADS[i]) begin
-        bit pass;
-        string why;
-        string name;
-        name = $sformatf("ring reset %0.2f ns before pix_clk%s", LEADS[i],
-                         with_read ? ", read requested" : "");
-        trial(LEADS[i], with_read, pass, why);
-        if (pass) begin
-          $display("%s: %s", name, why);
-          passed++;
-        end else begin
-          $error("%s: %s", name, why);
-          failed++;
-        end
+        ring_reset_trial(LEADS[i], with_read);
+        report($sformatf("ring reset %0.2f ns before pix_clk%s", LEADS[i], with_read ? ", read requested" : ""),
+               with_read ? "no command, word 0 kept, new byte done, read returned" :
+                           "no command, word 0 kept, new byte done");
       end
     end
+
+    for (int popped = 0; popped < 2; popped++) begin
+      foreach (LEADS[i]) begin
+        pixel_reset_trial(LEADS[i], popped);
+        report($sformatf("pixel reset %0.2f ns before ring_clk, %s", LEADS[i],
+                         popped ? "after a written packet" : "nothing popped"),
+               "queued packet never done, new byte done");
+      end
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
