@@ -115,8 +115,9 @@ set wire_cap [expr {(1.72375e-04 + 1.36233e-04 + 2.14962e-04) / 3.0}]
 set detour 1.25
 set reach_slew 0.3
 set reach_limit 0.5
-# A leg may load its driver to 85% of that reach. Sign-off read 0.574 ns of slew on a leg planned at
-# 91% of its reach on S's layout of release 1.7, and passed legs at 88% and less.
+# What a leg adds is an estimate and counts at 1/0.85 of itself, while the capacitance an existing
+# net has in S's extraction counts as it is. Sign-off read 0.574 ns of slew on a new leg planned at
+# 91% of its reach on S's layout of release 1.7, and passed new legs at 88% and less.
 set reach_fraction 0.85
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set reaches {}
@@ -124,7 +125,7 @@ proc reach {inst pin} {
     set output "[[$inst getMaster] getName]/$pin"
     if {![dict exists $::reaches $output]} {
         set line [exec $::python flow/drive_reach.py --liberty $::slow_lib --slew $::reach_slew --limit $::reach_limit $output]
-        dict set ::reaches $output [expr {$::reach_fraction * [lindex [split $line "\t"] 1]}]
+        dict set ::reaches $output [lindex [split $line "\t"] 1]
     }
     dict get $::reaches $output
 }
@@ -336,7 +337,15 @@ proc nearest_group {target kinds {excluded {}}} {
 #                  reach the group.
 set ring_group [nearest_group [centre $control_registers] {sdfxtp mux2}]
 set active_group [nearest_group [centre $active_registers] {sdfxtp and2} [list $ring_group]]
-set read_group [nearest_group [inst_place $read_register] [expr {$read_select_inverted eq "" ? {nand2 nor2 or2 inv} : {nand2 nor2 or2}}]]
+# A group with a free inverter is taken where one is near enough, since the inverted copy that
+# synthesis left may stand too far from the group for its drive (200 um on S's layout of release 1.7,
+# relayed through three buffers whose last leg sign-off read at 0.616 ns of slew).
+if {[catch {nearest_group [inst_place $read_register] {nand2 nor2 or2 inv}} read_group]} {
+    if {$read_select_inverted eq ""} {
+        error $read_group
+    }
+    set read_group [nearest_group [inst_place $read_register] {nand2 nor2 or2}]
+}
 
 foreach {role group} [list ring $ring_group active $active_group read $read_group] {
     lassign [group_centre $group] x y
@@ -583,7 +592,7 @@ proc load_of {source sinks} {
             set pair [lindex $left $best_index]
             set left [lreplace $left $best_index $best_index]
             lappend reached [pin_place $pair]
-            set load [expr {$load + [lib_pin_cap {*}$pair] + $::detour * $best_distance * $::wire_cap}]
+            set load [expr {$load + ([lib_pin_cap {*}$pair] + $::detour * $best_distance * $::wire_cap) / $::reach_fraction}]
         }
         return $load
     }
@@ -599,7 +608,7 @@ proc load_of {source sinks} {
     }
     set xs [lsort -real $xs]
     set ys [lsort -real $ys]
-    expr {$load + $::detour * ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) * $::wire_cap}
+    expr {($load + $::detour * ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) * $::wire_cap) / $::reach_fraction}
 }
 
 # Each signal of the patch, with a spare buffer where a leg is beyond its driver's reach: sinks
@@ -754,6 +763,21 @@ if {$sync_inverted eq ""} {
     set sync_inverter [take $frame_group inv]
 }
 
+# The group's own inverter on the select, where the inverted copy would need relays and the select's
+# driver reaches the inverter itself
+set spare_inverter [lsearch -inline -index 0 [dict get $free $read_group] inv]
+if {$read_inverter eq "" && $spare_inverter ne ""} {
+    set inverter [lindex $spare_inverter 1]
+    lassign [source_driver $read_select_inverted] inst pin
+    set copy_reaches [expr {[load_of $read_select_inverted [list [list $read_nor B]]] <= [reach $inst $pin]}]
+    lassign [source_driver $read_select] inst pin
+    set select_reaches [expr {[load_of $read_select [list [list $inverter A]]] <= [reach $inst $pin]}]
+    if {!$copy_reaches && $select_reaches} {
+        set read_inverter [take $read_group inv]
+        puts [format "eco_sa1: the read select's inverted copy needs relays, so %s inverts the select" [$read_inverter getName]]
+    }
+}
+
 foreach cell [concat [list $staging $hold_mux $read_nand $read_nor $read_or $active $reset_and $rise_and $fall_nor $sync_mux] $sync_inverter $read_inverter] {
     foreach iterm [$cell getITerms] {
         if {[$iterm isInputSignal]} {
@@ -849,7 +873,7 @@ foreach {cell function} $functions {
     puts $plan [format "%-18s %-10s %-9s %-30s %.1f, %.1f" [$cell getName] [group_of [$cell getName]] [master_of $cell] $function $x $y]
 }
 puts $plan ""
-puts $plan "legs at $slow_corner: each signal's driver, the sinks it gains (um from the nearest pin kept, or from the driver), load against reach"
+puts $plan "legs at $slow_corner: each signal's driver, the sinks it gains (um from the nearest pin kept, or from the driver), load (what the patch adds at 1/0.85) against reach"
 puts $plan [format "%-44s %-44s %8s %8s  %s" signal driver "load pF" "reach pF" sinks]
 set beyond {}
 foreach entry $signals {

@@ -246,7 +246,11 @@ foreach name $routed {
             puts "eco_sa1_route: $name lost $item"
         }
     }
-    if {$moved} {
+    # A group's tie net is rejoined where its cut pins leave it in parts, and the router may redraw a
+    # junction: it holds no signal, so only the layers of what it gains are checked.
+    if {$moved && [regexp {^spare_g\d+_lo$} $name]} {
+        puts "eco_sa1_route: $name lost $moved of its [llength $old] wiring shapes where it was rejoined"
+    } elseif {$moved} {
         lappend moved_nets $name
         puts "eco_sa1_route: $name lost $moved of its [llength $old] wiring shapes"
         continue

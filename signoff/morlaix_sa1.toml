@@ -103,8 +103,8 @@ reason = "test_mode bypasses the reset synchronizers, so the reset pins reach th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_settings.stage_*", "u_guard.u_settings.staged_enable", "u_guard.u_settings.staged_step*", "u_guard.u_settings.staged_floor*", "u_guard.u_settings.staged_margin*", "spare_g13_flop"]
-reason = "staging registers, the margin's too, are held while the commit request is up; the pixel side copies them only on the synchronized request. spare_g13_flop is VS_LOW's staging bit (the ECO's map), and its active copy takes it through the reset gate on the active settings' gated clock"
+from = ["u_ring.u_settings.stage_*", "u_guard.u_settings.staged_enable", "u_guard.u_settings.staged_step*", "u_guard.u_settings.staged_floor*", "u_guard.u_settings.staged_margin*", "spare_g10_flop"]
+reason = "staging registers, the margin's too, are held while the commit request is up; the pixel side copies them only on the synchronized request. spare_g10_flop is VS_LOW's staging bit (the ECO's map), and its active copy takes it through the reset gate on the active settings' gated clock"
 
 [[crossing]]
 scheme = "qualified"
