@@ -164,8 +164,8 @@ foreach iterm [$sync_registered getITerms] {
 # Where synthesis left no inverter on the registered sync, a spare inverter of the frame group makes one.
 set sync_inverter ""
 
-# CONTROL's select and write data: the net that both CONTROL bits' next-state gates read is low
-# when the address is 0x01, and an inverter of it gives the address decode.
+# CONTROL's select and write data: both CONTROL bits' next-state gates read one net and its inverted
+# copy, and one of the two is the address decode.
 set control_run [instance {u_ring.u_settings.stage_run$*}]
 set control_dither [instance {u_ring.u_settings.stage_dither$*}]
 set common {}
@@ -204,6 +204,47 @@ if {[llength $shared] == 0 || [llength $shared] > 2 || [llength [lsort -unique [
     error "eco_sa1: [llength $shared] nets common to CONTROL's next-state gates, [llength $inverted_pairs] inverted"
 }
 lassign [lindex $inverted_pairs 0] control_select control_address
+# Which of the two decodes the address, from the Liberty function of the run bit's next-state gate: with
+# the decode high the register takes its write data, and with it low it holds. On S's layout of the
+# mended RTL of release 1.8 the shared net was the decode, where on earlier layouts its inverted copy was.
+set run_gate [driver [pin_net $control_run D]]
+set run_q [pin_net $control_run Q]
+proc run_next {select q data} {
+    set inputs {}
+    foreach iterm [[$::run_gate getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq $::control_select} {
+            set bit $select
+        } elseif {$net eq $::control_address} {
+            set bit [expr {!$select}]
+        } elseif {$net eq $::run_q} {
+            set bit $q
+        } else {
+            set bit $data
+        }
+        lappend inputs "[[$iterm getMTerm] getName]=$bit"
+    }
+    set output "[[[$::run_gate getInst] getMaster] getName]/[[$::run_gate getMTerm] getName]"
+    exec $::python flow/gate_value.py --liberty $::slow_lib $output {*}$inputs
+}
+set follows {}
+foreach select {0 1} {
+    set takes [expr {[run_next $select 0 1] == 1 && [run_next $select 1 0] == 0}]
+    set holds [expr {[run_next $select 0 1] == 0 && [run_next $select 1 0] == 1}]
+    if {$takes == $holds} {
+        error "eco_sa1: the run bit's next-state gate neither takes nor holds with [plain [$control_select getName]] at $select"
+    }
+    if {$takes} {
+        lappend follows $select
+    }
+}
+if {$follows eq {1}} {
+    lassign [list $control_address $control_select] control_select control_address
+} elseif {$follows ne {0}} {
+    error "eco_sa1: no address decode among [plain [$control_select getName]] and its inverted copy"
+}
+puts [format "eco_sa1: CONTROL's address decode is %s" [plain [$control_address getName]]]
 # Copies of a net's value behind buffers and pairs of inverters
 proc value_copies {net} {
     set found {}
