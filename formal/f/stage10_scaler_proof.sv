@@ -224,6 +224,7 @@ module stage10_scaler_proof
                   && dut.stage_run == reference.stage_run && dut.stage_dither == reference.stage_dither
                   && dut.vout_de == reference.vout_de && dut.vout_hs == reference.vout_hs
                   && dut.vout_vs == reference.vout_vs && dut.vout_data == reference.vout_data
+                  && dut.pipeline_run == reference.pipeline_run
                   && dut.tbl_read == reference.tbl_read && dut.tbl_rvalid == reference.tbl_rvalid;
 
   // both start from the same state
