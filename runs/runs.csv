@@ -104,3 +104,5 @@ layout-r3,2026-12-28,6ba5ad4,route,0.116,0.000,0.092,0,0,,,"final layouts with p
 signoff-r16,2026-12-28,6ba5ad4,signoff,0.357,0.000,0.088,0,0,,31402,"flow/signoff_queue.sh --record on the release 1.6 build: SIGNOFF PASS morlaix (30), morlaix_b (30), morlaix_c (31), morlaix_s (30); morlaix_f FAIL on electrical (trunk end 0.514 ns at ss on 2 pins against 0.5) and over its own 3.4 ns insertion (3.475); S-A1 not made; own checks, proofs and power splits pass; lowest free memory 2.9 GB (runs record signoff-r16)"
 layout-r4,2026-12-28,ad79585,route,0.130,0.000,,0,0,,,"F with its trunk cell at 700 um and repair 0.05 ns past the edge: 3.430/0.419 ns at ss, far-end slew 0.396 ns by our check; S with a spare group at the read-back's register and gate copies of six: +0.287 ns, 3.310/0.371 ns; S-A1 16 spare cells, 36 nets in one round (runs record signoff-r17)"
 signoff-r17,2026-12-28,ad79585,signoff,0.322,0.000,0.094,0,0,,33007,"signoff run --record of S (3623ea9), F (ad79585) and S-A1 (80d4d31): SIGNOFF PASS morlaix_s (30) and morlaix_f (30; 121.8 mW, goal 122); morlaix_sa1 FAIL electrical, 0.616 ns on a relay leg of the inverted read select; base rebuilt byte for byte, B and C not rebuilt (runs record signoff-r17)"
+layout-r18,2026-12-28,9237f78,route,0.068,0.000,0.110,0,0,,,"layouts on the RTL of release 1.8: base +0.068/+0.110 ns, 3.333/0.279 ns; B 229 cells added, 122 removed, 349 nets; C g15, 11 nets; S with a buf_8 in each group and a group on the frame-start register -0.091/+0.109 ns on the flow's extraction, 3.377/0.521 ns; S-A1 15 spare cells, 29 nets in one round; F +0.145/+0.092 ns, 3.444/0.387 ns (runs record signoff-r18)"
+signoff-r18,2026-12-28,9237f78,signoff,0.202,0.000,0.085,0,0,,31272,"signoff run -j 4 --record of all six: SIGNOFF PASS morlaix (30), morlaix_s (30), morlaix_f (30; 120.7 mW); morlaix_b and morlaix_sa1 FAIL equiv (stage 8 products undecided), morlaix_c FAIL equiv and electrical (0.736 ns on dv_b[2]); misses in signoff/pending (runs record signoff-r18)"
