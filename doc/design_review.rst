@@ -620,8 +620,8 @@ Three faults of the RTL that every level shares were found by reading the RTL ag
    * - W3
      - A ring reset alone clears the pixel side's FIFO read pointer and write-pointer synchronizer bit by bit. With 0.3 ns of skew between them, a pixel clock edge 0.05 to 0.3 ns after the reset issued a table write of a stale entry, or a read.
      - serious
-     - The table port takes no FIFO entry and issues no table read while the pixel side's FIFO reset is asserted.
-     - ``make fifo-reset`` (in CI and ``make signoff``): the FIFO and table port with 0.3 ns of wire delay on the pointer reset, 13 of 16 trials failing before the mend and none after. The bench's ``reset_ring`` run has the sequence at the ports (``ring_reset_after_table_writes``), but it has no wire delay and passes on either RTL. Sign-off's crossing check follows a reset pin only to the first flops it reaches and does not judge the reset's assertion, so it passes before and after the mend; its two entries now name the flops that their reasons cover.
+     - Mended in release 1.8 (X2). Release 1.6 gated the pop and the table read with the pixel side's FIFO reset, which raced the pointers it guarded.
+     - ``make fifo-reset`` (X2), in CI and ``make signoff``. The bench's ``reset_ring`` run has the sequence at the ports (``ring_reset_after_table_writes``), but it has no wire delay and passes on either RTL. Sign-off's crossing check follows a reset pin only to the first flops it reaches and does not judge the reset's assertion, so it passes before and after the mend; its two entries now name the flops that their reasons cover.
    * - W4
      - The specification said a snapshot is never dropped with both clocks running, gave 137,000 clocks of vertical blanking where the raster has 32,240, and left open which ``BUDGET`` the guard takes at a committing frame start, what ``MIN_GAIN`` and ``STATUS`` bit 0 count, unused register bits, ``COMMIT`` and ``FRAME_TOTAL`` after a reset, a table read behind writes in the FIFO, how long a table read holds off the next, and which clock samples ``vin_vs`` after a reset.
      - minor
@@ -680,5 +680,45 @@ Three faults of the RTL that every level shares were found by reading the RTL ag
    * - W15
      - S-A1's sign-off on S's new layout read 0.574 ns of slew at ss (limit 0.5) on the staging bit's leg, which the plan had counted at 91% of its driver's reach. With every leg held to 85%, the inverted register read select went through three spare buffers from its inverter 200 um off, and sign-off read 0.616 ns on the longest leg, about 235 um, which the plan had counted at 97% of the derated reach. The plan's wire model counts mean capacitance and no resistance.
      - serious
-     - The plan holds each leg to 85% of its driver's reach. Open: the long relay legs. A trial that took the read group's own inverter from the select found the select's driver loaded to 95% of its derated reach and relayed the select through three groups as well; it was not kept.
-     - S-A1's two sign-offs in runs record signoff-r17, both failing ``electrical``; README, open items.
+     - The plan holds what each leg adds to 85% of its driver's reach. Release 1.8 gives S's spare groups a ``buf_8`` for long legs and a group at the frame-start register (X3).
+     - S-A1's two sign-offs in runs record signoff-r17, both failing ``electrical``, and S-A1's sign-off in runs record signoff-r18.
+
+Release 1.8 review
+==================
+
+Two faults of the RTL that every level shares, one case of each of two release 1.6 findings (W1 and W3), were found by simulation. Laying S out again on the mended RTL then moved S-A1's cells apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - X1
+     - A frame start that applied ``RUN`` low opened the table window while the last pairs of the frame before, which keep ``RUN`` high, were still in stages 2 to 9. A table write arriving then took the code memory's port 0 in the clock in which such a pair read its code-curve word at stage 7, and the pair's pixel A left with the word of the read before.
+     - serious
+     - The window stays shut while any of stages 2 to 9 holds ``RUN`` high (the scaler's ``pipeline_run``), so it opens 8 clocks after the frame start reaches stage 1 (specification, tables and the table window).
+     - Bench ``window`` (``table_write_behind_run_low``): frame starts 1 to 6 clocks behind the last pair of a frame cut short and of a full frame with a short last row, a write packet 5 to 33 clocks ahead, five ring clock phases. 21 errors on the RTL before the mend, none after on the base, B, C, S-A1 and F benches. Where a frame is cut after a full row, the four pairs of the last zone column read the same code-curve word, so a lost read there does not show at the output.
+   * - X2
+     - The gate that release 1.6 put on the FIFO pop and the table read was the same asynchronously asserted reset that clears the pointers, so it held only where the reset reached it no later than the pointer flops: with the gate's reset 0.3 ns late, a ring reset 0.05 to 0.25 ns before a pixel clock edge issued a stale table write. On the ring side, a pixel reset alone cleared the write pointer and the read pointer's synchronizer with skew, and the FIFO could read drained and settled for a clock, so a packet whose bytes were dropped could be reported "done" where the ring's copy of the pixel reset came late.
+     - serious
+     - The gate is gone. The pixel side's FIFO reset also clears the table command flop and the table read's wait flag, so a command taken at an edge inside the reset's skew is cleared before the next edge, and the ring side's second drained flag clears low (specification, resets). Neither relies on an order of arrival.
+     - ``make fifo-reset``: the FIFO, table port, table read and handshake with each flop group's reset 0.3 ns early and late, 288 trials under a ring reset alone and a pixel reset alone. 39 fail on the RTL before the mend, none after. The flag and the write pointer share one reset pin, and only one group is skewed at a time.
+   * - X3
+     - On S laid out again from the mended RTL, S-A1's plan found the nearest frame group that the active bit reached 215 um from the frame-start register, and the registered sync's branch to it climbed to met4. The active bit stood about 600 um from the frame-start register, beyond three spare ``buf_2`` relays, and a group that gave many cells left its tie net in five parts, whose rejoining redrew a junction.
+     - serious
+     - S puts a spare group on the frame-start register as well as on the read-back's, and its groups hold a ``buf_8`` in place of the ``buf_2``. The plan counts what a leg adds at 1/0.85 and the capacitance that a touched net has in S's extraction as it is. A tie net may redraw a junction where it is rejoined, on met1 to met3.
+     - ``make eco-sa1`` on S's new layout in one round. The first such layout's netlist was NOT-EQUIVALENT to S-A1's RTL, since on the new S the net that both CONTROL bits' next-state gates read was itself the address decode; the plan now reads the decode from the gate's Liberty function, and ``sa1-equivalence`` and ``xcheck-sa1`` pass. S-A1's sign-off reads no slew miss (runs record signoff-r18).
+   * - X4
+     - On B laid out again on the mended base, the C change's ``mux2_2`` in group g15 drives ``dv_b[2]`` to a ``clkbuf_16`` that the base's repair put 387 um away beside that bit's adders, and sign-off reads 0.736 ns of slew at ss against 0.5 ns. The change chooses its group by the centre of all seven adder inputs (93 um) and does not check the load of each net it drives.
+     - serious
+     - Open. A relay through spare buffers, as S-A1's plan makes, or a group chosen against each net's own loads.
+     - C's sign-off (runs record signoff-r18); ``signoff/pending``.
+   * - X5
+     - Sign-off's ``equiv`` left 12 (B, C) and 21 (S-A1) registers' next states in the cone of the stage 8 products undecided, with three sign-offs and our own checks running side by side.
+     - moderate
+     - Open. Our own proofs of the same netlists against their synthesis are EQUIVALENT. A multiplier kept as a module of its own would make the proof stable (README, open items).
+     - Sign-off of B, C and S-A1 (runs record signoff-r18); ``signoff/pending``.

@@ -173,18 +173,18 @@ Masks                             Between S and S-A1
 base layers up to ``li1``          unchanged
 ================================  ==============================================
 
-S-A1 uses 13 of S's 720 spare cells, in four groups:
+S-A1 uses 15 of S's 720 spare cells, in three groups:
 
 ======= ================== ====================================================================================
 Group   Region             Cells used
 ======= ================== ====================================================================================
-g32     ring node          ``sdfxtp_1`` (staging bit), ``mux2_2``, ``nand2_2``, ``nor2_2``, ``or2_2``, ``buf_2``
-g31     active settings    ``sdfxtp_1`` (active bit), ``and2_2`` (its reset gate), ``buf_2``
-g11     guard              ``buf_2``
-g34     frame start        ``and2_2``, ``nor2_2``, ``mux2_2``
+g10     ring node          ``sdfxtp_1`` (staging bit), ``mux2_2``, ``buf_8``, ``dlygate4sd3_1``
+g13     ring node          ``sdfxtp_1`` (active bit), ``and2_2`` (its reset gate), ``nand2_2``, ``nor2_2``,
+                           ``or2_2``, ``buf_8``, ``dlygate4sd3_1``
+g14     frame start        ``and2_2``, ``nor2_2``, ``mux2_2``, ``inv_2``
 ======= ================== ====================================================================================
 
-The two flops joined existing leaves of their own gates: the staging bit the stage gate's leaf ``u_cell_copy12`` (``ring_clk``), the active bit the active settings gate's leaf ``u_cell_copy8`` (``pix_clk``). Each sits in an existing scan chain of its domain, so chain 8 (``pix_clk``) and chain 14 (``ring_clk``) are one flop longer than in S, and the tester's chain lengths for S-A1 must be 295 and 296. S's ``nor2b`` that formed the rising frame-start term now drives nothing. ``make views`` writes S-A1's views into ``build/views/sa1``.
+The two flops joined existing leaves of their own gates: the staging bit the stage gate's leaf ``u_cell_copy13`` (``ring_clk``), the active bit the active settings gate's leaf ``u_cell_copy7`` (``pix_clk``). Each sits in an existing scan chain of its domain, so chain 5 (``pix_clk``) and chain 15 (``ring_clk``) are one flop longer than in S, and the tester's chain lengths for S-A1 must be 301 and 296. S's ``nor2b`` that formed the rising frame-start term now drives nothing. ``make views`` writes S-A1's views into ``build/views/sa1``.
 
 F grade
 -------

@@ -302,7 +302,7 @@ Tables and the table window
 
 The current tables, the code curve, the controller curves and gain set A are loaded by the host over the ring, and the sums and both gain sets can be read. Table contents change only inside the table window, so a frame never sees a mix of old and new entries and no table write meets a pixel's read.
 
-- The window is open while ``RUN`` is low.
+- The window is open while ``RUN`` is low and no pair that still carries ``RUN`` high is in stages 2 to 9. After a frame start that applies ``RUN`` low, the last pairs of the frame before keep ``RUN`` high to the output, so the window opens 8 clocks after that frame start reaches stage 1.
 - With ``RUN`` high it opens when the frame controller completes (1,024 clocks after frame end, by which time the last pair has long left stage 9) and closes at the next frame start, before the scaler reads the first row's gains. After a run that was cut short it stays closed until the next completed run.
 
 Outside the window a table access gets "retry", and a table write is not applied. A table write lands in the pixel domain through an eight-entry asynchronous FIFO, one byte an entry, written with the SRAM's byte mask. The status of a write packet is formed from the pixel domain's result once every entry of the packet has been written or refused, so "done" means that every byte is in its SRAM. A table read is one handshake into the pixel domain that reads one 32-bit word. The scaler's gain-set reads and the controller's reads of ``u_band_mem`` have a fixed latency; a ring read of that memory waits for a free clock of the port.
@@ -323,7 +323,7 @@ Pixel reset. Every pixel-domain register with a reset returns to its reset value
 
 Ring reset. The ring node's packet state, its side of every handshake and the FIFO are cleared; ``ring_out_valid`` is low. Staging registers are data behind a crossing and have no reset, so they keep their contents. In the B stepping the staged margin is the one exception (B stepping: hysteresis). The video keeps running on its last applied settings.
 
-FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries, and a ring reset alone issues no table command on the pixel side. Entries still in the FIFO when either reset is asserted are dropped, so a byte is written only if the pixel side had taken it before the reset. After the release the ring side takes entries from the second rising edge of ``ring_clk`` and the pixel side from the second rising edge of ``pix_clk``, or at once in test mode. Both sides are then ready well before the first data byte of a packet can enter the FIFO, which is at the fifth ``ring_clk`` edge after the one that samples its header.
+FIFO. Either reset clears both FIFO pointers: each domain's pointer reset is the AND of both reset pins, asserted asynchronously and released through a synchronizer in that domain. So a reset of one side alone never makes the other side see stale entries, and a ring reset alone issues no table command on the pixel side. The pointers of each side take the reset with some skew, and between them the FIFO can show a stale entry or look drained. The pixel side's pointer reset therefore also clears the table command register and the table read's wait flag, so a command taken inside that skew is cleared before the next edge, and the ring side's second drained flag clears low, so a packet's status never reads a half-cleared FIFO as drained. Neither relies on the order in which the reset reaches the flops. Entries still in the FIFO when either reset is asserted are dropped, so a byte is written only if the pixel side had taken it before the reset. After the release the ring side takes entries from the second rising edge of ``ring_clk`` and the pixel side from the second rising edge of ``pix_clk``, or at once in test mode. Both sides are then ready well before the first data byte of a packet can enter the FIFO, which is at the fifth ``ring_clk`` edge after the one that samples its header.
 
 Minimum lengths. ``pix_rst_n`` must be held low for at least 4 ``pix_clk`` and 4 ``ring_clk`` cycles (200 ns), and ``ring_rst_n`` for at least 4 cycles of each clock (200 ns). That covers the two-flop synchronizers of both domains and the FIFO's shared reset. After either reset ends, the first access may come at once. Counting the rising edges of ``ring_clk`` from the first one after the reset pin rises (edge 0), a packet whose header is sampled at edge 0 or later is served in full, without "not ready" after a pixel reset, and a table write among them is taken whole. A header sampled at edge -1 is lost to a ring reset, and after a pixel reset the packet gets "not ready" if it needs the pixel domain. In test mode the pins reach the flops directly, so the first packet served is the one whose header is sampled at edge -2.
 
@@ -421,7 +421,7 @@ The macro rows, their order, orientations, gaps and channels, and the pin edges 
 Spare cells in S
 ----------------
 
-S carries 40 groups of the base's composition, 720 cells or about 2.3% of its cells, named as in the base. Two groups go to each unit's region first. Then, while any register lies more than 270 um from every group, the register farthest out gets a group at the register nearest the middle of the uncovered registers around it. The rest follow the logic area as in the base. Every register of S must lie within 300 um of a group's centre in the final layout, which ``make spare-reach`` checks, so that a drive-1 register can reach a spare cell in metal. The 30 um between 270 and 300 um leaves room for legalization and the tree stage. The groups may stand in the edge channels beside the SRAM read registers.
+S carries 40 groups of the base's composition but for the buffer, a ``buf_8`` in place of the ``buf_2``, 720 cells or about 2.3% of its cells, named as in the base. The stronger buffer carries a signal of a metal-only change across some 500 um of S's spine in one leg, where a ``buf_2`` reaches about 170 um at ss within the slew limit. Two groups go to each unit's region first, and one stands on each of the two registers that S-A1's change feeds through gates too weak to reach further, bit 2 of the ring node's stage 2 data register and the frame-start register. Then, while any register lies more than 270 um from every group, the register farthest out gets a group at the register nearest the middle of the uncovered registers around it. The rest follow the logic area as in the base. Every register of S must lie within 300 um of a group's centre in the final layout, which ``make spare-reach`` checks, so that a drive-1 register can reach a spare cell in metal. The 30 um between 270 and 300 um leaves room for legalization and the tree stage. The groups may stand in the edge channels beside the SRAM read registers.
 
 S has none of the base's preparations for the C change: the dither nets are not kept, the dither registers keep the drive that synthesis and repair give them, and no net is held to met1 to met3.
 
@@ -433,7 +433,7 @@ The grid and the clock tree are built by the base's scripts with the base's rule
 S-A1 stepping
 =============
 
-Morlaix-PLC S-A1 (level ``morlaix_sa1``) is the first late change of S, made as a metal-only change of S's routed layout with S's spare cells. A second source of the WRGB converter drives the vertical sync active low, so S-A1 lets the host choose which edge of ``vin_vs`` starts a frame. Its RTL is S's with that change, and everything else is as in S. It takes 13 of S's spare cells, two of them flops that join existing clock leaves and scan chains, and changes only the wiring on met1 to met3 and its vias. The cells used, the leaves and chains they join and the masks that change are listed in the integration notes (S-A1 stepping).
+Morlaix-PLC S-A1 (level ``morlaix_sa1``) is the first late change of S, made as a metal-only change of S's routed layout with S's spare cells. A second source of the WRGB converter drives the vertical sync active low, so S-A1 lets the host choose which edge of ``vin_vs`` starts a frame. Its RTL is S's with that change, and everything else is as in S. It takes 15 of S's spare cells, two of them flops that join existing clock leaves and scan chains, and changes only the wiring on met1 to met3 and its vias. The cells used, the leaves and chains they join and the masks that change are listed in the integration notes (S-A1 stepping).
 
 Sync polarity
 -------------
