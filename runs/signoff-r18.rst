@@ -90,8 +90,9 @@ The failing checks::
 ``equiv`` reads as above on B and C, and with 21 registers on S-A1; every one lies in the cone of
 the stage 8 products, which the B, C and S-A1 netlists keep from the base and S while their own
 synthesis builds them again. Our own proofs of the same netlists against their synthesis are EQUIVALENT
-(``eco-equivalence``, ``eco-c-equivalence``, ``sa1-equivalence``). The check was not run again
-alone. C's slew miss is on ``u_scaler.dv_b[2]``: the change's ``mux2_2`` in g15 drives it to a
+(``eco-equivalence``, ``eco-c-equivalence``, ``sa1-equivalence``). Run again alone on B and S-A1
+(``signoff run ... --only equiv``), the check left the same cones undecided (S-A1: 12 registers
+and 15 memory inputs), so the load of the machine is not the cause. C's slew miss is on ``u_scaler.dv_b[2]``: the change's ``mux2_2`` in g15 drives it to a
 ``clkbuf_16`` that the base's repair put 387 um away, beside that bit's adders, and the C change
 chose g15 by the centre of all seven adder inputs (93 um) without checking each net's load.
 
