@@ -30,8 +30,8 @@ set_design_rules -same_polarity
 
 # The guard and its submodules (guard_*) stay modules with the ports of their source, and no constant
 # crosses their borders, so the B stepping replaces whole submodules inside the guard. The pattern also
-# keeps submodules that only the B stepping has.
-set_keep_hierarchy -ports $guard_module guard_*
+# keeps submodules that only the B stepping has. The modules that kept_modules names stay modules too.
+set_keep_hierarchy -ports $guard_module guard_* {*}$kept_modules
 
 read_rtl -top $top {*}$rtl_files
 if {[llength $kept_nets]} {
