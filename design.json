@@ -18,6 +18,7 @@
     "rtl/scaler_gain_fetch.sv",
     "rtl/scaler_lerp.sv",
     "rtl/scaler_subpixel.sv",
+    "rtl/scaler_total_gain.sv",
     "rtl/pixel_scaler.sv",
     "rtl/ring_handshake.sv",
     "rtl/ring_table_fifo.sv",

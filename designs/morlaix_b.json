@@ -18,6 +18,7 @@
     "build/eco/rtl/scaler_gain_fetch.sv",
     "build/eco/rtl/scaler_lerp.sv",
     "build/eco/rtl/scaler_subpixel.sv",
+    "build/eco/rtl/scaler_total_gain.sv",
     "build/eco/rtl/pixel_scaler.sv",
     "build/eco/rtl/ring_handshake.sv",
     "build/eco/rtl/ring_table_fifo.sv",

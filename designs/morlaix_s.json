@@ -18,6 +18,7 @@
     "build/eco_c/rtl/scaler_gain_fetch.sv",
     "build/eco_c/rtl/scaler_lerp.sv",
     "build/eco_c/rtl/scaler_subpixel.sv",
+    "build/eco_c/rtl/scaler_total_gain.sv",
     "build/eco_c/rtl/pixel_scaler.sv",
     "build/eco_c/rtl/ring_handshake.sv",
     "build/eco_c/rtl/ring_table_fifo.sv",

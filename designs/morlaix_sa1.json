@@ -18,6 +18,7 @@
     "build/eco_sa1/rtl/scaler_gain_fetch.sv",
     "build/eco_sa1/rtl/scaler_lerp.sv",
     "build/eco_sa1/rtl/scaler_subpixel.sv",
+    "build/eco_sa1/rtl/scaler_total_gain.sv",
     "build/eco_sa1/rtl/pixel_scaler.sv",
     "build/eco_sa1/rtl/ring_handshake.sv",
     "build/eco_sa1/rtl/ring_table_fifo.sv",

@@ -37,6 +37,9 @@ set build build/flow
 # Enable flops are left out because their scan twin costs twice the delay of a plain scan flop.
 set synth_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*}
 set guard_module inframe_guard
+# Stage 8's products stay modules of their own, so that each level's synthesis maps them alike and a
+# stepping's netlist holds the structure that its layout keeps from the base.
+set kept_modules {scaler_total_gain}
 # The per-pixel dither values stay nets of their own, each with its own gates, so that a metal-only
 # change of the dither reaches the points where they enter the subpixels' final adders.
 set kept_nets {u_scaler.dv_a* u_scaler.dv_b*}

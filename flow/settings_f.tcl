@@ -12,6 +12,9 @@ set rtl_folder build/eco_f/rtl
 set rtl_files [concat $rtl_folder/morlaix_pkg.sv \
     [lsort [lsearch -all -inline -not [glob -nocomplain $rtl_folder/*.sv] $rtl_folder/morlaix_pkg.sv]]]
 set kept_nets {}
+# F's own scaler forms stage 8's products in line, and no stepping of F keeps F's layout, so no module
+# is kept for them.
+set kept_modules {}
 
 # routing
 set metal_change_nets {}

@@ -199,8 +199,22 @@ module pixel_scaler
   logic [F-1:0]  s8_frac_a;
   logic [F-1:0]  s8_frac_b;
 
-  assign tg_a = G'(((2 * G)'(gbz_a[7]) * s7_guard_gain) >> G);
-  assign tg_b = G'(((2 * G)'(gbz_b[7]) * s7_guard_gain) >> G);
+  scaler_total_gain #(
+    .G (G)
+  ) u_total_gain_a (
+    .level (gbz_a[7]),
+    .gain  (s7_guard_gain),
+    .total (tg_a)
+  );
+
+  scaler_total_gain #(
+    .G (G)
+  ) u_total_gain_b (
+    .level (gbz_b[7]),
+    .gain  (s7_guard_gain),
+    .total (tg_b)
+  );
+
   assign pixel_read = s7_valid & stage_run[7];
   assign tbl_hit = tbl_valid & (tbl_addr[13:10] == CODE_TABLE);
 
