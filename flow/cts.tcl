@@ -690,7 +690,18 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 # own cell resized to close the rest of the gap: each size is tried and the one that brings the tap
 # closest to the target, at most clock_pad_fine_over past it, stays. A delay cell in the tap's input
 # adds at least 0.24 ns at the slow corner, and a whole clkbuf_16 step could set a new latest for
-# the clock.
+# the clock. Where a pin slew aim is set, a size that takes a register clock pin on the tap's own net
+# past it is not kept: on the base's layout of the kept stage 8 products a tap that drove its 43
+# registers 350 um away with no leaf tree took clkinv_8, and they read 0.230 ns of slew at tt.
+proc tap_pin_slew {tap_cell} {
+    set worst 0.0
+    foreach iterm [[[$tap_cell getFirstOutput] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
 if {[llength $clock_pad_fine_cells]} {
     dict for {tap latest} $tap_latest {
         set gap [expr {$target - $latest}]
@@ -703,6 +714,7 @@ if {[llength $clock_pad_fine_cells]} {
             $tap_cell swapMaster [$db findMaster $cell]
             estimate_parasitics -placement
             set miss [expr {[late_arrival [register_sinks $tap]] - $target}]
+            if {$clock_leaf_pin_slew > 0 && $cell ne $built && [tap_pin_slew $tap_cell] > $clock_leaf_pin_slew} continue
             if {$miss <= $clock_pad_fine_over && abs($miss) < abs($best_miss)} {
                 set best $cell
                 set best_miss $miss
