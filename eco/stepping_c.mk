@@ -55,7 +55,7 @@ eco-c: $(ECO_C_BUILD)/$(FLOW_TOP).gds
 
 # A spare group whose pin the router finds shut in by the wiring around it is left out, and the change
 # planned again from the B stepping, three tries at most.
-$(ECO_C_BUILD)/$(FLOW_TOP).odb: $(ECO_BUILD)/$(FLOW_TOP).odb flow/eco_c.tcl flow/wiring.tcl tools/tools.mk $(FLOW_SETTINGS)
+$(ECO_C_BUILD)/$(FLOW_TOP).odb: $(ECO_BUILD)/$(FLOW_TOP).odb flow/eco_c.tcl flow/wiring.tcl flow/reach.tcl flow/drive_reach.py tools/tools.mk $(FLOW_SETTINGS)
 	@mkdir -p $(ECO_C_BUILD)/reports
 	@shut=""; for try in 1 2 3; do \
 	    if ECO_C_SHUT_GROUPS="$$shut" $(call pnr_run,flow/eco_c.tcl) > $(ECO_C_BUILD)/eco_c.log 2>&1; then \

@@ -126,7 +126,7 @@ xcheck-sa1-selftest: $(SA1_RTL)/done $(SA1_SYNTH_NETLIST) tests/xcheck/xcheck_tb
 SA1_ROUNDS := 4
 SA1_START := $(S_FINAL)/$(FLOW_TOP).def
 SA1_SCRIPTS := flow/eco_sa1_plan.tcl flow/eco_sa1_route.tcl flow/eco_sa1_check.tcl flow/eco_sa1_finish.tcl \
-    flow/def_branch.py flow/drive_reach.py flow/wiring.tcl tools/tools.mk $(FLOW_SETTINGS) flow/settings_s.tcl
+    flow/def_branch.py flow/drive_reach.py flow/wiring.tcl flow/reach.tcl tools/tools.mk $(FLOW_SETTINGS) flow/settings_s.tcl
 SA1_PNR = SA1_BUILD=$(SA1_BUILD) FLOW_LEVEL_SETTINGS=flow/settings_s.tcl PYTHON_EXE=$(PYTHON_EXE) $(call pnr_run,$(1)) >> $(SA1_BUILD)/eco_sa1.log 2>&1
 SA1_LEAF_GATES := u_ring.u_active.u_settings_gate.u_cell* u_ring.u_settings.u_stage_gate.u_cell*
 
