@@ -68,7 +68,7 @@ signoff: gds eco eco-sources eco-c eco-c-sources $(ECO_C_BUILD)/synth/$(FLOW_TOP
 	    '$(SIGNOFF_FLAGS)' $(SIGNOFF_RUNS) > $(SIGNOFF_OUT)/queue.log 2>&1 & queue=$$!; \
 	for check in clocks clocks-b clocks-c xcheck formal-b fifo-reset xcheck-b xcheck-c eco-checks eco-c-checks s-checks sa1-own-checks \
 	    f-checks views spare-checks-selftest mask-xor-selftest spare-reach spare-reach-selftest targets-selftest \
-	    floorplan-selftest release-compare release-compare-selftest; do \
+	    floorplan-selftest kept-modules kept-modules-selftest release-compare release-compare-selftest; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL)/$(FLOW_TOP).v || status=1; \

@@ -264,3 +264,35 @@ eco-checks-selftest: tests/eco/make_cases.py tests/eco/count_changes.py tests/ec
 	$(call eco_expect,pass,xcheck_good,$(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(ECO_SELFTEST)/xcheck/good.v,,$(ECO_SELFTEST)/xcheck/good_sim.log)) \
 	$(call eco_expect,fail,xcheck_unreset,$(call sim_run,xcheck_tb,tests/xcheck/xcheck_tb.sv $(ECO_SELFTEST)/xcheck/unreset.v,,$(ECO_SELFTEST)/xcheck/unreset_sim.log)) \
 	exit $$status
+
+# Stage 8's products are kept modules (kept_modules in flow/settings.tcl): each must come out of the
+# base's, B's, C's, S's and S-A1's synthesis the same, since B, C and S-A1 keep them as the base and S
+# mapped them. The netlists are not prerequisites, so that the check never starts a synthesis; a
+# missing one fails it.
+KEPT_MODULES = $(shell sed -n 's/^set kept_modules {\(.*\)}$$/\1/p' flow/settings.tcl)
+KEPT_NETLISTS = $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v $(ECO_BUILD)/synth/$(FLOW_TOP).v \
+    $(ECO_C_BUILD)/synth/$(FLOW_TOP).v $(S_BUILD)/1_synth/$(FLOW_TOP).v $(SA1_SYNTH_NETLIST)
+KEPT_SELFTEST := build/kept_modules_selftest
+
+.PHONY: kept-modules kept-modules-selftest
+
+kept-modules: tests/eco/kept_modules.py
+	@test -n "$(KEPT_MODULES)" || { echo "kept-modules: no kept_modules in flow/settings.tcl"; exit 1; }
+	python3 tests/eco/kept_modules.py $(foreach module,$(KEPT_MODULES),--module $(module)) $(KEPT_NETLISTS)
+
+# A copy of the base's netlist with one cell of the first kept module a size larger, and one without
+# the module, must each fail.
+kept-modules-selftest: tests/eco/kept_modules.py
+	@test -n "$(KEPT_MODULES)" || { echo "kept-modules-selftest: no kept_modules in flow/settings.tcl"; exit 1; }
+	mkdir -p $(KEPT_SELFTEST)
+	perl -0pe 's/(\nmodule $(firstword $(KEPT_MODULES))\b.*?\bsky130_fd_sc_hd__\w+?_)1 /$${1}2 /s' \
+	    $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v > $(KEPT_SELFTEST)/resized.v
+	! cmp -s $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v $(KEPT_SELFTEST)/resized.v
+	perl -0pe 's/\nmodule $(firstword $(KEPT_MODULES))\b/\nmodule renamed_module/' \
+	    $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v > $(KEPT_SELFTEST)/absent.v
+	@status=0; for case in resized absent; do \
+	    if python3 tests/eco/kept_modules.py --module $(firstword $(KEPT_MODULES)) $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v \
+	        $(KEPT_SELFTEST)/$$case.v > $(KEPT_SELFTEST)/$$case.log 2>&1; then \
+	        echo "kept-modules-selftest: $$case passed"; status=1; \
+	    else echo "kept-modules-selftest: $$case fails, as expected"; fi; \
+	done; exit $$status
