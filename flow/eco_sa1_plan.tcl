@@ -184,10 +184,19 @@ if {[llength $shared] > 1} {
         expr {[lindex $pair 1] in $shared ? $pair : ""}
     }] ""]
 }
-if {[llength $shared] == 0 || [llength $shared] > 2 || [llength [lsort -unique [lmap pair $inverted_pairs { lindex $pair 0 }]]] != 1} {
+set control_inverter ""
+set control_hold ""
+if {[llength $shared] == 1 && ![llength $inverted_pairs]} {
+    # Both gates read one net and no inverted copy of it: the decode, or the hold that is its inverse
+    # (on S's layout of the kept stage 8 products, an a32o's B2 beside a copy of the register's output).
+    # Which one follows below, once copies of a net can be found.
+    set control_select ""
+    set control_address [lindex $shared 0]
+} elseif {[llength $shared] == 0 || [llength $shared] > 2 || [llength [lsort -unique [lmap pair $inverted_pairs { lindex $pair 0 }]]] != 1} {
     error "eco_sa1: [llength $shared] nets common to CONTROL's next-state gates, [llength $inverted_pairs] inverted"
+} else {
+    lassign [lindex $inverted_pairs 0] control_select control_address
 }
-lassign [lindex $inverted_pairs 0] control_select control_address
 # Which of the two decodes the address, from the Liberty function of the run bit's next-state gate: with
 # the decode high the register takes its write data, and with it low it holds. On S's layout of the
 # mended RTL of release 1.8 the shared net was the decode, where on earlier layouts its inverted copy was.
@@ -213,22 +222,23 @@ proc run_next {select q data} {
     exec $::python flow/gate_value.py --liberty $::slow_lib $output {*}$inputs
 }
 set follows {}
-foreach select {0 1} {
+foreach select [expr {$control_select eq "" ? {} : {0 1}}] {
     set takes [expr {[run_next $select 0 1] == 1 && [run_next $select 1 0] == 0}]
     set holds [expr {[run_next $select 0 1] == 0 && [run_next $select 1 0] == 1}]
     if {$takes == $holds} {
-        error "eco_sa1: the run bit's next-state gate neither takes nor holds with [plain [$control_select getName]] at $select"
+        error "eco_sa1: the run bit's next-state gate neither takes nor holds with CONTROL's select at $select"
     }
     if {$takes} {
         lappend follows $select
     }
 }
-if {$follows eq {1}} {
+if {$control_select eq ""} {
+    # classified below
+} elseif {$follows eq {1}} {
     lassign [list $control_address $control_select] control_select control_address
 } elseif {$follows ne {0}} {
     error "eco_sa1: no address decode among [plain [$control_select getName]] and its inverted copy"
 }
-puts [format "eco_sa1: CONTROL's address decode is %s" [plain [$control_address getName]]]
 # Copies of a net's value behind buffers and pairs of inverters
 proc value_copies {net} {
     set found {}
@@ -256,6 +266,40 @@ proc value_copies {net} {
     return $found
 }
 set write_data [value_copies [named_net {u_ring.u_packet.data_1[2]}]]
+
+# The one shared net: with it at a level where the run bit's next-state gate gives the register's own
+# output for either value, every other input low, it holds there. Held high, it is the hold, and a spare
+# inverter of the ring group makes the decode; held low, it is the decode.
+if {$control_select eq ""} {
+    set run_copies [value_copies $run_q]
+    proc run_gate_at {select q} {
+        set inputs {}
+        foreach iterm [[$::run_gate getInst] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set bit [expr {$net eq $::control_address ? $select : ($net in $::run_copies ? $q : 0)}]
+            lappend inputs "[[$iterm getMTerm] getName]=$bit"
+        }
+        exec $::python flow/gate_value.py --liberty $::slow_lib \
+            "[[[$::run_gate getInst] getMaster] getName]/[[$::run_gate getMTerm] getName]" {*}$inputs
+    }
+    set holds {}
+    foreach level {0 1} {
+        if {[run_gate_at $level 0] == 0 && [run_gate_at $level 1] == 1} {
+            lappend holds $level
+        }
+    }
+    if {$holds eq {1}} {
+        set control_hold $control_address
+        set control_address ""
+        puts [format "eco_sa1: CONTROL's hold is %s, a spare inverter makes the decode" [plain [$control_hold getName]]]
+    } elseif {$holds ne {0}} {
+        error "eco_sa1: [plain [$control_address getName]], the one net of CONTROL's select, holds the run bit at levels {$holds}"
+    }
+}
+if {$control_address ne ""} {
+    puts [format "eco_sa1: CONTROL's address decode is %s" [plain [$control_address getName]]]
+}
 
 # Read-back: the stage 2 data register's bit 2 takes the read data while the register read select
 # is high. S keeps that select as a net of its own, and a spare inverter gives its inverted copy
@@ -360,7 +404,7 @@ proc nearest_group {target kinds {excluded {}}} {
 #   frame start    flop D = polarity ? ~vin_vs & s1_vs : vin_vs & ~s1_vs (and2, nor2, mux2). The
 #                  nor2b that formed the rising term is left with no load, since its drive does not
 #                  reach the group.
-set ring_group [nearest_group [centre $control_registers] {sdfxtp mux2}]
+set ring_group [nearest_group [centre $control_registers] [expr {$control_hold eq "" ? {sdfxtp mux2} : {sdfxtp mux2 inv}}]]
 set active_group [nearest_group [centre $active_registers] {sdfxtp and2} [list $ring_group]]
 # A group with a free inverter is taken where one is near enough, since the inverted copy that
 # synthesis left may stand too far from the group for its drive (200 um on S's layout of release 1.7,
@@ -378,6 +422,9 @@ foreach {role group} [list ring $ring_group active $active_group read $read_grou
 }
 set staging [take $ring_group sdfxtp]
 set hold_mux [take $ring_group mux2]
+if {$control_hold ne ""} {
+    set control_inverter [take $ring_group inv]
+}
 set read_nand [take $read_group nand2]
 set read_nor [take $read_group nor2]
 set read_or [take $read_group or2]
@@ -803,7 +850,7 @@ if {$read_inverter eq "" && $spare_inverter ne ""} {
     }
 }
 
-foreach cell [concat [list $staging $hold_mux $read_nand $read_nor $read_or $active $reset_and $rise_and $fall_nor $sync_mux] $sync_inverter $read_inverter] {
+foreach cell [concat [list $staging $hold_mux $read_nand $read_nor $read_or $active $reset_and $rise_and $fall_nor $sync_mux] $sync_inverter $read_inverter $control_inverter] {
     foreach iterm [$cell getITerms] {
         if {[$iterm isInputSignal]} {
             lose $cell [[$iterm getMTerm] getName]
@@ -834,7 +881,12 @@ signal staging_clock $staging_leaf [list [list $staging CLK]]
 signal u_ring.u_settings.stage_vs_low [list $staging Q] [list [list $hold_mux A0] [list $read_nand B] \
     [list $staging_next SCD] [list $reset_and A]]
 signal eco_sa1_stage_vs_low_next [list $hold_mux X] [list [list $staging D]]
-signal control_address $control_address [list [list $hold_mux S] [list $read_nand A]]
+if {$control_inverter eq ""} {
+    signal control_address $control_address [list [list $hold_mux S] [list $read_nand A]]
+} else {
+    signal control_hold $control_hold [list [list $control_inverter A]]
+    signal eco_sa1_control_address [list $control_inverter Y] [list [list $hold_mux S] [list $read_nand A]]
+}
 signal write_data $write_bit [list [list $hold_mux A1]]
 if {$read_inverter eq ""} {
     signal read_select_inverted $read_select_inverted [list [list $read_nor B]]
@@ -889,6 +941,9 @@ if {$sync_inverter ne ""} {
 }
 if {$read_inverter ne ""} {
     lappend functions $read_inverter "register read select inverted"
+}
+if {$control_inverter ne ""} {
+    lappend functions $control_inverter "CONTROL's decode from its hold"
 }
 foreach entry $buffers {
     lappend functions {*}$entry

@@ -15,7 +15,7 @@ gds = "build/eco_sa1/morlaix.gds"
 start = "build/flow_s/8_final/morlaix.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["met4", "via4", "met5"]
-except = ["spare_g10_flop", "spare_g13_flop"]
+except = ["spare_g13_flop", "spare_g36_flop"]
 reason = "S-A1 is a metal-only change of S's routed layout with spare cells alone, so every cell, the clock tree but for the two spare flops that join a leaf, and the ports stay as in S, and the wires and vias on met4, via4 and met5 are held"
 
 # modes: one SDC, case analysis by SIGNOFF_MODE
@@ -103,8 +103,8 @@ reason = "test_mode bypasses the reset synchronizers, so the reset pins reach th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_settings.stage_*", "u_guard.u_settings.staged_enable", "u_guard.u_settings.staged_step*", "u_guard.u_settings.staged_floor*", "u_guard.u_settings.staged_margin*", "spare_g10_flop"]
-reason = "staging registers, the margin's too, are held while the commit request is up; the pixel side copies them only on the synchronized request. spare_g10_flop is VS_LOW's staging bit (the ECO's map), and its active copy takes it through the reset gate on the active settings' gated clock"
+from = ["u_ring.u_settings.stage_*", "u_guard.u_settings.staged_enable", "u_guard.u_settings.staged_step*", "u_guard.u_settings.staged_floor*", "u_guard.u_settings.staged_margin*", "spare_g13_flop"]
+reason = "staging registers, the margin's too, are held while the commit request is up; the pixel side copies them only on the synchronized request. spare_g13_flop is VS_LOW's staging bit (the ECO's map), and its active copy takes it through the reset gate on the active settings' gated clock"
 
 [[crossing]]
 scheme = "qualified"
