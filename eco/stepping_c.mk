@@ -51,7 +51,9 @@ xcheck-c: $(ECO_C_RTL)/done $(ECO_XCHECK)/done
 # with every other net's wiring held; then GDS.
 .PHONY: eco-c clocks-c
 
-eco-c: $(ECO_C_BUILD)/$(FLOW_TOP).gds
+# B's GDS too, which C's mask check and B's sign-off read: built from B's database by make eco alone,
+# it was left from an earlier B where only eco-c was made (runs records signoff-r18 and signoff-r19).
+eco-c: $(ECO_C_BUILD)/$(FLOW_TOP).gds $(ECO_BUILD)/$(FLOW_TOP).gds
 
 # A spare group whose pin the router finds shut in by the wiring around it is left out, and the change
 # planned again from the B stepping, three tries at most.
