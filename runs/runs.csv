@@ -106,3 +106,6 @@ layout-r4,2026-12-28,ad79585,route,0.130,0.000,,0,0,,,"F with its trunk cell at 
 signoff-r17,2026-12-28,ad79585,signoff,0.322,0.000,0.094,0,0,,33007,"signoff run --record of S (3623ea9), F (ad79585) and S-A1 (80d4d31): SIGNOFF PASS morlaix_s (30) and morlaix_f (30; 121.8 mW, goal 122); morlaix_sa1 FAIL electrical, 0.616 ns on a relay leg of the inverted read select; base rebuilt byte for byte, B and C not rebuilt (runs record signoff-r17)"
 layout-r18,2026-12-28,9237f78,route,0.068,0.000,0.110,0,0,,,"layouts on the RTL of release 1.8: base +0.068/+0.110 ns, 3.333/0.279 ns; B 229 cells added, 122 removed, 349 nets; C g15, 11 nets; S with a buf_8 in each group and a group on the frame-start register -0.091/+0.109 ns on the flow's extraction, 3.377/0.521 ns; S-A1 15 spare cells, 29 nets in one round; F +0.145/+0.092 ns, 3.444/0.387 ns (runs record signoff-r18)"
 signoff-r18,2026-12-28,9237f78,signoff,0.202,0.000,0.085,0,0,,31272,"signoff run -j 4 --record of all six: SIGNOFF PASS morlaix (30), morlaix_s (30), morlaix_f (30; 120.7 mW); morlaix_b and morlaix_sa1 FAIL equiv (stage 8 products undecided), morlaix_c FAIL equiv and electrical (0.736 ns on dv_b[2]); misses in signoff/pending (runs record signoff-r18)"
+layout-r19,2026-12-29,7263470,route,0.373,0.000,0.083,0,0,,,"layouts with stage 8's products kept as a module: base +0.373/+0.083 ns on the flow's extraction, 3.356/0.371 ns, fine padding held to the pin slew aim; B 230 cells added, 128 removed, 353 nets; C g08 with relays through g06, g26 and g27, 17 nets; S +0.400/+0.096 ns, 3.397/0.261 ns; S-A1 15 spare cells, 32 nets in one round; F unchanged (runs record signoff-r19)"
+signoff-r19,2026-12-29,7263470,signoff,0.057,0.000,0.085,0,0,,31685,"signoff run -j 4 --record of all six: SIGNOFF PASS morlaix (30), morlaix_b (30, second run; the first read a stale GDS), morlaix_c (31), morlaix_s (30), morlaix_sa1 (31), morlaix_f (30); signoff/pending empty (runs record signoff-r19)"
+ci-8,2026-12-29,e712090,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 25 min 25 s"
