@@ -715,10 +715,35 @@ Two faults of the RTL that every level shares, one case of each of two release 1
    * - X4
      - On B laid out again on the mended base, the C change's ``mux2_2`` in group g15 drives ``dv_b[2]`` to a ``clkbuf_16`` that the base's repair put 387 um away beside that bit's adders, and sign-off reads 0.736 ns of slew at ss against 0.5 ns. The change chooses its group by the centre of all seven adder inputs (93 um) and does not check the load of each net it drives.
      - serious
-     - Open. A relay through spare buffers, as S-A1's plan makes, or a group chosen against each net's own loads.
-     - C's sign-off (runs record signoff-r18); ``signoff/pending``.
+     - Release 1.9: the change holds each patch net's load against its driver's reach from the Liberty tables (S-A1's model, at 85%), relays a target beyond reach through the shortest chain of free spare buffers of other groups, and takes the nearest group whose every leg passes. On release 1.8's B it leaves g15 out on that leg and relays ``dv_b[2]`` through g16's and g27's buffers.
+     - ``make eco-c`` logs and writes every leg against its reach (``build/eco_c/reports/plan.txt``). On release 1.9's B: group g08 with ``dv_b[2]`` relayed through g06's and g26's buffers and ``dv_b[0]`` through g27's, the worst leg at 0.98 of its derated reach. C's sign-off in runs record signoff-r19: SIGNOFF PASS (31 checks), no slew miss, setup +0.057 ns at ss.
    * - X5
      - Sign-off's ``equiv`` left 12 (B, C) and 21 (S-A1) registers' next states in the cone of the stage 8 products undecided, with three sign-offs and our own checks running side by side.
      - moderate
-     - Open. Our own proofs of the same netlists against their synthesis are EQUIVALENT. A multiplier kept as a module of its own would make the proof stable (README, open items).
-     - Sign-off of B, C and S-A1 (runs record signoff-r18); ``signoff/pending``.
+     - Release 1.9: stage 8's total gain is a module of its own (``scaler_total_gain``), which synthesis keeps, so that the base, B and C map both products alike, and S and S-A1 too. The cause was not the load of the machine: run alone, the check left the same cones undecided.
+     - ``make kept-modules``: the module is the same 524 cells in the base's, B's, C's, S's and S-A1's synthesized netlists; its self-test fails on a copy with one cell a size larger and on one without the module. ``signoff run --only equiv`` on release 1.9's B and S-A1 passed in 51 and 48 s. Whole sign-offs in runs record signoff-r19: SIGNOFF PASS for B (30 checks), C (31) and S-A1 (31), ``equiv`` passing on each.
+
+Release 1.9 review
+==================
+
+Two findings came from laying every level out again with the kept stage 8 products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Y1
+     - On the base's first layout of the kept products, the tree stage's fine padding took ``clkinv_8`` for a tap that drove its 43 registers directly, some 350 um away, since that size came nearest the target latency. Our clock check read 0.230 ns of slew at those clock pins at tt (limit 0.15 ns) and 0.374 ns at ss.
+     - serious
+     - Fine padding keeps no size of a tap's own cell that takes a register clock pin on the tap's net past the pin slew aim (0.21 ns at ss on placement estimates). That tap keeps ``clkinv_16``.
+     - ``make clocks`` on the base laid out again: no miss, pin slew 0.140 ns at tt and 0.239 ns at ss; sign-off reads 147.5 ps at tt on the base, B and C (runs record signoff-r19). F laid out again with the rule gave its final DEF byte for byte. S's layout without the rule was not kept, so whether the rule changed S is not known; S's clock check passes.
+   * - Y2
+     - On S laid out with the kept products, both CONTROL bits' next-state gates read one net and no inverted copy of it: the run bit's gate is an ``a32o`` whose B2 is the hold, the inverse of the address decode. S-A1's plan found no decode and stopped.
+     - moderate
+     - Where the gates share one net alone, the plan tells from the run bit's gate whether that net holds the register (its Liberty function, with copies of the register's output at either value and every other input low), and a spare inverter of the ring group makes the decode from a hold.
+     - ``make eco-sa1``: in one round, 15 spare cells, 32 nets; ``signoff run --only equiv`` on S-A1 passed. S-A1's sign-off in runs record signoff-r19: SIGNOFF PASS (31 checks). S-A1's own checks (``make sa1-own-checks``) pass on the same layout.

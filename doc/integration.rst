@@ -113,7 +113,7 @@ The base was prepared for the C stepping before it was taped out, and a later ch
 C stepping
 ----------
 
-The C stepping is a metal-only change of the B stepping (specification, pixel scaler). It re-drives the four dither value nets that differ (``dv_a[2]``, ``dv_b[2]``, ``dv_a[0]`` and ``dv_b[0]``) from seven cells of one spare group (an ``and2_2``, a ``mux2_2``, an ``xor2_2``, two ``nand2_2`` and two ``inv_2``) and leaves the old drivers' outputs open. Its cells, places, clock tree, pins and outline are those of the B stepping, and eleven nets are routed anew: the four dither values, the column parity and two inner nets of the patch, the dither enable, the two column registers' outputs and the group's tie net. The group is the one nearest the adder inputs (g36, 91 um from their centre), and it lies about 160 um from the dither enable and column registers, so those registers have the strongest drive of their kind in the base. A layer-by-layer XOR of the two GDS files (``make mask-xor-c``) gives the masks that changed:
+The C stepping is a metal-only change of the B stepping (specification, pixel scaler). It re-drives the four dither value nets that differ (``dv_a[2]``, ``dv_b[2]``, ``dv_a[0]`` and ``dv_b[0]``) from seven cells of one spare group (an ``and2_2``, a ``mux2_2``, an ``xor2_2``, two ``nand2_2`` and two ``inv_2``) and leaves the old drivers' outputs open. Each net that it drives is held to 85% of its driver's reach at ss, and a net whose loads lie beyond is relayed through spare buffers of other groups. Its cells, places, clock tree, pins and outline are those of the B stepping. On release 1.9's layout the group is g08, 74 um from the centre of the adder inputs; ``dv_b[2]``, whose repair buffer stands far from the group, passes through the ``buf_2`` of g06 and then of g26, and ``dv_b[0]`` through that of g27. Seventeen nets are routed anew: the four dither values, three relay nets, the column parity and two inner nets of the patch, the dither enable's copy, the two column registers' outputs and the four groups' tie nets. The dither enable and column registers have the strongest drive of their kind in the base. A layer-by-layer XOR of the two GDS files (``make mask-xor-c``) gives the masks that changed:
 
 ================================  ==============================================
 Masks                             Between B and C
@@ -130,16 +130,16 @@ The spares used and left after the C stepping, by unit region:
 ===================== ====== ============================================================ ==========
 Region                Groups Used by the C stepping                                       Cells left
 ===================== ====== ============================================================ ==========
-Video input, current  3                                                                   54
-Load accumulators     4                                                                   72
-Frame controller      3                                                                   54
-Pixel scaler          13     ``and2_2``, ``mux2_2``, ``xor2_2``, two ``nand2_2`` and two     227
-                             ``inv_2`` of group g36
-Ring                  7                                                                   126
+Video input, current  4                                                                   72
+Load accumulators     3                                                                   54
+Frame controller      4      ``buf_2`` of group g06 (a relay)                             71
+Pixel scaler          15     ``and2_2``, ``mux2_2``, ``xor2_2``, two ``nand2_2`` and two     261
+                             ``inv_2`` of group g08; ``buf_2`` of g26 and of g27 (relays)
+Ring                  4                                                                   72
 Guard                 6                                                                   108
 ===================== ====== ============================================================ ==========
 
-Every other group is whole, so each region keeps at least two of every kind. That leaves 641 of the 648 cells, and all 36 flops.
+Every other group is whole, so each region keeps at least two of every kind. That leaves 638 of the 648 cells, and all 36 flops.
 
 Morlaix-PLC S
 =============
@@ -178,13 +178,13 @@ S-A1 uses 15 of S's 720 spare cells, in three groups:
 ======= ================== ====================================================================================
 Group   Region             Cells used
 ======= ================== ====================================================================================
-g10     ring node          ``sdfxtp_1`` (staging bit), ``mux2_2``, ``buf_8``, ``dlygate4sd3_1``
-g13     ring node          ``sdfxtp_1`` (active bit), ``and2_2`` (its reset gate), ``nand2_2``, ``nor2_2``,
-                           ``or2_2``, ``buf_8``, ``dlygate4sd3_1``
+g13     ring node          ``sdfxtp_1`` (staging bit), ``mux2_2``, ``inv_2`` (CONTROL's decode from its hold),
+                           ``nand2_2``, ``nor2_2``, ``or2_2`` (read-back), ``buf_8``, ``dlygate4sd3_1``
+g36     active settings    ``sdfxtp_1`` (active bit), ``and2_2`` (its reset gate), ``buf_8``
 g14     frame start        ``and2_2``, ``nor2_2``, ``mux2_2``, ``inv_2``
 ======= ================== ====================================================================================
 
-The two flops joined existing leaves of their own gates: the staging bit the stage gate's leaf ``u_cell_copy13`` (``ring_clk``), the active bit the active settings gate's leaf ``u_cell_copy7`` (``pix_clk``). Each sits in an existing scan chain of its domain, so chain 5 (``pix_clk``) and chain 15 (``ring_clk``) are one flop longer than in S, and the tester's chain lengths for S-A1 must be 301 and 296. S's ``nor2b`` that formed the rising frame-start term now drives nothing. ``make views`` writes S-A1's views into ``build/views/sa1``.
+The two flops joined existing leaves of their own gates: the staging bit the stage gate's leaf ``u_cell_copy22`` (``ring_clk``), the active bit the active settings gate's leaf ``u_cell_copy20`` (``pix_clk``). Each sits in an existing scan chain of its domain, so chain 8 (``pix_clk``) and chain 14 (``ring_clk``) are one flop longer than in S, and the tester's chain lengths for S-A1 must be 301 and 296. S's ``nor2b`` that formed the rising frame-start term now drives nothing. ``make views`` writes S-A1's views into ``build/views/sa1``.
 
 F grade
 -------
