@@ -48,7 +48,7 @@ ci: bench mutants coverage formal formal-fault-check formal-b formal-b-fault-che
 # Everything from a clean checkout: the base to GDS with its spare cells, the B stepping as an ECO on
 # it, the C stepping as a metal-only change on B, S as a layout of its own, S-A1 as a metal-only
 # change on S, and the F grade as a layout of its own; the whole sign-off of all six, our own checks
-# on each final layout, the hand-off views, and all six against release 1.6's recorded layouts. Three sign-offs run side by side, four cores each, started at least five minutes
+# on each final layout, the hand-off views, and all six against the release's recorded layouts (tests/release/release.mk). Three sign-offs run side by side, four cores each, started at least five minutes
 # apart, the next as soon as one ends, the longest first (F, C, B, the base, S, S-A1): four started
 # together reach their routing checks, about 10 GB each, in the same minutes, and one of them was
 # killed for lack of memory. Our own checks run beside them on the other cores. The equivalence
