@@ -741,7 +741,7 @@ Two findings came from laying every level out again with the kept stage 8 produc
      - On the base's first layout of the kept products, the tree stage's fine padding took ``clkinv_8`` for a tap that drove its 43 registers directly, some 350 um away, since that size came nearest the target latency. Our clock check read 0.230 ns of slew at those clock pins at tt (limit 0.15 ns) and 0.374 ns at ss.
      - serious
      - Fine padding keeps no size of a tap's own cell that takes a register clock pin on the tap's net past the pin slew aim (0.21 ns at ss on placement estimates). That tap keeps ``clkinv_16``.
-     - ``make clocks`` on the base laid out again: no miss, pin slew 0.140 ns at tt and 0.239 ns at ss; sign-off reads 147.5 ps at tt on the base, B and C (runs record signoff-r19). F laid out again with the rule gave its final DEF byte for byte. S's layout without the rule was not kept, so whether the rule changed S is not known; S's clock check passes.
+     - ``make clocks`` on the base laid out again: no miss, pin slew 0.140 ns at tt and 0.239 ns at ss; sign-off reads 147.5 ps at tt on the base, B and C (runs record signoff-r19). F laid out again with the rule gave its final DEF byte for byte. S's tree stage run without the rule wrote S's DEF byte for byte, so the rule changed the base alone (runs record signoff-r19); S's clock check passes.
    * - Y2
      - On S laid out with the kept products, both CONTROL bits' next-state gates read one net and no inverted copy of it: the run bit's gate is an ``a32o`` whose B2 is the hold, the inverse of the address decode. S-A1's plan found no decode and stopped.
      - moderate

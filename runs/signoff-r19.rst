@@ -40,8 +40,10 @@ pin slew at tt (limit 0.15 ns), all on a tap that drove them directly from some 
 leaf tree, whose cell fine padding had sized down to ``clkinv_8`` to come nearest the target. Fine
 padding now keeps no size that takes a register clock pin on the tap's own net past the pin slew aim
 (0.21 ns at ss on placement estimates), and the tap keeps ``clkinv_16`` (design review Y1). F laid
-out again with the rule gave its final DEF byte for byte; S's layout without the rule was not kept,
-so whether the rule changed S is not known.
+out again with the rule gave its final DEF byte for byte. S's tree stage, run again from S's spares
+database with the rule's line taken out of a scratch copy of ``flow/cts.tcl`` (29 December, 16:20),
+wrote a DEF byte for byte S's with the rule (SHA-256 beginning cc946d1491054820), so the rule changed
+no tap of S either: it took effect on the base alone.
 
 Route stage, setup and hold at ss on the flow's extraction: base +0.373 and +0.083 ns, S +0.400 and
 +0.096 ns. Our clock check at ss: base insertion 3.356 ns and skew 0.371 ns (``ring_clk`` skew
