@@ -109,3 +109,5 @@ signoff-r18,2026-12-28,9237f78,signoff,0.202,0.000,0.085,0,0,,31272,"signoff run
 layout-r19,2026-12-29,7263470,route,0.373,0.000,0.083,0,0,,,"layouts with stage 8's products kept as a module: base +0.373/+0.083 ns on the flow's extraction, 3.356/0.371 ns, fine padding held to the pin slew aim; B 230 cells added, 128 removed, 353 nets; C g08 with relays through g06, g26 and g27, 17 nets; S +0.400/+0.096 ns, 3.397/0.261 ns; S-A1 15 spare cells, 32 nets in one round; F unchanged (runs record signoff-r19)"
 signoff-r19,2026-12-29,7263470,signoff,0.057,0.000,0.085,0,0,,31685,"signoff run -j 4 --record of all six: SIGNOFF PASS morlaix (30), morlaix_b (30, second run; the first read a stale GDS), morlaix_c (31), morlaix_s (30), morlaix_sa1 (31), morlaix_f (30); signoff/pending empty (runs record signoff-r19)"
 ci-8,2026-12-29,e712090,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 25 min 25 s"
+ci-9,2026-12-29,964767e,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 24 min 37 s"
+signoff-release9,2026-12-29,964767e,signoff,0.057,0.000,0.085,0,0,,31685,"make signoff SIGNOFF_FLAGS=--release in a clean clone of release 1.9 with an empty build folder: SIGNOFF PASS for all six levels (31, 31, 32, 31, 32, 31 checks) in 9,274 s, the six layouts signoff-r19's byte for byte; every own check passed but f-checks on F's own 3.4 ns (runs record signoff-release9)"
