@@ -120,7 +120,7 @@ $(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/6_cts.sha | $(FLOW_BUILD)/5_s
 
 # global and detailed routing, fill, final netlist
 $(FLOW_BUILD)/7_route.sha: $(FLOW_BUILD)/6_cts.sha FORCE
-	$(call flow_stamp,flow/route.tcl flow/route_eco.tcl flow/wiring.tcl tools/pnr_hooks.tcl $(FLOW_SDC) tools/tools.mk $(FLOW_SETTINGS),$(PNR_VERSION),$<)
+	$(call flow_stamp,flow/route.tcl flow/route_eco.tcl flow/route_clock_eco.tcl flow/wiring.tcl tools/pnr_hooks.tcl $(FLOW_SDC) tools/tools.mk $(FLOW_SETTINGS),$(PNR_VERSION),$<)
 
 $(FLOW_BUILD)/7_route/$(FLOW_TOP).odb: $(FLOW_BUILD)/7_route.sha | $(FLOW_BUILD)/6_cts/$(FLOW_TOP).odb
 	@mkdir -p $(@D)

@@ -200,3 +200,4 @@ foreach {corner rules} $route_extraction_rules {
 write_stage_reports $reports final_
 
 source flow/route_eco.tcl
+source flow/route_clock_eco.tcl

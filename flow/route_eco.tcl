@@ -4,6 +4,38 @@
 # up over the slew limit once extracted (S, flow s1: an xnor2_1 into an xor2_2 at 0.52 ns). Each
 # driver on a missing pin takes the next drive of its cell, only the nets on its pins are routed
 # again, and the stage's files are written anew. A layout with no miss is left exactly as routed.
+
+# The end of a change on the routed database, which has started an incremental global route: the
+# touched nets are routed again, with every other wire kept, and the stage's files and reports are
+# written anew. No antenna round follows such a reroute, so a violation left would reach sign-off; the
+# stage stops instead, and the change is looked at by hand.
+proc finish_eco_routing {nets antenna_report change} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::route_args
+    set antennas [check_antennas -report_file $antenna_report]
+    if {$antennas} {
+        error "route: $antennas antenna violations after $change were routed again, see $antenna_report"
+    }
+    filler_placement $::fill_cells
+    global_connect
+
+    write_db $::reports/$::top.odb
+    write_def $::reports/$::top.def
+    write_verilog -remove_cells [concat $::fill_masters $::tap_cell] $::reports/$::top.v
+    foreach {corner rules} $::route_extraction_rules {
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::reports/$::top.$corner.spef
+        read_spef -corner $corner $::reports/$::top.$corner.spef
+    }
+    write_stage_reports $::reports final_
+    report_check_types -max_slew -max_capacitance -violators > $::reports/final_misses.rpt
+}
+
 report_check_types -max_slew -max_capacitance -violators > $reports/final_misses.rpt
 set drivers {}
 set misses [open $reports/final_misses.rpt]
@@ -66,35 +98,8 @@ if {[llength $resized]} {
             }
         }
     }
-    foreach net [dict keys $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route {*}$route_args
-
-    # No antenna round follows this reroute, so a violation left here would reach sign-off. The stage
-    # stops instead, and the resize is looked at by hand.
-    set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
-    if {$antennas} {
-        error "route: $antennas antenna violations after the resized cells were routed again, see $reports/antenna_eco.rpt"
-    }
-
-    filler_placement $fill_cells
-    global_connect
+    finish_eco_routing [dict keys $touched] $reports/antenna_eco.rpt "the resized cells"
     puts "route: [llength $resized] drivers resized, [dict size $touched] nets routed again"
-
-    write_db $reports/$top.odb
-    write_def $reports/$top.def
-    write_verilog -remove_cells [concat $fill_masters $tap_cell] $reports/$top.v
-    foreach {corner rules} $route_extraction_rules {
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-        write_spef $reports/$top.$corner.spef
-        read_spef -corner $corner $reports/$top.$corner.spef
-    }
-    write_stage_reports $reports final_
-    report_check_types -max_slew -max_capacitance -violators > $reports/final_misses.rpt
 
     # setup and hold after the resize
     report_worst_slack -max -digits 3 > $reports/resized_wns.rpt

@@ -145,6 +145,9 @@ set sram_pad_cell sky130_fd_sc_hd__clkbuf_4
 set sram_pad_rounds 6
 set sram_pad_gap 0.15
 set sram_pad_delay 0.20
+# On the routed layout, an SRAM clock pin later than the latest register less this margin loses the
+# delay cell nearest its gate (flow/route_clock_eco.tcl); empty leaves the layout as routed.
+set sram_pad_route_margin ""
 # A gate copy of eight registers reached 157 ps of pin slew at tt on the placement of the mended RTL.
 set clock_gate_fanout 7
 set clock_gate_reach 120.0

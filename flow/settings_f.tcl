@@ -66,6 +66,14 @@ set clock_pad_fine_cells {
     sky130_fd_sc_hd__clkinv_1
 }
 
+# On F's routed layout the zone memory's clk0 came 0.054 ns after the latest register at ss (3.442 ns
+# against F's 3.4), four delay cells on, where its estimate at the tree stage lay 0.140 ns ahead. A
+# wider gap at the tree stage (0.25 or 0.30 ns) makes another routed layout, whose latest register
+# came at 3.430 ns, or whose SRAM pins came early enough to widen the skew to 0.426 ns (runs record
+# f-clock2). The routed layout is kept instead, and the SRAM pins within 0.05 ns of its latest register
+# each lose one delay cell.
+set sram_pad_route_margin 0.05
+
 # timing repair
 # On F's first layout the route stage's extraction left the worst path 0.01 ns short with 57
 # endpoints inside 0.3 ns, so repair aims past the period's edge. At 0.1 ns, F's layout with the
