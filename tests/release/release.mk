@@ -1,12 +1,12 @@
-# Today's layouts against release 1.9's digests: make release-compare, release-compare-selftest and
+# Today's layouts against release 1.10's digests: make release-compare, release-compare-selftest and
 # release-digests. Release 1.2 rebuilt from its commit: make release-build
 
 RELEASE_TOP := morlaix
 RELEASE_LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 RELEASE_DIGEST = $(PYTHON_EXE) tests/release/layout_digest.py
-# Release 1.3's, 1.4's, 1.6's and 1.8's digests stay committed for the record, and no rule reads them.
-RELEASE_DIGESTS := tests/release/release19.digests
-RELEASE_OUT := build/release19
+# Release 1.3's, 1.4's, 1.6's, 1.8's and 1.9's digests stay committed for the record, and no rule reads them.
+RELEASE_DIGESTS := tests/release/release110.digests
+RELEASE_OUT := build/release110
 
 # each level's DEF and GDS inside a build folder, without the extension
 RELEASE_LEVELS := base b c s sa1 f
