@@ -747,3 +747,23 @@ Two findings came from laying every level out again with the kept stage 8 produc
      - moderate
      - Where the gates share one net alone, the plan tells from the run bit's gate whether that net holds the register (its Liberty function, with copies of the register's output at either value and every other input low), and a spare inverter of the ring group makes the decode from a hold.
      - ``make eco-sa1``: in one round, 15 spare cells, 32 nets; ``signoff run --only equiv`` on S-A1 passed. S-A1's sign-off in runs record signoff-r19: SIGNOFF PASS (31 checks). S-A1's own checks (``make sa1-own-checks``) pass on the same layout.
+
+Release 1.10 review
+===================
+
+One finding came from reading F's clock check on the layout of release 1.9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Z1
+     - F's own clock check read 3.444 ns of insertion at ss against F's own 3.4 ns, at the zone memory's port 0 clock pin, 0.054 ns after F's latest register. The tree stage pads an SRAM port's gated clock on placement estimates to within 0.15 ns of its tap's latest register, and routed, an SRAM branch comes out 0.16 to 0.19 ns later against the registers than its estimate.
+     - moderate
+     - The route stage takes out, on a level that sets ``sram_pad_route_margin`` (F: 0.05 ns), the delay cell nearest the gate of each SRAM clock pin within that margin of the latest register, and routes again only the nets that then drive the gates, with every other wire kept. A wider gap at the tree stage made other layouts, whose latest register or skew moved by as much as it gave.
+     - ``make f-checks`` on F's new layout: 3.390 ns of insertion and 0.333 ns of skew at ss, no miss at any corner. The route log lists the five cells taken out. F's sign-off signoff-r20 passed on that layout. The base and S leave the setting empty (runs record f-clock2).

@@ -49,20 +49,20 @@ morlaix_c,timed_endpoints,35110
 morlaix_c,wire_length_um,2.479e+06
 morlaix_f,bench_latency_clocks,11
 morlaix_f,bench_pixels_per_clock,2
-morlaix_f,cell_area_um2,487768
+morlaix_f,cell_area_um2,487730
 morlaix_f,core_area_um2,5.61495e+06
 morlaix_f,die_area_um2,5.65004e+06
 morlaix_f,excepted_endpoints,7018
 morlaix_f,exceptions,12
-morlaix_f,hold_slack_ns,0.085313
+morlaix_f,hold_slack_ns,0.085311
 morlaix_f,latency_spread_clocks,0
 morlaix_f,max_delays_ns,12
 morlaix_f,period_ns,10.818
-morlaix_f,power_mw,120.731
+morlaix_f,power_mw,120.707
 morlaix_f,setup_slack_ns,0.275551
 morlaix_f,synth_cells,32971
 morlaix_f,timed_endpoints,36739
-morlaix_f,wire_length_um,2.55092e+06
+morlaix_f,wire_length_um,2.5509e+06
 morlaix_s,bench_latency_clocks,11
 morlaix_s,bench_pixels_per_clock,2
 morlaix_s,cell_area_um2,460125
