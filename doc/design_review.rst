@@ -766,4 +766,4 @@ One finding came from reading F's clock check on the layout of release 1.9.
      - F's own clock check read 3.444 ns of insertion at ss against F's own 3.4 ns, at the zone memory's port 0 clock pin, 0.054 ns after F's latest register. The tree stage pads an SRAM port's gated clock on placement estimates to within 0.15 ns of its tap's latest register, and routed, an SRAM branch comes out 0.16 to 0.19 ns later against the registers than its estimate.
      - moderate
      - The route stage takes out, on a level that sets ``sram_pad_route_margin`` (F: 0.05 ns), the delay cell nearest the gate of each SRAM clock pin within that margin of the latest register, and routes again only the nets that then drive the gates, with every other wire kept. A wider gap at the tree stage made other layouts, whose latest register or skew moved by as much as it gave.
-     - ``make f-checks`` on F's new layout: 3.390 ns of insertion and 0.333 ns of skew at ss, no miss at any corner. The route log lists the five cells taken out. F's sign-off signoff-r20 passed on that layout. The base and S leave the setting empty (runs record f-clock2).
+     - ``make f-checks`` on F's new layout: 3.390 ns of insertion and 0.333 ns of skew at ss, no miss at any corner. The route log lists the five cells taken out. F's sign-off signoff-r20 passed on that layout, and the release run signoff-release10 passed on all six levels with the base's and S's layouts release 1.9's byte for byte (runs records f-clock2 and signoff-release10).

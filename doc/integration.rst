@@ -194,11 +194,11 @@ F is the faster grade of the block, with S-A1's ports, registers and function an
 =====================  ================  ================  ================
 Mean clock arrival     ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 =====================  ================  ================  ================
-``pix_clk``            3.122 ns          1.845 ns          1.287 ns
-``ring_clk``           2.221 ns          1.259 ns          0.845 ns
+``pix_clk``            3.161 ns          1.865 ns          1.299 ns
+``ring_clk``           2.162 ns          1.227 ns          0.832 ns
 =====================  ================  ================  ================
 
-These are the mean arrivals from the clock pin to F's register and SRAM clock pins, in every mode, as sign-off measured them on F's final layout (run f-record3). F's insertion at ss is at most 3.328 ns and its skew 0.384 ns (``make f-clocks``), against 3.316 and 0.479 ns on the base, so a chip that balanced the base's arrival must move F's clock pins earlier by the difference. F's views are written into ``build/views/f`` by ``make views``, from F's own flow (``build/flow_f``, or ``VIEWS_F_FLOW``), with the timing models and constraints at F's period.
+These are the mean arrivals from the clock pin to the registers at F's ports, in mode func, as sign-off measured them on F's final layout (run signoff-r20); the base's at ss are 3.119 ns for ``pix_clk`` and 2.481 ns for ``ring_clk`` (run signoff-r19). F's insertion at ss is 3.390 ns and its skew 0.333 ns (``make f-clocks``), against 3.356 and 0.371 ns on the base, so a chip that balanced the base's arrivals must shift each of F's clock pins by the difference: ``pix_clk`` earlier and ``ring_clk`` later. F's views are written into ``build/views/f`` by ``make views``, from F's own flow (``build/flow_f``, or ``VIEWS_F_FLOW``), with the timing models and constraints at F's period.
 
 F holds the base's spare-cell composition in 40 groups (720 cells), with every register within 300 um of a group's centre (``make f-spare-reach``). Its 16 scan chains are stitched by location as in the base, and the tester takes their lengths from F's own stitching log.
 

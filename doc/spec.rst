@@ -503,6 +503,6 @@ Outline, clock and power
 
 The outline is the base's, 3,361.56 x 1,680.78 um. F's own starting utilization figure is 46.5%, against at most 50%, and its floorplan and targets checks hold the measured value (46.3% and 46.4% on the final layout) within a point of it. The floorplan, supply grid, spare-cell rule and clock tree structure are the base's, with S's register reach for the spare cells (40 groups, every register within 300 um of a group's centre).
 
-F's clock tree keeps the base's structure of trunk, balanced tree, taps and leaf trees, with one trunk segment whose cell stands 450 um from the pin, a ``clkinv_16`` at the root of each leaf tree, leaves built to a 0.13 ns slew aim, a larger cell for any leaf whose register pins read over 0.21 ns at ss on estimates, and gate copies of at most seven registers. A leaf tree that comes out more than 0.15 ns behind the middle tap's is built again at 12 or 16 sinks a cluster, and the last padding step of a tap resizes the tap's own inverter to the remaining gap instead of adding a whole ``clkbuf_16``. Insertion at ss is aimed at 3.3 ns and held to 3.4 ns by F's own clock check, 0.1 ns inside the block's 3.5 ns, so that a later metal change has room (design review, N1 and V5). Skew is held to 0.6 ns and aimed at 0.4 ns.
+F's clock tree keeps the base's structure of trunk, balanced tree, taps and leaf trees, with one trunk segment whose cell stands 700 um from the pin, at the top of the pin wire's climb, a ``clkinv_16`` at the root of each leaf tree, leaves built to a 0.13 ns slew aim, a larger cell for any leaf whose register pins read over 0.21 ns at ss on estimates, and gate copies of at most seven registers. A leaf tree that comes out more than 0.15 ns behind the middle tap's is built again at 12 or 16 sinks a cluster, and the last padding step of a tap resizes the tap's own inverter to the remaining gap instead of adding a whole ``clkbuf_16``. On the routed layout, each SRAM clock pin within 0.05 ns of the latest register loses the delay cell nearest its gate, and only the net that then drives the gate is routed again. Insertion at ss is aimed at 3.3 ns and held to 3.4 ns by F's own clock check, 0.1 ns inside the block's 3.5 ns, so that a later metal change has room (design review, N1 and V5). Skew is held to 0.6 ns and aimed at 0.4 ns.
 
 Repair at the tree and route stages aims 0.1 ns past the period. The SRAM supply figures of the specification (6 and 4 mW per macro at 83.2 MHz) are 6.67 and 4.44 mW at 92.44 MHz with the same energy per clock, and F's power goal on the workload at tt is 122 mW, release 1.1's 110 mW scaled the same way. The full-raster estimate of ``make f-power-split`` takes F's period.

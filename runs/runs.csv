@@ -113,3 +113,4 @@ ci-9,2026-12-29,964767e,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: 
 signoff-release9,2026-12-29,964767e,signoff,0.057,0.000,0.085,0,0,,31685,"make signoff SIGNOFF_FLAGS=--release in a clean clone of release 1.9 with an empty build folder: SIGNOFF PASS for all six levels (31, 31, 32, 31, 32, 31 checks) in 9,274 s, the six layouts signoff-r19's byte for byte; every own check passed but f-checks on F's own 3.4 ns (runs record signoff-release9)"
 f-clock2,2026-12-29,d463a24,route,0.145,0.000,0.092,0,0,,,"F's SRAM clock pins after routing: release 1.9's routed F with the delay cell nearest the gate taken out on five SRAM clock pins within 0.05 ns of the latest register and their gates' nets routed again; F's own clock check 3.390/0.333 ns at ss (3.444/0.387 before); tree-stage gaps of 0.30 and 0.25 ns gave other layouts at 3.376/0.426 and 3.430/0.345 ns (runs record f-clock2)"
 signoff-r20,2026-12-29,d463a24,signoff,0.276,0.000,0.085,0,0,,32971,"signoff run signoff/morlaix_f.toml -j 4 --record on the build of d463a24: SIGNOFF PASS morlaix_f (30 checks) in 4,501 s, +0.276 ns at 10.818 ns, hold +0.085 ns, 120.7 mW, pin slew 123.0 ps at tt; f-checks, f-equivalence, F's views and F's power split passed, full raster 132.3 mW (runs record f-clock2)"
+signoff-release10,2026-12-30,d463a24,signoff,0.057,0.000,0.085,0,0,,31685,"make signoff SIGNOFF_FLAGS=--release in a clean clone of release 1.10 with an empty build folder: SIGNOFF PASS for all six levels (31, 31, 32, 31, 32, 31 checks) in 10,609 s, exit 0 with every own check passing, f-checks included (F 3.390/0.333 ns at ss); the six layouts equal tests/release/release110.digests (runs record signoff-release10)"
